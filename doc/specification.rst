@@ -1,0 +1,468 @@
+Receive fabric specification
+============================
+
+The receive fabric (``rxfab``) takes the eight receive lanes of the two Type-C ports of the
+Madrone-LCX dock controller from the PHY, aligns and decodes each lane on its recovered
+clock, moves the blocks into the core clock domain through a two-clock FIFO per lane, bonds
+the lanes of each port, and delivers per port a valid-qualified stream of four 34-bit words
+to the protocol adapters. There is no backpressure. The kit is ASAP7 and the core clock runs
+at 1.0625 GHz.
+
+The design has two levels:
+
+- ``rxlane``, the lane partition, hardened once and placed eight times. It holds the
+  recovered-clock pipeline, the lane FIFO (three ``fakeregfile_32x46`` macros) and the
+  core-side read, unpack and BIST collar.
+- ``rxfab``, the top level. It holds the eight lane instances (``u_lane_0`` to ``u_lane_7``),
+  one bonding controller, drift window, lane mux and output register set per port, the APB4
+  register file and the memory BIST sequencer.
+
+Ports and registers are listed in the interface description (doc/interface.rst). Clocks,
+pins and mode entry are in the integration notes.
+
+Clocks and modes
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Port
+     - Period
+     - Uncertainty (hold / setup)
+   * - ``core_clk``
+     - core_clk
+     - 0.9412 ns (1.0625 GHz)
+     - 8 / 28 ps
+   * - ``rx_clk_0`` to ``rx_clk_7``
+     - rx_clk_0 to rx_clk_7 (``rx_clk`` at the lane)
+     - 2.0 ns (500 MHz), down to 24.7 ns (40.5 MHz)
+     - 8 / 60 ps
+   * - ``pclk``
+     - pclk
+     - 5.0 ns
+     - 150 / 150 ps
+
+The requirement gives the recovered clock a setup uncertainty only. We use the core clock's
+8 ps for its hold.
+
+Every recovered clock is asynchronous to the core clock, to ``pclk`` and to the other
+recovered clocks. The timing modes are:
+
+- ``func``: every protocol and the idle state. They differ only in register settings and in
+  recovered clock frequencies at or below 500 MHz.
+- ``shift``: scan shift at 100 MHz on every clock port, with ``scan_en`` and ``scan_mode`` at 1.
+- ``mbist``: ``func`` with ``mbist_mode`` at 1. The write port of every FIFO macro then runs
+  on ``core_clk``.
+
+``mbist_mode``, ``scan_mode`` and the configuration may change only while ``core_rst_n`` is
+asserted, with the exception of configuration writes described under the register file.
+
+Line coding
+-----------
+
+The PHY delivers 40 bits per recovered clock cycle on ``phy_rxdata``. Bit 0 is the first bit
+on the line. Every lane runs one of four protocols, set by its ``PROTO`` field.
+
+.. list-table::
+   :header-rows: 1
+
+   * - PROTO
+     - Protocol
+     - Coding
+     - Rate matching
+   * - 0
+     - DisplayPort UHBR
+     - 128b/132b
+     - slot skip
+   * - 1
+     - DisplayPort legacy rates
+     - 8b/10b
+     - slot skip
+   * - 2
+     - USB4 Gen 3
+     - 128b/132b
+     - SKIP units
+   * - 3
+     - USB 3.2 Gen 2
+     - 128b/132b
+     - SKP units
+
+128b/132b blocks
+~~~~~~~~~~~~~~~~
+
+A block is 132 bits. Its bits 3:0 are the sync header, first on the line, and bits 131:4 are
+the payload. Payload word k (k = 0 to 3) is block bits 4+32k+31 to 4+32k, so its bit 0 is the
+first of the word on the line.
+
+- A data block has the header ``HDR_DATA`` (4'b1100, header bits 1:0 are 0).
+- A control block has the header ``HDR_CTRL`` (4'b0011).
+- Any other header is a header error. The block is still written, with its header.
+- An alignment marker is a control block whose word 0 equals the lane's ``MARKER`` register.
+  Words 1 to 3 are carried as received.
+- A SKP block (USB 3.2) is a control block whose four words are all 32'hCCCC_CCCC. A SKIP
+  block (USB4) is a control block whose four words are all 32'h5A5A_5A5A. Each word of such a
+  block is one unit (four SKP or SKIP symbols). In DisplayPort modes these are ordinary
+  control blocks.
+
+The transmitter sends an alignment marker on every lane of a port at the same time. In USB
+modes the marker period must lie between 40 and 160 blocks, and every marker period must
+hold at least one SKP block.
+
+8b/10b symbols
+~~~~~~~~~~~~~~
+
+In 8b/10b mode a 40-bit word holds four 10-bit code groups. Code group bit 0 (``a``) is first
+on the line, in the order abcdeifghj. The decoder gives for each code group a 9-bit symbol
+(bit 8 is the K flag, bits 7:0 the byte) and keeps the running disparity. The alignment
+marker is the comma K28.5 (``K_BC``). The transmitter must send a marker every 12 x m symbols
+(m at least 4) on every lane of the port at the same time.
+
+A code group that is not in the code table, or whose disparity is wrong, is a code error. It
+decodes to K30.7 (9'h1FE) and the running disparity is taken from the received code group.
+
+Lane partition
+--------------
+
+Recovered clock side
+~~~~~~~~~~~~~~~~~~~~
+
+The pipeline runs in this order: input register, aligner, 8b/10b decoder, gearbox with header
+check, marker and phase tags, skip elasticity, FIFO write.
+
+**Aligner.** The aligner keeps the last two words (80 bits) and looks for the sync pattern at
+all 40 bit offsets. In 128b/132b modes the pattern is the first 36 bits of a marker block
+(``HDR_CTRL`` and the marker word). In 8b/10b mode it is K28.5 in either disparity. It then
+selects 40 aligned bits with a registered barrel shifter, so that the pattern starts at bit 0
+of a word.
+
+The lane has three alignment states:
+
+.. list-table::
+   :header-rows: 1
+
+   * - State
+     - Leaves on
+     - Goes to
+   * - SEARCH
+     - sync pattern found at any offset; the offset is kept
+     - VERIFY
+   * - VERIFY (128b/132b)
+     - the next marker found at a block boundary of the gearbox framing
+     - LOCKED
+   * - VERIFY (8b/10b)
+     - the next K28.5 found at symbol 0 of a word that is a multiple of three words after the first
+     - LOCKED
+   * - VERIFY
+     - four header or code errors, or a K28.5 at any other place
+     - SEARCH
+   * - LOCKED
+     - four header errors (128b/132b) or four code errors (8b/10b) within one window of 64
+       blocks or words counted from lock, or a K28.5 not at symbol 0 of an entry's first word
+     - SEARCH
+   * - any
+     - electrical idle, ``rx_rst_n`` or lane off
+     - SEARCH
+
+A lock loss counts in the lane's ``LOCK_LOSSES``. Entries are written only in LOCKED. After
+lock, and after every flush, writing starts with a marker: the marker that completed VERIFY,
+or the next marker after the flush. A flush does not change the alignment state.
+
+**Gearbox.** In 128b/132b modes a 172-bit holding register takes one aligned word a cycle and
+gives a block when 132 bits are present (33 words give 10 blocks). The block framing starts
+at bit 0 of the word in which the aligner found the pattern.
+
+**8b/10b packing.** In 8b/10b mode three words (twelve symbols) form one entry. Entries start
+at the word that carries the marker in symbol 0, so every marker starts an entry. Symbol j of
+the entry (j = 0 to 11) sits in payload bits 9j+8 to 9j, bits 127:108 are zero and the header
+field is zero.
+
+**Marker and phase tags.** Each entry carries a marker bit (the entry is an alignment marker)
+and a 3-bit phase tag. The phase tag is the entry's block number since lock, modulo 8. An
+entry added by skip elasticity repeats the phase of the SKP block before it.
+
+**Skip elasticity** (USB modes only). The core side forwards an add or drop request to the
+recovered clock side together with a marker number (see Read control). The recovered side
+applies it at the first SKP block written after that marker:
+
+- add: the SKP block is written as usual, then an extra entry of one word (the SKP word,
+  header ``HDR_CTRL``, word count 1) is written;
+- drop: the SKP block is written as an entry of three words (word count 3).
+
+Only one request is pending at a time. A request that arrives after its marker has already
+been written is dropped and counts as a header error. In DisplayPort modes requests are
+ignored.
+
+**FIFO entry.** One entry is 138 bits, stored over the three macros at one address (bits 45:0
+in macro 0, 91:46 in macro 1, 137:92 in macro 2).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - 127:0
+     - payload (four 32-bit words, word 0 in 31:0)
+   * - 131:128
+     - sync header (zero in 8b/10b mode)
+   * - 132
+     - marker
+   * - 134:133
+     - word count minus one (3 for a full block)
+   * - 137:135
+     - phase
+
+The write pointer is a 6-bit Gray count. It advances in the recovered cycle after the write.
+The FIFO holds 32 entries. A write into a full FIFO is dropped and counts as a header error.
+
+Core clock side
+~~~~~~~~~~~~~~~
+
+**Pointer crossing.** Each pointer crosses in Gray code through a two-stage synchroniser.
+The marker bit of each entry is also kept in a 32-bit register on the recovered side and read
+on the core side at the read pointer, qualified by the synchronised write pointer.
+
+**Occupancy and level flags.** Occupancy is the number of entries between the synchronised
+write pointer and the read pointer. The lane is bonded from the cycle in which its port
+releases the hold (``bond_hold`` falls while the head carries a marker) until the next flush.
+At the release it captures its target ``T = TARGET + occupancy - 1`` (limited to 31). The flags
+are registered:
+
+- ``mk_flag``: the entry at the FIFO head is a marker;
+- ``lvl_low``: bonded and occupancy below T;
+- ``lvl_high``: bonded and occupancy above T + ``cfg_drift``;
+- ``ofl_warn``: occupancy at least 28.
+
+**Read control.** The FIFO read enable is the register ``rd_en``. Its next value is
+``rd_slot and not bond_hold and FIFO not empty and lane up``. ``rd_en`` and the read pointer
+drive the macros' ``ren_in`` and ``raddr_in``. ``rd_err`` pulses for one cycle when a bonded
+lane that is up gets a slot without hold while its FIFO is empty, and when the phase tag of an
+entry read does not follow the previous entry (the same value after a one-word entry, else
+one more modulo 8). ``rd_short`` pulses when the entry read holds three words.
+
+The lane counts the markers it has read since the last flush, modulo 4 (M). On ``sk_add`` or
+``sk_drop`` it forwards the request with the marker number M + 2 to the recovered side.
+Requests are ignored while one is pending or while the lane is not bonded.
+
+**Unpack and output.** The read data register takes the entry in the cycle after the macro
+read. The unpack then puts its words, one per cycle, into the lane output register
+(``lo_valid``, ``lo_data``, ``lo_mark``):
+
+- ``lo_data[31:0]`` is the word. In 8b/10b mode word k holds symbols 3k to 3k+2 in bits 26:0
+  (symbol 3k in bits 8:0) and bits 31:27 are zero.
+- ``lo_data[32]`` is set on the first word of an entry.
+- ``lo_data[33]`` is set on every word of a control block (128b/132b), and on a word that
+  holds a K symbol (8b/10b).
+- ``lo_mark`` is set on the first word of a marker entry.
+
+If ``rd_en`` is set by clock edge E, the entry's first word is in the lane output register
+from edge E+3, and its later words follow at E+4 to E+3+w-1. The specification's limit is
+four cycles.
+
+**Lane up.** ``st_up`` is set while the lane is enabled, out of electrical idle, locked (as
+seen on the core side), not in reset and not flushing.
+
+**Flush.** A flush clears both pointers. The core side raises a flush request, the recovered
+side stops writing and clears its write pointer, then acknowledges. The core side clears its
+read pointer while both sides see the flush, then drops the request, and the recovered side
+resumes writing at the next marker. The marker counts of both sides restart at zero. Both pointers are cleared only while both sides see the
+flush, so no multi-bit pointer change crosses. A flush is started by ``bond_flush`` (a pulse
+of at least one cycle), by the core side seeing the recovered side's lock loss or reset, by
+lane off and by ``core_rst_n``.
+
+Clock gating
+~~~~~~~~~~~~
+
+The lane has a root clock gate on its recovered tree and on its core tree, and enable gates
+on register banks. A root gate's enable register sits on the ungated clock. A root gate is
+open:
+
+- while the lane is enabled and out of electrical idle;
+- for at least 4 cycles after its domain's reset asserts;
+- on the core tree, while ``mbist_mode`` is 1;
+- until the clear sequence has finished.
+
+Before a root gate closes for lane off or electrical idle, the lane runs a clear sequence
+with its clocks on: writes stop, alignment and the gearbox clear, and the FIFO is flushed.
+On wake the aligner starts from SEARCH. ``phy_rxelecidle`` is synchronised into both lane
+domains. The macros' write clock passes a clock mux (``rx_clk``, or ``core_clk`` when
+``mbist_mode`` is 1) whose ``core_clk`` input is not behind the lane's core root gate.
+
+BIST collar
+~~~~~~~~~~~
+
+With ``mbist_mode`` at 1 the collar drives both ports of all three macros on ``core_clk``
+from the BIST command pins, and functional reads and writes are blocked. The command pins are
+registered in the collar. A write command writes the pattern word to the same address of all
+three macros. A read command reads all three; the read data is compared two cycles later
+with the expected pattern, and a mismatch sets the macro's sticky bit in ``bist_fail``.
+``bist_clear`` clears the three bits. Pattern bit j (j = 0 to 45) of address a is
+``bist_data xor (bist_checker and (a[0] xor j[0]))``.
+
+Top level
+---------
+
+Lane mux
+~~~~~~~~
+
+Each port has four physical lanes (port 0: lanes 0 to 3, port 1: lanes 4 to 7) and four
+logical slots. Slot k takes physical lane ``k`` of the port, or ``3 - k`` when the port's
+``FLIP`` bit is set. The port's ``MODE`` selects the active slots: DisplayPort all four,
+USB4 slots 0 and 1, USB 3.2 slot 0, off none. A lane is active when its slot is active.
+Inactive lanes get no slot, hold or flush, and are left out of every decision of the port.
+The lanes of an active slot must be enabled, and their ``PROTO`` must suit the port's mode.
+
+Bonding controller
+~~~~~~~~~~~~~~~~~~
+
+One controller per port on ``core_clk``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - State
+     - Action
+     - Leaves on
+   * - OFF
+     - no slots
+     - mode not off, to FLUSH
+   * - FLUSH
+     - ``bond_flush`` to the active lanes for 4 cycles, windows cleared
+     - to WAIT
+   * - WAIT
+     - no slots
+     - every active lane up, to ALIGN
+   * - ALIGN
+     - slots every N cycles; hold each active lane whose head carries a marker
+     - every active lane shows ``mk_flag`` in one cycle, to TRACK (the hold is released and
+       all lanes read their marker in that slot)
+   * - ALIGN
+     - abort on ``ofl_warn`` of an active lane (an overflow abort), when 16 x (TIMEOUT + 1)
+       slots pass in ALIGN (a marker time-out), or when an active lane is not up
+     - to FLUSH
+   * - TRACK
+     - slots, rate matching, output
+     - to FLUSH on a realignment cause
+
+N is the port's ``CADENCE`` (values below 7 act as 7). The slot counter issues ``rd_slot`` to
+every active lane of the port in the same cycle. Data read in ALIGN is discarded.
+
+In TRACK:
+
+- DisplayPort: a slot is skipped for the whole port when any active lane shows ``lvl_low``.
+- USB: until no active lane has shown ``lvl_low`` once, slots are skipped as in DisplayPort
+  (the fill). After that, ``lvl_low`` of any active lane sends ``sk_add``, and ``lvl_high`` of
+  any active lane sends ``sk_drop``, to all active lanes in the same cycle, at most one request
+  per three markers read. When any active lane shows ``rd_short``, the next slot comes
+  floor(N / 4) cycles early.
+- The realignment causes are: an active lane not up, ``rd_err`` of an active lane,
+  ``lvl_high`` of an active lane in DisplayPort mode (drift past the window), and a drift
+  window overflow. Each realignment counts in ``REALIGNS`` and in the interrupt.
+
+The bonding loop therefore starts at the lanes' ``mk_flag`` and ``lvl_low`` registers, passes
+the port's controller, and ends at the ``rd_en`` register and read pointer of every lane of the
+port, within one core cycle.
+
+Drift window
+~~~~~~~~~~~~
+
+Each port has one window per physical lane: a FIFO of ``DRIFT_DEPTH`` entries of 35 bits
+(``lo_mark`` and ``lo_data``) in flops. ``DRIFT_DEPTH`` is 8. The functional minimum is 6
+(one block of slip, one word written ahead and one registered read), and a depth D follows
+(D - 2) / 4 blocks of drift. ``cfg_drift`` to the lanes is floor((D - 2) / 4).
+
+In TRACK each active lane's ``lo_valid`` writes its window. When every active window holds a
+word:
+
+- if all heads carry ``lo_mark`` or none does, one word is taken from each, and the port
+  output register is loaded with ``valid`` set;
+- otherwise the heads without the mark are dropped, nothing is output in that cycle, and
+  ``DRIFT_FIXES`` counts one.
+
+A write into a full window is a drift overflow and realigns the port.
+
+Output
+~~~~~~
+
+``adP_data[34k+33:34k]`` carries logical slot k of port P. An inactive slot is zero. Data is
+valid in the cycles where ``adP_valid`` is 1. At 20 Gbps each lane delivers one block every
+7.0125 core cycles on average (33 recovered cycles of 40 bits carry 10 blocks, which is 70.125
+core cycles), and the port skips about one slot in 561.
+
+Register file
+~~~~~~~~~~~~~
+
+The APB4 register file runs on ``pclk`` and holds the configuration. The core clock side holds
+a copy in held words, loaded under a four-phase request and acknowledge. A transfer starts
+after every configuration write and after the release of either side's reset, so the core
+side always reloads the full configuration. The words are copied at the start of a transfer
+and held until its end. A write during a transfer starts another one after it.
+``CTRL.CFG_BUSY`` reads 1 from a write until the core side has acknowledged the transfer
+that carries it.
+
+Status runs the other way under its own request and acknowledge, repeated without pause, so
+the ``pclk`` side always reloads the full status. Counters are 8 bits, saturate, and clear on
+``core_rst_n`` and on the ``CTRL.CLEAR`` command.
+
+Commands (``CTRL.CLEAR``, ``CTRL.BIST_START``) travel in the configuration words as toggle
+bits. The core side acts on a toggle change, except on the first transfer after its own reset,
+where it only records the toggles.
+
+While core clock logic is in reset, an APB access to a register that it backs (every status
+register and ``CTRL``) ends with PSLVERR and changes nothing. That holds from the assertion of
+``core_rst_n`` until the first status transfer after its release has completed.
+
+Memory BIST
+~~~~~~~~~~~
+
+The sequencer runs on ``core_clk`` when ``BIST_START`` is commanded with ``mbist_mode`` at 1,
+and broadcasts to the eight lane collars, so all 24 macros are tested in parallel. It runs
+March C- (⇕w0, ⇑r0w1, ⇑r1w0, ⇓r0w1, ⇓r1w0, ⇕r0) over the 32 addresses, first with the solid
+background (``bist_checker`` at 0) and then with the checkerboard (1). Each read or write takes
+one cycle. At the end it sets ``DONE``, and ``PASS`` when the 24-bit fail map (bit 3i + m for
+macro m of lane i) is zero. A start clears the fail map. A start with ``mbist_mode`` at 0 is
+ignored.
+
+Top-level clock gates
+~~~~~~~~~~~~~~~~~~~~~
+
+Each port has a clock gate on its drift windows, lane mux and output registers. It is open
+while the port is not OFF and any active lane is up, until the windows are empty and the
+output valid register is 0 after that, and for at least 4 cycles after ``core_rst_n``
+asserts. The BIST sequencer's gate is open while ``mbist_mode`` is 1 and for at least 4 cycles
+after ``core_rst_n`` asserts.
+
+Resets
+------
+
+Each domain has its own active-low reset port. Each partition synchronises each reset that it
+uses (asynchronous assertion, synchronous release). The synchroniser output blocks every
+transfer of its domain at once and drives synchronous resets in the logic.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Effect alone
+   * - ``rx_rst_n_i``
+     - Lane i stops writing, drops alignment and flushes its FIFO. If lane i is active, its
+       port drops valid, realigns and starts tracking again once lane i is locked. The other
+       port is unaffected.
+   * - ``core_rst_n``
+     - Every core-side register of the lanes and the top resets, the FIFOs are flushed,
+       the outputs drop valid, and the recovered sides keep alignment. Registers on ``pclk``
+       keep their contents and are reloaded into the core side after the release.
+   * - ``presetn``
+     - The register file returns to its reset values (ports and lanes off), and the APB port
+       accepts nothing while it is held. After the release the core side loads the reset
+       configuration, so every lane runs its clear sequence and every port goes OFF.
+   * - lane off
+     - Acts as ``rx_rst_n`` and a core reset of that lane alone, after the clear sequence.
+
+Latency and throughput
+----------------------
+
+- FIFO read enable to the lane output register: 3 core cycles for the first word of an
+  entry (limit 4).
+- Lane output register to ``adP_valid``: 2 core cycles when no correction is under way.
+- Each lane takes one word per recovered cycle, and each port reads one entry per slot.
