@@ -1,0 +1,151 @@
+# LAYOUT STAGES
+# The router runs the flow's Tcl stages; each stage restarts from the database of
+# the one before. A stage reruns when the content of its inputs changes: its .sha
+# stamp is rewritten only when the hash of those files differs.
+
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+LAYOUT_BUILD ?= build
+NUM_CORES ?= 8
+LAYPNR ?= laypnr -threads $(NUM_CORES) -no_splash -exit
+OPENROAD ?= openroad -no_splash -exit
+
+LANE_NETLIST ?= build/synth/rxlane/synth.v
+LANE_SDC ?= sdc/rxlane/flow.sdc
+TOP_NETLIST ?= build/synth/rxfab/synth.v
+TOP_SDC ?= sdc/rxfab/flow.sdc
+
+# An SDC sources its neighbours, so the whole folder counts as its content.
+LANE_SDC_FILES = $(sort $(LANE_SDC) $(wildcard $(dir $(LANE_SDC))*.sdc))
+TOP_SDC_FILES = $(sort $(TOP_SDC) $(wildcard $(dir $(TOP_SDC))*.sdc))
+
+LANE_DIR = $(LAYOUT_BUILD)/rxlane
+TOP_DIR = $(LAYOUT_BUILD)/rxfab
+
+FLOW_COMMON = flow/common/settings.tcl flow/common/read_libs.tcl flow/common/scan_cells.tcl \
+  flow/common/timing_setup.tcl flow/common/netlist_query.tcl
+LANE_SETTINGS = $(FLOW_COMMON) flow/rxlane/settings.tcl
+TOP_SETTINGS = $(FLOW_COMMON) flow/rxfab/settings.tcl
+
+# Hash of the prerequisites' names and content, kept when unchanged
+define content_stamp
+	@mkdir -p $(dir $@)
+	@{ for f in $(sort $(filter-out FORCE,$^)); do echo "$$f"; cat "$$f"; done; } \
+	  | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "inputs changed: $@"; fi
+endef
+
+# stage command: level dir, script, input database, netlist, SDC, block LEF, block Liberty,
+# block scan table, view corner
+define run_stage
+	@mkdir -p $(1)/logs $(1)/reports
+	@echo "laypnr $(2) -> $(1)/logs/$(notdir $(basename $(2)))$(9).log"
+	@cd $(CURDIR) && env FLOW_DIR=flow PLATFORM_DIR=$(PLATFORM_DIR) NUM_CORES=$(NUM_CORES) \
+	  RESULTS_DIR=$(1) REPORTS_DIR=$(1)/reports LOG_DIR=$(1)/logs \
+	  SYNTH_NETLIST_FILES=$(4) SDC_FILE=$(5) STAGE_INPUT=$(3) \
+	  BLOCK_LEF_FILES="$(6)" BLOCK_LIB_FILES="$(7)" BLOCK_SCAN_FILES="$(8)" \
+	  $(if $(filter views,$(notdir $(basename $(2)))),SDC_NO_DRIVERS=1 LIB_CORNER=$(9)) \
+	  $(LAYPNR) -log $(1)/logs/$(notdir $(basename $(2)))$(9).log $(2) > /dev/null \
+	  || { tail -5 $(1)/logs/$(notdir $(basename $(2)))$(9).log; echo "stage failed: $(2)"; exit 1; }
+	@grep -h '^metric:\|^floorplan:' $(1)/logs/$(notdir $(basename $(2)))$(9).log || true
+	$(if $(filter place,$(notdir $(basename $(2)))),$(call overflow_metric,$(1)))
+endef
+
+# The router's congestion table ends with a Total row; its last figure is the overflow.
+define overflow_metric
+	@awk '/Final congestion report/ {table = 1} table && /^Total/ {overflow = $$NF} \
+	  /Tightest area/ {sub(/^.*Tightest area /, ""); tight = $$0} \
+	  END {if (overflow == "") exit 1; print "route_overflow\t" overflow; print "route_tightest\t" tight}' \
+	  $(1)/logs/place.log >> $(1)/reports/3_place.tsv \
+	  || { echo "no congestion table in $(1)/logs/place.log"; exit 1; }
+	@tail -2 $(1)/reports/3_place.tsv
+endef
+
+.PHONY: FORCE floorplan-rxlane pdn-rxlane place-rxlane floorplan-rxfab pdn-rxfab place-rxfab \
+  pictures check-floorplan test-check-floorplan
+
+# LANE
+$(LANE_DIR)/1_floorplan.sha: $(LANE_NETLIST) $(LANE_SDC_FILES) $(LANE_SETTINGS) flow/common/read_netlist.tcl \
+  flow/common/scan_swap.tcl flow/rxlane/pins.tcl flow/rxlane/floorplan.tcl FORCE
+	$(content_stamp)
+$(LANE_DIR)/1_floorplan.odb: $(LANE_DIR)/1_floorplan.sha
+	$(call run_stage,$(LANE_DIR),flow/rxlane/floorplan.tcl,,$(LANE_NETLIST),$(LANE_SDC))
+
+$(LANE_DIR)/2_pdn.sha: $(LANE_DIR)/1_floorplan.sha $(LANE_SETTINGS) flow/common/read_stage.tcl flow/rxlane/pdn.tcl FORCE
+	$(content_stamp)
+$(LANE_DIR)/2_pdn.odb: $(LANE_DIR)/2_pdn.sha $(LANE_DIR)/1_floorplan.odb
+	$(call run_stage,$(LANE_DIR),flow/rxlane/pdn.tcl,$(LANE_DIR)/1_floorplan.odb,,$(LANE_SDC))
+
+$(LANE_DIR)/3_place.sha: $(LANE_DIR)/2_pdn.sha $(LANE_SDC_FILES) $(LANE_SETTINGS) flow/common/read_stage.tcl \
+  flow/common/scan_stitch.tcl flow/common/scan_tree.tcl flow/common/place_reports.tcl flow/rxlane/pins.tcl \
+  flow/rxlane/place.tcl FORCE
+	$(content_stamp)
+$(LANE_DIR)/3_place.odb: $(LANE_DIR)/3_place.sha $(LANE_DIR)/2_pdn.odb
+	$(call run_stage,$(LANE_DIR),flow/rxlane/place.tcl,$(LANE_DIR)/2_pdn.odb,,$(LANE_SDC))
+
+# Timing views of the placed lane, one session a corner
+VIEW_CORNER_slow = SS
+VIEW_CORNER_typical = TT
+VIEW_CORNER_fast = FF
+$(LANE_DIR)/rxlane_%.lib: $(LANE_DIR)/3_place.odb $(LANE_SDC_FILES) $(FLOW_COMMON) flow/rxlane/views.tcl
+	$(call run_stage,$(LANE_DIR),flow/rxlane/views.tcl,$(LANE_DIR)/3_place.odb,,$(LANE_SDC),,,,$(VIEW_CORNER_$*))
+$(LANE_DIR)/rxlane.lef: $(LANE_DIR)/rxlane_slow.lib
+
+floorplan-rxlane: $(LANE_DIR)/1_floorplan.odb
+pdn-rxlane: $(LANE_DIR)/2_pdn.odb
+place-rxlane: $(LANE_DIR)/3_place.odb $(LANE_DIR)/rxlane_slow.lib $(LANE_DIR)/rxlane_typical.lib \
+  $(LANE_DIR)/rxlane_fast.lib
+
+# TOP
+LANE_VIEWS = $(LANE_DIR)/rxlane.lef $(LANE_DIR)/rxlane_slow.lib $(LANE_DIR)/rxlane_scan.tsv
+$(LANE_DIR)/rxlane_scan.tsv: $(LANE_DIR)/3_place.odb
+
+$(TOP_DIR)/1_floorplan.sha: $(TOP_NETLIST) $(TOP_SDC_FILES) $(LANE_VIEWS) $(TOP_SETTINGS) flow/common/read_netlist.tcl \
+  flow/common/scan_swap.tcl flow/rxfab/pins.tcl flow/rxfab/floorplan.tcl FORCE
+	$(content_stamp)
+$(TOP_DIR)/1_floorplan.odb: $(TOP_DIR)/1_floorplan.sha
+	$(call run_stage,$(TOP_DIR),flow/rxfab/floorplan.tcl,,$(TOP_NETLIST),$(TOP_SDC),$(LANE_DIR)/rxlane.lef,$(LANE_DIR)/rxlane_slow.lib)
+
+$(TOP_DIR)/2_pdn.sha: $(TOP_DIR)/1_floorplan.sha $(TOP_SETTINGS) flow/common/read_stage.tcl flow/rxfab/pdn.tcl FORCE
+	$(content_stamp)
+$(TOP_DIR)/2_pdn.odb: $(TOP_DIR)/2_pdn.sha $(TOP_DIR)/1_floorplan.odb
+	$(call run_stage,$(TOP_DIR),flow/rxfab/pdn.tcl,$(TOP_DIR)/1_floorplan.odb,,$(TOP_SDC),,$(LANE_DIR)/rxlane_slow.lib)
+
+$(TOP_DIR)/3_place.sha: $(TOP_DIR)/2_pdn.sha $(TOP_SDC_FILES) $(TOP_SETTINGS) flow/common/read_stage.tcl \
+  flow/common/scan_stitch.tcl flow/common/scan_tree.tcl flow/common/place_reports.tcl flow/rxfab/pins.tcl \
+  flow/rxfab/place.tcl FORCE
+	$(content_stamp)
+$(TOP_DIR)/3_place.odb: $(TOP_DIR)/3_place.sha $(TOP_DIR)/2_pdn.odb
+	$(call run_stage,$(TOP_DIR),flow/rxfab/place.tcl,$(TOP_DIR)/2_pdn.odb,,$(TOP_SDC),,$(LANE_DIR)/rxlane_slow.lib,$(LANE_DIR)/rxlane_scan.tsv)
+
+floorplan-rxfab: $(TOP_DIR)/1_floorplan.odb
+pdn-rxfab: $(TOP_DIR)/2_pdn.odb
+place-rxfab: $(TOP_DIR)/3_place.odb
+
+# PICTURES
+# Drawn by openroad from the placed DEF, which it reads where the router's database
+# can't be. Cells are drawn only down to about 0.27 um a pixel.
+PICTURE_RESOLUTION_rxlane = 0.18
+PICTURE_RESOLUTION_rxfab = 0.27
+
+$(LAYOUT_BUILD)/%/3_place.png: $(LAYOUT_BUILD)/%/3_place.odb scripts/layout_picture.tcl
+	@echo "openroad scripts/layout_picture.tcl -> $@"
+	@cd $(CURDIR) && env QT_QPA_PLATFORM=offscreen FLOW_DIR=flow PLATFORM_DIR=$(PLATFORM_DIR) \
+	  DEF_FILE=$(LAYOUT_BUILD)/$*/3_place.def BLOCK_LEF_FILES="$(if $(filter rxfab,$*),$(LANE_DIR)/rxlane.lef)" \
+	  IMAGE_FILE=$@ IMAGE_RESOLUTION=$(PICTURE_RESOLUTION_$*) \
+	  $(OPENROAD) scripts/layout_picture.tcl > $(LAYOUT_BUILD)/$*/logs/picture.log 2>&1 \
+	  || { echo "picture failed: $(LAYOUT_BUILD)/$*/logs/picture.log"; exit 1; }
+
+runs/%_placed.png: $(LAYOUT_BUILD)/%/3_place.png
+	cp $< $@
+
+pictures: runs/rxlane_placed.png runs/rxfab_placed.png
+
+# FLOORPLAN CHECK
+check-floorplan: $(LANE_DIR)/3_place.odb $(TOP_DIR)/3_place.odb
+	cd $(CURDIR) && env FLOW_DIR=flow PLATFORM_DIR=$(PLATFORM_DIR) LEVEL=rxlane \
+	  DEF_FILE=$(LANE_DIR)/3_place.def $(OPENROAD) scripts/check_floorplan
+	cd $(CURDIR) && env FLOW_DIR=flow PLATFORM_DIR=$(PLATFORM_DIR) LEVEL=rxfab \
+	  BLOCK_LEF_FILES=$(LANE_DIR)/rxlane.lef DEF_FILE=$(TOP_DIR)/3_place.def $(OPENROAD) scripts/check_floorplan
+
+test-check-floorplan:
+	cd $(CURDIR) && tests/cases/check_floorplan/run
