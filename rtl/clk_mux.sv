@@ -1,0 +1,25 @@
+// Static clock select built from library cells so that constraints can name it.
+module clk_mux (
+  input  logic clk0,
+  input  logic clk1,
+  input  logic sel,
+  output logic clk_out
+);
+
+  logic sel_n;
+
+  INVx2_ASAP7_75t_R u_sel_inv (
+    .A (sel),
+    .Y (sel_n)
+  );
+
+  // The select is static, so the AND-OR structure needs no glitch protection.
+  AO22x2_ASAP7_75t_R u_mux (
+    .A1 (clk0),
+    .A2 (sel_n),
+    .B1 (clk1),
+    .B2 (sel),
+    .Y  (clk_out)
+  );
+
+endmodule

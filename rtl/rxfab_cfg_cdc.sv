@@ -1,0 +1,253 @@
+// Held-word crossings of configuration to core_clk and of status to pclk, each under a four-phase handshake.
+module rxfab_cfg_cdc #(
+  parameter int                   CFG_WIDTH    = 358,
+  parameter logic [CFG_WIDTH-1:0] CFG_RESET    = '0,
+  parameter int                   STATUS_WIDTH = 313
+) (
+  // PCLK SIDE
+  input  logic                    pclk,
+  input  logic                    apb_reset_n,         // presetn, synchronised to pclk
+  input  logic                    core_reset_apb_n,    // core_rst_n, synchronised to pclk
+  input  logic                    cfg_write,
+  input  logic [CFG_WIDTH-1:0]    cfg_words,
+  input  logic                    clear_toggle,
+  input  logic                    bist_toggle,
+  output logic                    cfg_busy,
+  output logic                    core_down,
+  output logic [STATUS_WIDTH-1:0] status_words,
+  output logic                    status_loaded,
+  output logic                    status_first,
+
+  // CORE SIDE
+  input  logic                    core_clk,
+  input  logic                    core_reset_n,        // core_rst_n, synchronised to core_clk
+  input  logic                    apb_reset_core_n,    // presetn, synchronised to core_clk
+  output logic [CFG_WIDTH-1:0]    cfg_core,
+  output logic                    cmd_clear,
+  output logic                    cmd_bist_start,
+  input  logic [STATUS_WIDTH-1:0] status_core
+);
+
+  // CONFIGURATION, PCLK SOURCE
+  // The source side is reset by either domain's reset, so that a transfer cut by a reset is
+  // dropped on both sides and the next one carries the full configuration.
+  logic                 cfg_source_reset_n;
+  logic                 cfg_pending_q;
+  logic                 cfg_request_q;
+  logic                 cfg_acknowledge_sync;
+  logic                 cfg_start;
+  logic                 cfg_preset_q;            // first transfer after presetn
+  logic [CFG_WIDTH+2:0] cfg_held_q;
+
+  assign cfg_source_reset_n = apb_reset_n && core_reset_apb_n;
+  assign cfg_start          = cfg_source_reset_n && cfg_pending_q && !cfg_request_q && !cfg_acknowledge_sync;
+
+  always_ff @(posedge pclk) begin
+    if (!cfg_source_reset_n) begin
+      cfg_pending_q <= 1'b1;
+      cfg_request_q <= 1'b0;
+    end else begin
+      cfg_pending_q <= cfg_write || (cfg_pending_q && !cfg_start);
+      if (cfg_start) begin
+        cfg_request_q <= 1'b1;
+      end else if (cfg_acknowledge_sync) begin
+        cfg_request_q <= 1'b0;
+      end
+    end
+  end
+
+  always_ff @(posedge pclk) begin
+    if (!apb_reset_n) begin
+      cfg_preset_q <= 1'b1;
+    end else if (cfg_start) begin
+      cfg_preset_q <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge pclk) begin
+    if (cfg_start) begin
+      cfg_held_q <= {cfg_preset_q, bist_toggle, clear_toggle, cfg_words};
+    end
+  end
+
+  assign cfg_busy = cfg_pending_q || cfg_request_q;
+
+  // CONFIGURATION, CORE DESTINATION
+  // After its own reset the core side waits to see the request low, so a request left over
+  // from before the reset is never taken. The handshake synchronisers take no reset, so
+  // that each side sees the other's real level as soon as its own reset releases.
+  logic cfg_request_sync;
+  logic cfg_armed_q;
+  logic cfg_acknowledge_q;
+  logic cfg_copy;
+  logic cfg_copied_q;
+  logic cfg_first_q;
+  logic preset_taken_q;
+  logic clear_taken_q;
+  logic bist_taken_q;
+  logic clear_seen_q;
+  logic bist_seen_q;
+  logic command_enable;
+
+  cdc_sync #(
+    .WIDTH (1)
+  ) u_cfg_request_sync (
+    .clk (core_clk),
+    .rst (1'b0),
+    .d   (cfg_request_q),
+    .q   (cfg_request_sync)
+  );
+
+  assign cfg_copy = cfg_armed_q && cfg_request_sync && !cfg_acknowledge_q;
+
+  always_ff @(posedge core_clk) begin
+    if (!core_reset_n) begin
+      cfg_armed_q       <= 1'b0;
+      cfg_acknowledge_q <= 1'b0;
+      cfg_copied_q      <= 1'b0;
+    end else begin
+      if (!cfg_request_sync) begin
+        cfg_armed_q <= 1'b1;
+      end
+      if (cfg_copy) begin
+        cfg_acknowledge_q <= 1'b1;
+      end else if (!cfg_request_sync) begin
+        cfg_acknowledge_q <= 1'b0;
+      end
+      cfg_copied_q <= cfg_copy;
+    end
+  end
+
+  // COMMANDS
+  // The toggles are taken with the words and compared a cycle later. The first transfer
+  // after either reset only records them.
+  always_ff @(posedge core_clk) begin
+    if (cfg_copy) begin
+      {preset_taken_q, bist_taken_q, clear_taken_q} <= cfg_held_q[CFG_WIDTH +: 3];
+    end
+  end
+
+  assign command_enable = cfg_copied_q && !cfg_first_q && !preset_taken_q;
+
+  always_ff @(posedge core_clk) begin
+    if (!core_reset_n) begin
+      cfg_first_q    <= 1'b1;
+      clear_seen_q   <= 1'b0;
+      bist_seen_q    <= 1'b0;
+      cmd_clear      <= 1'b0;
+      cmd_bist_start <= 1'b0;
+    end else begin
+      if (cfg_copied_q) begin
+        cfg_first_q  <= 1'b0;
+        clear_seen_q <= clear_taken_q;
+        bist_seen_q  <= bist_taken_q;
+      end
+      cmd_clear      <= command_enable && (clear_taken_q != clear_seen_q);
+      cmd_bist_start <= command_enable && (bist_taken_q != bist_seen_q);
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (!core_reset_n) begin
+      cfg_core <= CFG_RESET;
+    end else if (cfg_copy) begin
+      cfg_core <= cfg_held_q[CFG_WIDTH-1:0];
+    end
+  end
+
+  cdc_sync #(
+    .WIDTH (1)
+  ) u_cfg_acknowledge_sync (
+    .clk (pclk),
+    .rst (1'b0),
+    .d   (cfg_acknowledge_q),
+    .q   (cfg_acknowledge_sync)
+  );
+
+  // STATUS, CORE SOURCE
+  logic                    status_source_reset_n;
+  logic                    status_request_q;
+  logic                    status_acknowledge_sync;
+  logic                    status_start;
+  logic [STATUS_WIDTH-1:0] status_held_q;
+  logic                    status_acknowledge_q;
+
+  assign status_source_reset_n = core_reset_n && apb_reset_core_n;
+  assign status_start          = status_source_reset_n && !status_request_q && !status_acknowledge_sync;
+
+  always_ff @(posedge core_clk) begin
+    if (!status_source_reset_n) begin
+      status_request_q <= 1'b0;
+    end else if (status_start) begin
+      status_request_q <= 1'b1;
+    end else if (status_acknowledge_sync) begin
+      status_request_q <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (status_start) begin
+      status_held_q <= status_core;
+    end
+  end
+
+  cdc_sync #(
+    .WIDTH (1)
+  ) u_status_acknowledge_sync (
+    .clk (core_clk),
+    .rst (1'b0),
+    .d   (status_acknowledge_q),
+    .q   (status_acknowledge_sync)
+  );
+
+  // STATUS, PCLK DESTINATION
+  logic status_request_sync;
+  logic status_capture;
+  logic status_preset_q;                // no capture yet since presetn
+
+  cdc_sync #(
+    .WIDTH (1)
+  ) u_status_request_sync (
+    .clk (pclk),
+    .rst (1'b0),
+    .d   (status_request_q),
+    .q   (status_request_sync)
+  );
+
+  assign status_capture = apb_reset_n && status_request_sync && !status_acknowledge_q;
+
+  always_ff @(posedge pclk) begin
+    if (!apb_reset_n) begin
+      status_acknowledge_q <= 1'b0;
+      status_preset_q      <= 1'b1;
+      status_loaded        <= 1'b0;
+      status_first         <= 1'b0;
+    end else begin
+      if (status_capture) begin
+        status_acknowledge_q <= 1'b1;
+        status_preset_q      <= 1'b0;
+      end else if (!status_request_sync) begin
+        status_acknowledge_q <= 1'b0;
+      end
+      status_loaded <= status_capture;
+      status_first  <= status_preset_q || core_down;
+    end
+  end
+
+  always_ff @(posedge pclk) begin
+    if (status_capture) begin
+      status_words <= status_held_q;
+    end
+  end
+
+  // The core side's request is cleared at the next core edge after core_rst_n asserts, so a
+  // capture made once the synchronised reset has released carries post-reset status.
+  always_ff @(posedge pclk) begin
+    if (!core_reset_apb_n) begin
+      core_down <= 1'b1;
+    end else if (status_capture) begin
+      core_down <= 1'b0;
+    end
+  end
+
+endmodule

@@ -1,0 +1,350 @@
+// APB4 register file on pclk: configuration, status mirrors, commands and interrupt.
+module rxfab_regs
+  import rxfab_pkg::*;
+(
+  input  logic         pclk,
+  input  logic         reset_n,          // presetn, synchronised
+
+  // APB4
+  input  logic         psel,
+  input  logic         penable,
+  input  logic         pwrite,
+  input  logic [11:0]  paddr,
+  input  logic [31:0]  pwdata,
+  input  logic [3:0]   pstrb,
+  output logic [31:0]  prdata,
+  output logic         pslverr,
+  output logic         irq,
+
+  // CONFIGURATION
+  output logic [3:0]   port_mode,
+  output logic [1:0]   port_flip,
+  output logic [15:0]  port_cadence,
+  output logic [15:0]  port_timeout,
+  output logic [7:0]   lane_enable,
+  output logic [15:0]  lane_proto,
+  output logic [39:0]  lane_target,
+  output logic [255:0] lane_marker,
+  output logic         clear_toggle,
+  output logic         bist_toggle,
+  output logic         cfg_write,
+
+  // CROSSING
+  input  logic         cfg_busy,
+  input  logic         core_down,
+  input  logic         status_loaded,
+  input  logic         status_first,
+
+  // STATUS MIRRORS
+  input  logic [5:0]   port_state,
+  input  logic [7:0]   port_lanes_up,
+  input  logic [15:0]  port_realigns,
+  input  logic [15:0]  port_timeouts,
+  input  logic [15:0]  port_overflows,
+  input  logic [15:0]  port_drift_fixes,
+  input  logic         bist_done,
+  input  logic         bist_pass,
+  input  logic         bist_running,
+  input  logic [23:0]  bist_failmap,
+  input  logic [7:0]   lane_lock,
+  input  logic [7:0]   lane_idle,
+  input  logic [7:0]   lane_up,
+  input  logic [63:0]  lane_hdr_errors,
+  input  logic [63:0]  lane_code_errors,
+  input  logic [63:0]  lane_lock_losses
+);
+
+  localparam logic [31:0] ID_VALUE = 32'h4C43_5801;
+
+  // WORD ADDRESSES
+  localparam logic [9:0] ADDRESS_ID           = 10'h000;
+  localparam logic [9:0] ADDRESS_CTRL         = 10'h001;
+  localparam logic [9:0] ADDRESS_IRQ_STATUS   = 10'h002;
+  localparam logic [9:0] ADDRESS_IRQ_ENABLE   = 10'h003;
+  localparam logic [9:0] ADDRESS_PORT0_CFG    = 10'h004;
+  localparam logic [9:0] ADDRESS_PORT1_CFG    = 10'h005;
+  localparam logic [9:0] ADDRESS_PORT0_STATUS = 10'h008;
+  localparam logic [9:0] ADDRESS_PORT1_STATUS = 10'h009;
+  localparam logic [9:0] ADDRESS_PORT0_DRIFT  = 10'h00A;
+  localparam logic [9:0] ADDRESS_PORT1_DRIFT  = 10'h00B;
+  localparam logic [9:0] ADDRESS_BIST_STATUS  = 10'h00C;
+  localparam logic [9:0] ADDRESS_BIST_FAILMAP = 10'h00D;
+
+  // LANE REGISTERS at 0x100 + 0x10 i
+  localparam logic [4:0] LANE_BLOCK         = 5'b00010;
+  localparam logic [1:0] LANE_OFFSET_CFG    = 2'd0;
+  localparam logic [1:0] LANE_OFFSET_MARKER = 2'd1;
+  localparam logic [1:0] LANE_OFFSET_STATUS = 2'd2;
+
+  // APB FRONT
+  // Read data and PSLVERR are registered from the setup phase, and a write is committed in
+  // the cycle after its access phase. Right after presetn the synchroniser still holds the
+  // register bank in reset for two cycles, and the one-cycle delay lets an access made in
+  // the first cycle after the release land. A read whose setup meets a pending commit to
+  // the same register takes the written bytes from the commit.
+  logic        setup;
+  logic        access_q;
+  logic        write_q;
+  logic [9:0]  address_q;
+  logic [31:0] wdata_q;
+  logic [3:0]  strobe_q;
+  logic        commit_q;
+  logic        request_error;
+  logic [31:0] read_data;
+  logic [31:0] read_merged;
+
+  assign setup = psel && !penable;
+
+  always_ff @(posedge pclk) begin
+    access_q <= setup;
+    commit_q <= access_q && psel && penable && write_q && !pslverr;
+    pslverr  <= setup && request_error;
+    prdata   <= (setup && !pwrite && !request_error) ? read_merged : 32'd0;
+  end
+
+  always_ff @(posedge pclk) begin
+    if (setup) begin
+      write_q   <= pwrite;
+      address_q <= paddr[11:2];
+      wdata_q   <= pwdata;
+      strobe_q  <= pstrb;
+    end
+  end
+
+  // WRITE DECODE
+  logic       write_ctrl;
+  logic       write_irq_status;
+  logic       write_irq_enable;
+  logic [1:0] write_port;
+  logic [7:0] write_lane_cfg;
+  logic [7:0] write_lane_marker;
+  logic       commit_lane;
+
+  assign commit_lane      = commit_q && (address_q[9:5] == LANE_BLOCK);
+  assign write_ctrl       = commit_q && (address_q == ADDRESS_CTRL);
+  assign write_irq_status = commit_q && (address_q == ADDRESS_IRQ_STATUS);
+  assign write_irq_enable = commit_q && (address_q == ADDRESS_IRQ_ENABLE);
+  assign write_port[0]    = commit_q && (address_q == ADDRESS_PORT0_CFG);
+  assign write_port[1]    = commit_q && (address_q == ADDRESS_PORT1_CFG);
+
+  for (genvar i = 0; i < 8; i++) begin : g_lane_write
+    assign write_lane_cfg[i]    = commit_lane && (address_q[4:2] == 3'(i)) && (address_q[1:0] == LANE_OFFSET_CFG);
+    assign write_lane_marker[i] = commit_lane && (address_q[4:2] == 3'(i)) && (address_q[1:0] == LANE_OFFSET_MARKER);
+  end
+
+  assign cfg_write = write_ctrl || (|write_port) || (|write_lane_cfg) || (|write_lane_marker);
+
+  // PORT CONFIGURATION
+  for (genvar p = 0; p < 2; p++) begin : g_port
+    always_ff @(posedge pclk) begin
+      if (!reset_n) begin
+        port_mode[2*p +: 2] <= MODE_OFF;
+        port_flip[p]        <= 1'b0;
+      end else if (write_port[p] && strobe_q[0]) begin
+        port_mode[2*p +: 2] <= wdata_q[1:0];
+        port_flip[p]        <= wdata_q[2];
+      end
+    end
+
+    always_ff @(posedge pclk) begin
+      if (!reset_n) begin
+        port_cadence[8*p +: 8] <= 8'd7;
+      end else if (write_port[p] && strobe_q[1]) begin
+        port_cadence[8*p +: 8] <= wdata_q[15:8];
+      end
+    end
+
+    always_ff @(posedge pclk) begin
+      if (!reset_n) begin
+        port_timeout[8*p +: 8] <= 8'd255;
+      end else if (write_port[p] && strobe_q[2]) begin
+        port_timeout[8*p +: 8] <= wdata_q[23:16];
+      end
+    end
+  end
+
+  // LANE CONFIGURATION
+  for (genvar i = 0; i < 8; i++) begin : g_lane
+    always_ff @(posedge pclk) begin
+      if (!reset_n) begin
+        lane_enable[i]        <= 1'b0;
+        lane_proto[2*i +: 2]  <= PROTO_DP128;
+        lane_target[5*i +: 5] <= 5'd8;
+      end else if (write_lane_cfg[i] && strobe_q[0]) begin
+        lane_enable[i]        <= wdata_q[0];
+        lane_proto[2*i +: 2]  <= wdata_q[2:1];
+        lane_target[5*i +: 5] <= wdata_q[7:3];
+      end
+    end
+
+    for (genvar b = 0; b < 4; b++) begin : g_marker_byte
+      always_ff @(posedge pclk) begin
+        if (!reset_n) begin
+          lane_marker[32*i + 8*b +: 8] <= MARKER_RESET[8*b +: 8];
+        end else if (write_lane_marker[i] && strobe_q[b]) begin
+          lane_marker[32*i + 8*b +: 8] <= wdata_q[8*b +: 8];
+        end
+      end
+    end
+  end
+
+  // COMMAND TOGGLES
+  always_ff @(posedge pclk) begin
+    if (!reset_n) begin
+      clear_toggle <= 1'b0;
+      bist_toggle  <= 1'b0;
+    end else if (write_ctrl && strobe_q[0]) begin
+      clear_toggle <= clear_toggle ^ wdata_q[0];
+      bist_toggle  <= bist_toggle ^ wdata_q[1];
+    end
+  end
+
+  // INTERRUPT
+  // Events come from comparing each status transfer with the one before it, except for the
+  // first transfer after either reset.
+  logic [15:0] realigns_last_q;
+  logic        done_last_q;
+  logic [2:0]  irq_event;
+  logic [2:0]  irq_clear;
+  logic [2:0]  irq_status_q;
+  logic [2:0]  irq_status_view;
+  logic [2:0]  irq_enable_q;
+
+  always_ff @(posedge pclk) begin
+    if (status_loaded) begin
+      realigns_last_q <= port_realigns;
+      done_last_q     <= bist_done;
+    end
+  end
+
+  assign irq_event[0] = status_loaded && !status_first && (port_realigns[7:0] != realigns_last_q[7:0]);
+  assign irq_event[1] = status_loaded && !status_first && (port_realigns[15:8] != realigns_last_q[15:8]);
+  assign irq_event[2] = status_loaded && !status_first && bist_done && !done_last_q;
+  assign irq_clear    = (write_irq_status && strobe_q[0]) ? wdata_q[2:0] : 3'b000;
+
+  // An event in the same cycle as a write-one-to-clear wins. The view is the value after
+  // this edge, which the read path takes for IRQ_STATUS.
+  assign irq_status_view = reset_n ? ((irq_status_q & ~irq_clear) | irq_event) : 3'b000;
+
+  always_ff @(posedge pclk) begin
+    irq_status_q <= irq_status_view;
+  end
+
+  always_ff @(posedge pclk) begin
+    if (!reset_n) begin
+      irq_enable_q <= 3'b000;
+    end else if (write_irq_enable && strobe_q[0]) begin
+      irq_enable_q <= wdata_q[2:0];
+    end
+  end
+
+  always_ff @(posedge pclk) begin
+    if (!reset_n) begin
+      irq <= 1'b0;
+    end else begin
+      irq <= |(irq_status_q & irq_enable_q);
+    end
+  end
+
+  // READ AND ERROR DECODE
+  logic [9:0] address;
+  logic [2:0] lane;
+  logic        cfg_busy_view;
+  logic        core_backed;
+  logic        known;
+  logic [31:0] writable;
+  logic [31:0] bypass_mask;
+
+  assign address       = paddr[11:2];
+  assign lane          = paddr[6:4];
+  assign cfg_busy_view = cfg_busy || cfg_write;
+
+  always_comb begin
+    known       = 1'b1;
+    core_backed = 1'b0;
+    writable    = 32'd0;
+    read_data   = 32'd0;
+    if (address[9:5] == LANE_BLOCK) begin
+      case (address[1:0])
+        LANE_OFFSET_CFG: begin
+          writable       = 32'h0000_00FF;
+          read_data[0]   = lane_enable[lane];
+          read_data[2:1] = lane_proto[2*lane +: 2];
+          read_data[7:3] = lane_target[5*lane +: 5];
+        end
+        LANE_OFFSET_MARKER: begin
+          writable  = 32'hFFFF_FFFF;
+          read_data = lane_marker[32*lane +: 32];
+        end
+        LANE_OFFSET_STATUS: begin
+          core_backed      = 1'b1;
+          read_data[0]     = lane_lock[lane];
+          read_data[1]     = lane_idle[lane];
+          read_data[2]     = lane_up[lane];
+          read_data[15:8]  = lane_hdr_errors[8*lane +: 8];
+          read_data[23:16] = lane_code_errors[8*lane +: 8];
+          read_data[31:24] = lane_lock_losses[8*lane +: 8];
+        end
+        default: begin
+          known = 1'b0;
+        end
+      endcase
+    end else begin
+      case (address)
+        ADDRESS_ID: begin
+          read_data = ID_VALUE;
+        end
+        ADDRESS_CTRL: begin
+          core_backed   = 1'b1;
+          read_data[31] = cfg_busy_view;
+        end
+        ADDRESS_IRQ_STATUS: begin
+          read_data[2:0] = irq_status_view;
+        end
+        ADDRESS_IRQ_ENABLE: begin
+          writable       = 32'h0000_0007;
+          read_data[2:0] = irq_enable_q;
+        end
+        ADDRESS_PORT0_CFG, ADDRESS_PORT1_CFG: begin
+          writable         = 32'h00FF_FF07;
+          read_data[1:0]   = port_mode[2*address[0] +: 2];
+          read_data[2]     = port_flip[address[0]];
+          read_data[15:8]  = port_cadence[8*address[0] +: 8];
+          read_data[23:16] = port_timeout[8*address[0] +: 8];
+        end
+        ADDRESS_PORT0_STATUS, ADDRESS_PORT1_STATUS: begin
+          core_backed      = 1'b1;
+          read_data[2:0]   = port_state[3*address[0] +: 3];
+          read_data[7:4]   = port_lanes_up[4*address[0] +: 4];
+          read_data[15:8]  = port_realigns[8*address[0] +: 8];
+          read_data[23:16] = port_timeouts[8*address[0] +: 8];
+          read_data[31:24] = port_overflows[8*address[0] +: 8];
+        end
+        ADDRESS_PORT0_DRIFT, ADDRESS_PORT1_DRIFT: begin
+          core_backed    = 1'b1;
+          read_data[7:0] = port_drift_fixes[8*address[0] +: 8];
+        end
+        ADDRESS_BIST_STATUS: begin
+          core_backed    = 1'b1;
+          read_data[0]   = bist_done;
+          read_data[1]   = bist_pass;
+          read_data[2]   = bist_running;
+        end
+        ADDRESS_BIST_FAILMAP: begin
+          core_backed     = 1'b1;
+          read_data[23:0] = bist_failmap;
+        end
+        default: begin
+          known = 1'b0;
+        end
+      endcase
+    end
+  end
+
+  assign request_error = !known || (core_backed && core_down);
+
+  // READ BYPASS
+  assign bypass_mask = (reset_n && commit_q && address_q == address) ? (writable & {{8{strobe_q[3]}}, {8{strobe_q[2]}}, {8{strobe_q[1]}}, {8{strobe_q[0]}}}) : 32'd0;
+  assign read_merged = (read_data & ~bypass_mask) | (wdata_q & bypass_mask);
+
+endmodule
