@@ -1,0 +1,7 @@
+.DEFAULT_GOAL := place
+
+include tools/synth.mk
+include tools/layout.mk
+
+.PHONY: place
+place: place-rxlane place-rxfab pictures

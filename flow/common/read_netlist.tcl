@@ -1,0 +1,13 @@
+read_lef $TECH_LEF
+foreach lef [concat $SC_LEF_FILES $MACRO_LEF_FILES] {
+  read_lef $lef
+}
+foreach lef $::env(BLOCK_LEF_FILES) {
+  read_lef $lef
+}
+source $::env(FLOW_DIR)/common/read_libs.tcl
+foreach lib $::env(BLOCK_LIB_FILES) {
+  read_liberty $lib
+}
+read_verilog $::env(SYNTH_NETLIST_FILES)
+link_design $DESIGN_NAME

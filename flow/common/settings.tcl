@@ -1,0 +1,50 @@
+# KIT
+set PLATFORM_DIR $::env(PLATFORM_DIR)
+set TECH_LEF $PLATFORM_DIR/lef/asap7_tech_1x_201209.lef
+set SC_LEF_FILES [list \
+  $PLATFORM_DIR/lef/asap7sc7p5t_28_R_1x_220121a.lef \
+  $PLATFORM_DIR/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+  $PLATFORM_DIR/lef/asap7sc7p5t_28_SL_1x_220121a.lef]
+set MACRO_LEF_FILES [list $PLATFORM_DIR/lef/fakeregfile_32x46.lef]
+
+# Cell libraries come first, because the first Liberty read sets the SDC's units (ps, fF).
+# The stages run at the slow corner; the lane's views are also written at TT and FF.
+set LIB_CORNER [expr {[info exists ::env(LIB_CORNER)] ? $::env(LIB_CORNER) : "SS"}]
+set LIB_DIR $PLATFORM_DIR/lib/NLDM
+set LIB_FILES {}
+foreach vt {RVT LVT SLVT} {
+  foreach group {AO_%_@_nldm_211120.lib.gz INVBUF_%_@_nldm_220122.lib.gz OA_%_@_nldm_211120.lib.gz
+                 SEQ_%_@_nldm_220123.lib SIMPLE_%_@_nldm_211120.lib.gz} {
+    lappend LIB_FILES $LIB_DIR/asap7sc7p5t_[string map [list % $vt @ $LIB_CORNER] $group]
+  }
+}
+set MACRO_LIB_FILES [list $LIB_DIR/fakeregfile_32x46.lib]
+
+set PLACE_SITE asap7sc7p5t
+set ROW_HEIGHT 0.270
+set SITE_WIDTH 0.054
+set TRACKS_TCL $PLATFORM_DIR/openRoad/make_tracks.tcl
+set SET_RC_TCL $PLATFORM_DIR/setRC.tcl
+set DONT_USE_CELLS {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQx4*}
+set REPAIR_DONT_USE {*_ASAP7_75t_SL}
+
+# TAPS
+set TAP_CELL_NAME TAPCELL_ASAP7_75t_R
+set TAP_DISTANCE 25
+
+# BONDING LOOP
+set CORE_SETUP_UNCERTAINTY 28.0   ;# ps, taken off the core period before the loop's legs
+
+# SCAN CELLS
+set SCAN_BUFFER_CELL BUFx4_ASAP7_75t_R
+set SCAN_OUTPUT_BUFFER_CELL BUFx2_ASAP7_75t_R
+set SCAN_INVERTER_CELL INVx2_ASAP7_75t_R
+set LOCKUP_CELL DLLx1_ASAP7_75t_R
+set SCAN_TREE_FANOUT 12
+set SYNC_FIRST_PATTERN {*sync_meta*}   ;# first stage of the synchroniser wrappers
+
+# CLOCK WIRES
+set CLOCK_WIRE_LAYER M5
+
+# MACROS
+set MACRO_MASTERS {fakeregfile_32x46}

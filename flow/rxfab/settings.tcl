@@ -1,0 +1,55 @@
+set DESIGN_NAME rxfab
+
+# FLOORPLAN
+set LANE_MASTER rxlane
+set LANE_CLOCK_PORT rx_clk          ;# lane pin whose top port names the lane
+set LANES_PER_PORT 4
+set LANE_CHANNEL 4.0                ;# between lanes of one port
+set PORT_CHANNEL 10.0               ;# between the two port groups
+set MAX_CHANNEL 10.0
+set PHY_STRIP 10.0                  ;# south die edge to the lanes
+set SIDE_STRIP 6.0                  ;# west and east die edges to the outer lanes
+set CORE_MARGIN 1.08
+set BAND_UTILIZATION 0.40           ;# top cells and scan growth over the band above the lanes
+set BAND_MIN 12.0
+set LANE_HALO_X 5.0                 ;# no rows beside the lanes: channels and side strips carry wires only
+set LANE_HALO_Y 0.54
+set DIE_STEP 0.54
+
+# PINS
+set PIN_LAYER_VERTICAL M3
+set PIN_LAYER_HORIZONTAL M4
+set CENTRE_PIN_SPAN 60.0            ;# APB, core and test pins around the die's centre line
+set CENTRE_PINS {core_clk core_rst_n pclk presetn apb_* scan_* mbist_mode}
+set PHY_BUFFER_CELL BUFx4_ASAP7_75t_R
+
+# ROUTING
+set MIN_ROUTING_LAYER M2
+set MAX_ROUTING_LAYER M7
+
+# PDN
+set RAIL_WIDTH 0.018
+set M5_STRAP_WIDTH 0.12
+set M5_STRAP_SPACING 0.072
+set M5_STRAP_PITCH 5.4
+set M5_STRAP_OFFSET 0.300
+set M6_STRAP_WIDTH 0.288
+set M6_STRAP_SPACING 0.096
+set M6_STRAP_PITCH 5.4
+set M6_STRAP_OFFSET 0.513
+set M7_STRAP_WIDTH 0.544
+set M7_STRAP_PITCH 10.8
+set M7_STRAP_OFFSET 2.0
+set MESH_STRAP_WIDTH 1.6            ;# M8 and M9
+set MESH_STRAP_SPACING 2.0
+set MESH_PITCH 25.0
+set BUMP_PITCH 50.0
+set M6_M7_CUT_PITCH {0.34 0.08}
+set M8_M9_CUT_PITCH 0.114
+
+# PLACE
+set PLACE_DENSITY 0.55
+set SCAN_CHAINS 16
+set SCAN_DOMAINS {core_clk pclk rx_clk_0 rx_clk_1 rx_clk_2 rx_clk_3 rx_clk_4 rx_clk_5 rx_clk_6 rx_clk_7}
+set BOND_FLAG_PINS {mk_flag lvl_low lvl_high ofl_warn rd_short rd_err}
+set BOND_CONTROL_PINS {rd_slot bond_hold bond_flush sk_add sk_drop}

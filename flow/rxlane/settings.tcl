@@ -1,0 +1,47 @@
+set DESIGN_NAME rxlane
+
+# FLOORPLAN
+set CORE_UTILIZATION 0.48       ;# cells, scan growth and macros over the core
+set DIE_ASPECT 2.0              ;# height over width
+set CORE_MARGIN 1.08
+set DIE_STEP 0.54               ;# die width snaps up to this
+set MACRO_HALO_X 1.08
+set MACRO_HALO_Y 0.54
+set MACRO_ROW_FRACTION [expr {2.0 / 3.0}]   ;# south edge of the macro row, over the die height
+set MACRO_ORIENT MX             ;# pins west, read data north
+set MACRO_ORIENT_FACING_EAST R180   ;# pins east, read data north
+set MACRO_CHANNEL_MIN 8.0
+set PIN_CHANNEL_DEPTH 4.0       ;# partial blockage along each macro pin edge
+set PIN_CHANNEL_DENSITY 50
+set FLAG_BAND_DEPTH 20.0        ;# bonding flag registers, rd_en and read pointer
+set FLAG_REGISTER_PORTS {mk_flag lvl_low}
+set FLAG_BAND_MARGIN 4.0         ;# held registers lie this far inside the band
+
+# PINS
+set PIN_LAYER_VERTICAL M3
+set PIN_LAYER_HORIZONTAL M4
+set SOUTH_PINS {rx_clk rx_rst_n phy_rxdata* phy_rxelecidle}
+set BOND_FLAG_PORTS {mk_flag lvl_low lvl_high ofl_warn rd_short rd_err}
+set BOND_CONTROL_PORTS {rd_slot bond_hold bond_flush sk_add sk_drop}
+set BOND_PIN_SPAN 6.0           ;# bonding pins around the middle of the north edge
+
+# ROUTING
+set MIN_ROUTING_LAYER M2
+set MAX_ROUTING_LAYER M6
+
+# PDN
+set PDN_PIN_LAYER M6
+set RAIL_WIDTH 0.018
+set M5_STRAP_WIDTH 0.12
+set M5_STRAP_SPACING 0.072
+set M5_STRAP_PITCH 5.4
+set M5_STRAP_OFFSET 0.300
+set M6_STRAP_WIDTH 0.288
+set M6_STRAP_SPACING 0.096
+set M6_STRAP_PITCH 5.4
+set M6_STRAP_OFFSET 0.513
+
+# PLACE
+set PLACE_DENSITY 0.60
+set SCAN_SEGMENTS 8
+set SCAN_DOMAINS {rx_clk core_clk}

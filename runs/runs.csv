@@ -1,0 +1,5 @@
+run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2
+rxlane_place_1,rxlane,floorplan (stopped),,,,,,3280.5
+rxlane_place_2,rxlane,place,-169.9,-315.0,-10.0,0,,3280.5
+rxlane_place_3,rxlane,place,-168.7,-313.0,-10.0,0,,3280.5
+rxfab_place_1,rxfab,place,-192.4,-2158.8,-122.9,0,,42007.9
