@@ -223,8 +223,10 @@ answers PSLVERR while core clock logic is in reset (see Races below).
 Status fields show the core side's values as of the last status transfer, a few ``pclk``
 cycles old. Configuration takes effect in the core side when the transfer completes
 (``CFG_BUSY`` back to 0). An interrupt bit is set when a status transfer shows a changed
-``REALIGNS`` count of the port, or ``DONE`` rising, but not on the first transfer after
-either reset.
+``REALIGNS`` count of the port (a ``CLEAR`` that zeroes a count sets it too), or ``DONE``
+rising, but not on the first transfer after either reset. The core side acts on no command
+in the first transfer after either reset, so a reset never issues a stray ``CLEAR`` or
+``BIST_START``.
 
 Lane partition pins
 -------------------

@@ -105,9 +105,11 @@ first of the word on the line.
   block is one unit (four SKP or SKIP symbols). In DisplayPort modes these are ordinary
   control blocks.
 
-The transmitter sends an alignment marker on every lane of a port at the same time. In USB
-modes the marker period must lie between 40 and 160 blocks, and every marker period must
-hold at least one SKP block.
+The transmitter sends an alignment marker on every lane of a port at the same time. The
+marker period must be at least 40 entries in every mode, and in USB modes at most 160 blocks,
+with at least one SKP block in every marker period. The lower bound matters after a flush:
+lanes that restart on different markers then overflow the hold (28 entries), and the port
+retries, where a short period would let them bond one period apart.
 
 8b/10b symbols
 ~~~~~~~~~~~~~~
@@ -116,7 +118,7 @@ In 8b/10b mode a 40-bit word holds four 10-bit code groups. Code group bit 0 (``
 on the line, in the order abcdeifghj. The decoder gives for each code group a 9-bit symbol
 (bit 8 is the K flag, bits 7:0 the byte) and keeps the running disparity. The alignment
 marker is the comma K28.5 (``K_BC``). The transmitter must send a marker every 12 x m symbols
-(m at least 4) on every lane of the port at the same time.
+(m at least 40) on every lane of the port at the same time.
 
 A code group that is not in the code table, or whose disparity is wrong, is a code error. It
 decodes to K30.7 (9'h1FE) and the running disparity is taken from the received code group.
@@ -168,8 +170,9 @@ A lock loss counts in the lane's ``LOCK_LOSSES``. Entries are written only in LO
 lock, and after every flush, writing starts with a marker: the marker that completed VERIFY,
 or the next marker after the flush. A flush does not change the alignment state.
 
-**Gearbox.** In 128b/132b modes a 172-bit holding register takes one aligned word a cycle and
-gives a block when 132 bits are present (33 words give 10 blocks). The block framing starts
+**Gearbox.** In 128b/132b modes a holding register takes one aligned word a cycle and gives
+a block when 132 bits are present (33 words give 10 blocks). The fill before a word is added
+is a multiple of 4 bits and at most 128, so 168 bits suffice. The block framing starts
 at bit 0 of the word in which the aligner found the pattern.
 
 **8b/10b packing.** In 8b/10b mode three words (twelve symbols) form one entry. Entries start
@@ -343,6 +346,9 @@ One controller per port on ``core_clk``.
    * - TRACK
      - slots, rate matching, output
      - to FLUSH on a realignment cause
+   * - any but OFF
+     - a change of ``MODE`` or ``FLIP``
+     - to FLUSH, or to OFF when the new mode is off (not counted)
 
 N is the port's ``CADENCE`` (values below 7 act as 7). The slot counter issues ``rd_slot`` to
 every active lane of the port in the same cycle. Data read in ALIGN is discarded.
