@@ -2,6 +2,7 @@
 
 include tools/synth.mk
 include tools/layout.mk
+include tools/equiv.mk
 
 .PHONY: place
 place: place-rxlane place-rxfab pictures
