@@ -233,7 +233,9 @@ are registered:
 
 - ``mk_flag``: the entry at the FIFO head is a marker;
 - ``lvl_low``: bonded and occupancy below T;
-- ``lvl_high``: bonded and occupancy above T + ``cfg_drift``;
+- ``lvl_high``: bonded and occupancy above T + ``cfg_drift`` + 1. The extra entry covers the
+  arrival jitter, because blocks arrive 6 or 8 core cycles apart and one slot can see two
+  writes;
 - ``ofl_warn``: occupancy at least 28.
 
 **Read control.** The FIFO read enable is the register ``rd_en``. Its next value is
@@ -457,7 +459,9 @@ transfer of its domain at once and drives synchronous resets in the logic.
    * - ``core_rst_n``
      - Every core-side register of the lanes and the top resets, the FIFOs are flushed,
        the outputs drop valid, and the recovered sides keep alignment. Registers on ``pclk``
-       keep their contents and are reloaded into the core side after the release.
+       keep their contents and are reloaded into the core side after the release. The core
+       side's copy of the configuration is reset by ``presetn`` alone (synchronised into
+       ``core_clk``), so the lanes stay enabled through a core reset.
    * - ``presetn``
      - The register file returns to its reset values (ports and lanes off), and the APB port
        accepts nothing while it is held. After the release the core side loads the reset

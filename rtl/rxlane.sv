@@ -300,8 +300,10 @@ module rxlane
 
   // ASSERTIONS
   // Every entry read reaches the lane output register with its first word three cycles
-  // after its read enable, and no first word appears otherwise.
+  // after its read enable, and no first word appears otherwise. A core reset in between
+  // drops the entry.
   first_word_latency : assert property (@(posedge core_gated_clk) disable iff (core_rst)
+    $past(core_rst) || $past(core_rst, 2) || $past(core_rst, 3) ||
     $past(rd_en && !mbist_mode, 3) == (lo_valid && lo_data[32]));
 
 endmodule

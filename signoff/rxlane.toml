@@ -142,7 +142,7 @@ reason = "BIST write commands pass the mode multiplexer only while mbist_mode mo
 
 [[crossing]]
 scheme = "other"
-from = ["u_fifo.flush_extend", "u_fifo.u_sync_flush_request.sync_out", "u_fifo.u_sync_read_pointer.sync_out", "u_fifo.write_bin", "u_rx.u_framer.wr_en"]
+from = ["u_fifo.flush_hold", "u_fifo.u_sync_flush_request.sync_out", "u_fifo.u_sync_read_pointer.sync_out", "u_fifo.write_bin", "u_rx.u_framer.wr_en"]
 modes = ["mbist"]
 reason = "functional write commands are held out by the mode multiplexer while mbist_mode moves the write clock to core_clk"
 
