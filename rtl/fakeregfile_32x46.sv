@@ -11,6 +11,17 @@ module fakeregfile_32x46 (
   input  logic        wclk
 );
 
+  // ACCESS COUNT
+  initial sram_activity_pkg::macros++;
+
+  always @(posedge rclk)
+    if (ren_in === 1'b1)
+      sram_activity_pkg::enabled_edges++;
+
+  always @(posedge wclk)
+    if (wen_in === 1'b1)
+      sram_activity_pkg::enabled_edges++;
+
   // A read edge that comes within this window after a write edge to the same entry, or a
   // write edge within it after a read, returns X on the written bits. The macro has no
   // bypass and its Liberty gives no read-after-write timing, so such a read is undefined.

@@ -19,7 +19,23 @@ module rst_sync (
     end
   end
 
-  // Scan takes the raw reset so that the tester controls it directly.
-  assign rst_n_out = scan_mode ? rst_n_in : sync_out;
+  // SCAN BYPASS
+  // Scan takes the raw reset so that the tester controls it directly. The select is built
+  // from library cells, because a synthesized mux can keep a consensus term that passes the
+  // raw reset in functional mode.
+  logic scan_mode_n;
+
+  INVx2_ASAP7_75t_R u_scan_inv (
+    .A (scan_mode),
+    .Y (scan_mode_n)
+  );
+
+  AO22x2_ASAP7_75t_R u_bypass (
+    .A1 (sync_out),
+    .A2 (scan_mode_n),
+    .B1 (rst_n_in),
+    .B2 (scan_mode),
+    .Y  (rst_n_out)
+  );
 
 endmodule

@@ -147,8 +147,10 @@ module rxfab_cfg_cdc #(
     end
   end
 
+  // The copy is reset by presetn alone, so the lanes stay enabled and keep alignment through
+  // core_rst_n. A core reset blocks cfg_copy until the first transfer after its release.
   always_ff @(posedge core_clk) begin
-    if (!core_reset_n) begin
+    if (!apb_reset_core_n) begin
       cfg_core <= CFG_RESET;
     end else if (cfg_copy) begin
       cfg_core <= cfg_held_q[CFG_WIDTH-1:0];

@@ -98,7 +98,10 @@ module rxlane_track (
 
   assign bonded_next = !flushing && (bonded || release_read);
   assign target_next = release_read ? target_capture : target;
-  assign high_limit = {2'b00, target_next} + {5'd0, cfg_drift};
+
+  // The high limit sits one entry above the drift window. Blocks arrive 6 or 8 core cycles
+  // apart, so a slot can see two writes, and that jitter alone must not realign the port.
+  assign high_limit = {2'b00, target_next} + {5'd0, cfg_drift} + 7'd1;
 
   always_ff @(posedge clk) begin
     if (rst) begin
