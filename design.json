@@ -135,7 +135,6 @@
   "bench": {
     "top": "rxfab_tb",
     "files": [
-      "model/sram_activity_pkg.sv",
       "model/lane_model_pkg.sv",
       "model/scoreboard_pkg.sv",
       "tb/rxfab_tb.sv"
@@ -158,7 +157,8 @@
       "+test=resets",
       "+test=protocol",
       "+test=bist"
-    ]
+    ],
+    "timescale": "1ns/1ps"
   },
   "spec": "doc/specification.rst",
   "model": "model/lane_model_pkg.sv",

@@ -55,7 +55,6 @@
       "rtl/rxfab_mux.sv",
       "rtl/rxfab_bist.sv",
       "rtl/rxfab.sv",
-      "model/sram_activity_pkg.sv",
       "model/lane_model_pkg.sv",
       "model/scoreboard_pkg.sv",
       "tb/rxfab_tb.sv"
@@ -79,7 +78,8 @@
       "+test=resets",
       "+test=protocol",
       "+test=bist"
-    ]
+    ],
+    "timescale": "1ns/1ps"
   },
   "spec": "doc/specification.rst",
   "model": "model/lane_model_pkg.sv",

@@ -26,6 +26,13 @@ sdc = ["sdc/rxfab/shift.sdc"]
 name = "mbist"
 sdc = ["sdc/rxfab/mbist.sdc"]
 
+# POWER
+# The bumps, VDD and VSS alternating at 50 um over the die, land on the M9 mesh at these
+# points (the floorplan's bump list for the 370.44 x 113.40 um die).
+[power]
+sources.VDD = [["M9", 33.420, 31.700], ["M9", 83.420, 81.700], ["M9", 133.420, 31.700], ["M9", 183.420, 81.700], ["M9", 233.420, 31.700], ["M9", 283.420, 81.700], ["M9", 333.420, 31.700]]
+sources.VSS = [["M9", 37.020, 81.700], ["M9", 87.020, 31.700], ["M9", 137.020, 81.700], ["M9", 187.020, 31.700], ["M9", 237.020, 81.700], ["M9", 287.020, 31.700], ["M9", 337.020, 81.700]]
+
 # MACROS
 [[macro]]
 name = "rxlane"
@@ -38,7 +45,7 @@ lib = { slow = "$lane_slow", typical = "$lane_typical", fast = "$lane_fast" }
 name = "fakeregfile_32x46"
 lef = "$FLOW_HOME/platforms/asap7/lef/fakeregfile_32x46.lef"
 lib = { typical = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeregfile_32x46.lib" }
-model = ["rtl/fakeregfile_32x46.sv"]
+model = ["model/fakeregfile_32x46.sv"]
 
 # PORT BUDGETS
 # The specification's budgets hold in scan shift too.

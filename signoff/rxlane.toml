@@ -19,13 +19,19 @@ sdc = ["sdc/rxlane/shift.sdc"]
 name = "mbist"
 sdc = ["sdc/rxlane/mbist.sdc"]
 
+# POWER
+# The register file's Liberty is a stand-in model that draws about 4.3 mW a macro in the
+# workload. Its IR load is the specification's 0.6 mW a macro at full access instead.
+[power]
+macro_mw.fakeregfile_32x46 = 0.6
+
 # MACROS
 # The kit ships the register file with a typical view only, and a model with the wrong ports.
 [[macro]]
 name = "fakeregfile_32x46"
 lef = "$FLOW_HOME/platforms/asap7/lef/fakeregfile_32x46.lef"
 lib = { typical = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeregfile_32x46.lib" }
-model = ["rtl/fakeregfile_32x46.sv"]
+model = ["model/fakeregfile_32x46.sv"]
 
 # PORT BUDGETS
 # The lane's share of the top's budgets, the same in every mode.

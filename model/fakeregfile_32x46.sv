@@ -1,4 +1,11 @@
 // Simulation model of the 32x46 register file macro with masked writes.
+package sram_activity_pkg;
+
+  int unsigned     macros = 0;          // macro model instances, counted at time zero
+  longint unsigned enabled_edges = 0;   // macro clock edges with the read or write enable high
+
+endpackage
+
 module fakeregfile_32x46 (
   output logic [45:0] rdata_out,
   input  logic [4:0]  raddr_in,

@@ -1,0 +1,649 @@
+// WORKLOAD
+// All eight lanes at DisplayPort UHBR20. The measuring window gives the throughput figure
+// and the activity for power. +inject puts one known fault on lane 1, so that the
+// scoreboard can be seen to fail.
+task automatic test_workload();
+  int           none [4] = '{0, 0, 0, 0};
+  int           skewed [4] = '{0, 1, 0, 1};
+  real          from_ns;
+  real          to_ns;
+  real          worst;
+  real          per_block;
+  longint       blocks;
+  longint       allowed;
+  longint       edges_from;
+  longint       cycles_from;
+
+  watchdog_ns = 9000.0;
+  power_on_reset();
+  bring_up_port(0, MODE_DP, PROTO_DP128, 0, 7, 40, none);
+  bring_up_port(1, MODE_DP, PROTO_DP128, 1, 7, 40, skewed);
+  if (inject == "misalign")
+    tx[1].marker_offset = 1;
+  wait_port_state(0, TRACK, 3000.0);
+  wait_port_state(1, TRACK, 3000.0);
+  snapshot_lanes(8'hFF);
+  if (inject == "corrupt")
+    tx[1].corrupt_next = 1;
+  if (inject == "drop")
+    tx[1].lose_next = 1;
+
+  #1000;
+  ports[0].open_window(core_cycles);
+  ports[1].open_window(core_cycles);
+  from_ns     = $realtime;
+  edges_from  = sram_activity_pkg::enabled_edges;
+  cycles_from = core_cycles;
+  #4500;
+  to_ns = $realtime;
+
+  worst = 0.0;
+  for (int p = 0; p < 2; p++) begin
+    per_block = ports[p].worst_cycles_per_block();
+    if (per_block > worst)
+      worst = per_block;
+  end
+  $display("FIGURE core_cycles_per_block %0.4f", worst);
+  $display("FIGURE workload_from_ns %0.1f", from_ns);
+  $display("FIGURE workload_to_ns %0.1f", to_ns);
+  $display("workload SRAM enable duty %0.2f%%",
+           100.0 * real'(sram_activity_pkg::enabled_edges - edges_from) / (24.0 * real'(core_cycles - cycles_from)));
+
+  // Slots skipped only as often as the input rate falls short of the read rate
+  for (int p = 0; p < 2; p++) begin
+    blocks  = ports[p].starts[ports[p].first_active()];
+    allowed = longint'($ceil(real'(blocks) * (arrival_cycles(4 * p) - 7.0) / 7.0)) + 1;
+    $display("port %0d: %0d blocks a lane, %0d slots skipped (at most %0d)", p, blocks,
+             ports[p].skipped_slots, allowed);
+    check(blocks >= 550, $sformatf("port %0d delivered %0d blocks in the window", p, blocks));
+    check(ports[p].skipped_slots <= allowed, $sformatf("port %0d skipped %0d slots", p, ports[p].skipped_slots));
+    check(outstanding(p) <= 40, $sformatf("port %0d left %0d entries undelivered", p, outstanding(p)));
+    check(core_cycles - ports[p].last_valid_cycle < 20, $sformatf("port %0d stopped delivering", p));
+    expect_port(p, TRACK, 4'hF, 0);
+    check_fill(p, 8);
+  end
+  expect_lanes_clean(8'hFF);
+  check(sram_activity_pkg::macros == 24,
+        $sformatf("%0d macro models count SRAM activity, expected 24", sram_activity_pkg::macros));
+  check(sram_activity_pkg::enabled_edges > edges_from, "no SRAM access counted under full load");
+endtask
+
+// IDLE
+// Port 0 runs USB4 and port 1 DisplayPort until every link enters electrical idle with its
+// recovered clock running. The SRAM enable duty is measured once the lanes have closed.
+task automatic test_idle();
+  int           none [4] = '{0, 0, 0, 0};
+  longint       edges_from;
+  longint       cycles_from;
+  real          duty;
+  real          from_ns;
+  port_status_t status;
+  lane_status_t lane;
+
+  watchdog_ns = 9000.0;
+  power_on_reset();
+  bring_up_port(0, MODE_USB4, PROTO_USB4, 0, 7, 40, none);
+  bring_up_port(1, MODE_DP, PROTO_DP128, 0, 7, 40, none);
+  wait_port_state(0, TRACK, 3000.0);
+  wait_port_state(1, TRACK, 3000.0);
+  #1000;
+  check(fewest_entries(0) > 50 && fewest_entries(1) > 50, "no traffic before electrical idle");
+
+  foreach (tx[i])
+    if (tx[i] != null)
+      tx[i].idle = 1;
+  phy_rxelecidle = '1;
+  set_resync(0, 1);
+  set_resync(1, 1);
+  #400;
+  ports[0].quiet = 1;
+  ports[1].quiet = 1;
+  #600;
+
+  from_ns     = $realtime;
+  edges_from  = sram_activity_pkg::enabled_edges;
+  cycles_from = core_cycles;
+  #2000;
+  duty = 100.0 * real'(sram_activity_pkg::enabled_edges - edges_from) / (24.0 * real'(core_cycles - cycles_from));
+  check(sram_activity_pkg::macros == 24,
+        $sformatf("%0d macro models count SRAM activity, expected 24", sram_activity_pkg::macros));
+  $display("idle window %0.1f ns to %0.1f ns", from_ns, $realtime);
+  $display("FIGURE idle_sram_duty_pct %0.3f", duty);
+
+  for (int p = 0; p < 2; p++) begin
+    read_port_status(p, status);
+    check(status.state == WAIT && status.lanes_up == 0 && status.realigns == 1,
+          $sformatf("port %0d in idle: state %0d LANES_UP %h REALIGNS %0d", p, status.state,
+                    status.lanes_up, status.realigns));
+  end
+  foreach (tx[i])
+    if (tx[i] != null) begin
+      read_lane_status(i, lane);
+      check(lane.idle && !lane.up && !lane.lock,
+            $sformatf("lane %0d in idle: LOCK %b IDLE %b UP %b", i, lane.lock, lane.idle, lane.up));
+    end
+
+  // Wake-up
+  foreach (tx[i])
+    if (tx[i] != null) begin
+      tx[i].idle        = 0;
+      phy_rxelecidle[i] = 0;
+    end
+  ports[0].quiet = 0;
+  ports[1].quiet = 0;
+  wait_port_state(0, TRACK, 3000.0);
+  wait_port_state(1, TRACK, 3000.0);
+  #1000;
+  for (int p = 0; p < 2; p++) begin
+    check(core_cycles - ports[p].last_valid_cycle < 50, $sformatf("port %0d did not resume after idle", p));
+    expect_port(p, TRACK, p == 0 ? 4'h3 : 4'hF, 1);
+  end
+endtask
+
+// PARTIAL
+// One USB 3.2 Gen 2 lane a port at 10 Gbps (250 MHz), read every 14 core cycles. The other
+// six lanes are off with their recovered clocks running.
+task automatic test_partial();
+  int  none [4] = '{0, 0, 0, 0};
+  real from_ns;
+
+  watchdog_ns = 9000.0;
+  set_recovered_clocks(8'hFF, 4.0);
+  power_on_reset();
+  bring_up_port(0, MODE_USB32, PROTO_USB32, 0, 14, 40, none);
+  bring_up_port(1, MODE_USB32, PROTO_USB32, 1, 14, 40, none);
+  wait_port_state(0, TRACK, 4000.0);
+  wait_port_state(1, TRACK, 4000.0);
+  snapshot_lanes(8'h81);
+  #1000;
+  from_ns = $realtime;
+  #3000;
+  $display("partial window %0.1f ns to %0.1f ns", from_ns, $realtime);
+  for (int p = 0; p < 2; p++) begin
+    check(fewest_entries(p) >= 250, $sformatf("port %0d delivered %0d entries", p, fewest_entries(p)));
+    check(outstanding(p) <= 40, $sformatf("port %0d left %0d entries undelivered", p, outstanding(p)));
+    expect_port(p, TRACK, p == 0 ? 4'h1 : 4'h8, 0);
+    check_fill(p, 8);
+  end
+  expect_lanes_clean(8'h81);
+endtask
+
+// SKP ADD AND DROP
+// Port 0 runs USB4 on two lanes, port 1 USB 3.2 on one. For adds the recovered clocks are
+// slow (-2000 and -5000 ppm), so reads at cadence 7 and 14 outrun arrivals. A drop needs
+// arrivals faster than reads, which no whole cadence gives at the nominal rates, so the
+// recovered clocks run fast instead (+6000 and +8000 ppm).
+task automatic test_skp(bit drops);
+  int           none [4] = '{0, 0, 0, 0};
+  real          usb4_ppm;
+  real          usb32_ppm;
+  realtime      deadline;
+  bit [7:0]     lanes;
+
+  watchdog_ns = 16000.0;
+  usb4_ppm  = drops ? 6000.0 : -2000.0;
+  usb32_ppm = drops ? 8000.0 : -5000.0;
+  lanes     = drops ? 8'h8C : 8'h13;
+  set_recovered_clocks(8'h0F, 2.0 / (1.0 + usb4_ppm * 1.0e-6));
+  set_recovered_clocks(8'hF0, 4.0 / (1.0 + usb32_ppm * 1.0e-6));
+  power_on_reset();
+  stop_recovered_clocks(~lanes);
+  bring_up_port(0, MODE_USB4, PROTO_USB4, drops, 7, 40, none);
+  bring_up_port(1, MODE_USB32, PROTO_USB32, drops, 14, 40, none);
+  wait_port_state(0, TRACK, 3000.0);
+  wait_port_state(1, TRACK, 4000.0);
+  snapshot_lanes(lanes);
+
+  deadline = $realtime + 12000.0;
+  while ((fewest_adjustments(0, drops) < 2 || fewest_adjustments(1, drops) < 2) && $realtime < deadline)
+    #200;
+  #300;
+  for (int p = 0; p < 2; p++) begin
+    $display("port %0d: %0d SKP units added and %0d dropped on the slowest slot", p,
+             fewest_adjustments(p, 0), fewest_adjustments(p, 1));
+    check(fewest_adjustments(p, drops) >= 2, $sformatf("port %0d: too few SKP %s", p, drops ? "drops" : "adds"));
+    // The occupancy can cross the target once as the fill ends, which allows one
+    // adjustment the other way.
+    foreach (ports[p].slot[k])
+      if (ports[p].slot[k] != null)
+        check((drops ? ports[p].slot[k].adds : ports[p].slot[k].drops) <= 1,
+              $sformatf("port %0d slot %0d: SKP %s against the clock offset", p, k, drops ? "adds" : "drops"));
+    expect_port(p, TRACK, p == 0 ? (drops ? 4'hC : 4'h3) : (drops ? 4'h8 : 4'h1), 0);
+  end
+  expect_lanes_clean(lanes);
+endtask
+
+// LEGACY DISPLAYPORT
+// 8b/10b on both ports: HBR3 (8.1 Gbps, 202.5 MHz, cadence 15) on port 0 and RBR
+// (1.62 Gbps, 40.5 MHz, cadence 78, target 4) on port 1, which is flipped.
+task automatic test_legacy();
+  int none [4] = '{0, 0, 0, 0};
+  int skewed [4] = '{1, 0, 2, 0};
+
+  watchdog_ns = 16000.0;
+  set_recovered_clocks(8'h0F, 1000.0 / 202.5);
+  set_recovered_clocks(8'hF0, 1000.0 / 40.5);
+  power_on_reset();
+  bring_up_port(0, MODE_DP, PROTO_DP8B10B, 0, 15, 40, skewed);
+  bring_up_port(1, MODE_DP, PROTO_DP8B10B, 1, 78, 40, none, 4);
+  wait_port_state(0, TRACK, 4000.0);
+  wait_port_state(1, TRACK, 10000.0);
+  snapshot_lanes(8'hFF);
+  ports[0].open_window(core_cycles);
+  ports[1].open_window(core_cycles);
+  #2500;
+  check(fewest_entries(0) >= 150, $sformatf("port 0 delivered %0d entries", fewest_entries(0)));
+  check(fewest_entries(1) >= 30, $sformatf("port 1 delivered %0d entries", fewest_entries(1)));
+  for (int p = 0; p < 2; p++)
+    expect_port(p, TRACK, 4'hF, 0);
+  check_fill(0, 8);
+  check_fill(1, 4);
+  expect_lanes_clean(8'hFF);
+endtask
+
+// BONDING
+// Lanes skewed by 0 to 3 blocks (plus a random bit offset each) stay bonded for 20 us, which
+// holds more than three slot skips of the port.
+task automatic test_bonding();
+  int skews_0 [4] = '{0, 1, 2, 3};
+  int skews_1 [4] = '{3, 2, 0, 1};
+  int fixes;
+
+  watchdog_ns = 26000.0;
+  power_on_reset();
+  bring_up_port(0, MODE_DP, PROTO_DP128, 0, 7, 40, skews_0);
+  bring_up_port(1, MODE_DP, PROTO_DP128, 1, 7, 40, skews_1, 8, 255, 32'h3C5A_96E1);
+  wait_port_state(0, TRACK, 3000.0);
+  wait_port_state(1, TRACK, 3000.0);
+  snapshot_lanes(8'hFF);
+  ports[0].open_window(core_cycles);
+  ports[1].open_window(core_cycles);
+  #20000;
+  for (int p = 0; p < 2; p++) begin
+    $display("port %0d: %0d blocks a lane, %0d slots skipped", p, fewest_entries(p), ports[p].skipped_slots);
+    check(fewest_entries(p) >= 2800, $sformatf("port %0d delivered %0d blocks", p, fewest_entries(p)));
+    check(ports[p].skipped_slots >= 3, $sformatf("port %0d skipped only %0d slots", p, ports[p].skipped_slots));
+    expect_port(p, TRACK, 4'hF, 0);
+    read_drift_fixes(p, fixes);
+    check(fixes == 0, $sformatf("port %0d DRIFT_FIXES %0d", p, fixes));
+  end
+  expect_lanes_clean(8'hFF);
+endtask
+
+// DRIFT
+// One lane of each port slips by one block and back, which the drift windows follow, and
+// then by two blocks, past the (8 - 2) / 4 that a depth of 8 follows, which realigns.
+task automatic drift_step(int lane_0, int lane_1, int slip_0, int slip_1, bit realign);
+  int fixes_before [2];
+  int fixes_after;
+  int p;
+
+  for (p = 0; p < 2; p++)
+    read_drift_fixes(p, fixes_before[p]);
+  tx[lane_0].slip(slip_0);
+  tx[lane_1].slip(slip_1);
+  for (p = 0; p < 2; p++) begin
+    ports[p].drift_ok  = !realign;
+    ports[p].resync_ok = realign;
+  end
+  #1500;
+  if (realign) begin
+    wait_port_state(0, TRACK, 3000.0);
+    wait_port_state(1, TRACK, 3000.0);
+    #800;
+  end
+  for (p = 0; p < 2; p++) begin
+    ports[p].drift_ok  = 0;
+    ports[p].resync_ok = 0;
+    expect_port(p, TRACK, 4'hF, realign ? 1 : 0);
+    read_drift_fixes(p, fixes_after);
+    if (!realign)
+      check(fixes_after > fixes_before[p], $sformatf("port %0d: DRIFT_FIXES did not count the slip", p));
+  end
+endtask
+
+task automatic test_drift();
+  int none [4] = '{0, 0, 0, 0};
+
+  watchdog_ns = 14000.0;
+  power_on_reset();
+  bring_up_port(0, MODE_DP, PROTO_DP128, 0, 7, 40, none);
+  bring_up_port(1, MODE_DP, PROTO_DP128, 0, 7, 40, none);
+  wait_port_state(0, TRACK, 3000.0);
+  wait_port_state(1, TRACK, 3000.0);
+  #1000;
+  drift_step(2, 5, 1, -1, 0);
+  drift_step(2, 5, -1, 1, 0);
+  drift_step(1, 6, 2, -2, 1);
+  #800;
+  for (int p = 0; p < 2; p++)
+    check(core_cycles - ports[p].last_valid_cycle < 20, $sformatf("port %0d stopped delivering", p));
+endtask
+
+// MARKERS
+// Lane 1 and lane 6 stop sending markers while bonded. Port 0 (marker period 40, TIMEOUT 0,
+// so 16 slots) must time out in ALIGN; port 1 (TIMEOUT 255) must abort on its held lanes
+// reaching 28 entries. Both recover once the markers return.
+task automatic test_markers();
+  int           none [4] = '{0, 0, 0, 0};
+  port_status_t status;
+  logic [31:0]  data;
+
+  watchdog_ns = 12000.0;
+  power_on_reset();
+  apb_write(IRQ_ENABLE_ADDRESS, 32'h3);
+  bring_up_port(0, MODE_DP, PROTO_DP128, 0, 7, 40, none, 8, 0);
+  bring_up_port(1, MODE_DP, PROTO_DP128, 0, 7, 40, none);
+  wait_port_state(0, TRACK, 3000.0);
+  wait_port_state(1, TRACK, 3000.0);
+  #1000;
+  check(apb_irq === 1'b0, "interrupt before any realignment");
+
+  tx[1].suppress_markers = 1;
+  tx[6].suppress_markers = 1;
+  set_resync(0, 1);
+  set_resync(1, 1);
+  #3000;
+  read_port_status(0, status);
+  check(status.state != TRACK && status.realigns == 1 && status.timeouts >= 2 && status.overflows == 0,
+        $sformatf("port 0 without markers: state %0d REALIGNS %0d TIMEOUTS %0d OVERFLOWS %0d",
+                  status.state, status.realigns, status.timeouts, status.overflows));
+  read_port_status(1, status);
+  check(status.state != TRACK && status.realigns == 1 && status.overflows >= 1 && status.timeouts == 0,
+        $sformatf("port 1 without markers: state %0d REALIGNS %0d TIMEOUTS %0d OVERFLOWS %0d",
+                  status.state, status.realigns, status.timeouts, status.overflows));
+
+  check(apb_irq === 1'b1, "no interrupt after the realignments");
+  apb_read(IRQ_STATUS_ADDRESS, data);
+  check(data[2:0] == 3'b011, $sformatf("IRQ_STATUS %h after both ports realigned", data));
+  apb_write(IRQ_STATUS_ADDRESS, 32'h3);
+  apb_read(IRQ_STATUS_ADDRESS, data);
+  check(data[2:0] == 3'b000, $sformatf("IRQ_STATUS %h after clearing", data));
+  @(negedge pclk);
+  check(apb_irq === 1'b0, "interrupt stays set after clearing");
+
+  tx[1].suppress_markers = 0;
+  tx[6].suppress_markers = 0;
+  wait_port_state(0, TRACK, 3000.0);
+  wait_port_state(1, TRACK, 3000.0);
+  #1000;
+  for (int p = 0; p < 2; p++) begin
+    check(core_cycles - ports[p].last_valid_cycle < 20, $sformatf("port %0d did not recover", p));
+    expect_port(p, TRACK, 4'hF, 1);
+  end
+endtask
+
+// RESETS
+// Each reset alone in mid-traffic, with an APB access in the first pclk cycle after it ends,
+// and each of core_rst_n and presetn after an odd and after an even number of configuration
+// writes. Port 0 runs DisplayPort on lanes 0 to 3 and port 1 USB4 on lanes 4 and 5.
+localparam logic [31:0] RESETS_PORT_1 = {8'b0, 8'd255, 8'd7, 5'b0, 1'b0, MODE_USB4};
+
+task automatic configure_resets_run();
+  int none [4] = '{0, 0, 0, 0};
+  bring_up_port(0, MODE_DP, PROTO_DP128, 0, 7, 40, none);
+  bring_up_port(1, MODE_USB4, PROTO_USB4, 0, 7, 40, none);
+  wait_port_state(0, TRACK, 3000.0);
+  wait_port_state(1, TRACK, 3000.0);
+  #500;
+endtask
+
+// Rewrites PORT1_CFG with its own value where needed to reach the wanted parity.
+task automatic write_parity(bit odd);
+  if (configuration_writes % 2 != odd)
+    apb_write(port_config_address(1), RESETS_PORT_1);
+  wait_configuration_taken(1000.0);
+  $display("%0d configuration writes before the reset", configuration_writes);
+endtask
+
+task automatic core_reset_alone();
+  logic [31:0] data;
+  bit          slave_error;
+
+  set_resync(0, 1);
+  set_resync(1, 1);
+  #3;
+  core_rst_n = 1'b0;
+  repeat (3) @(posedge core_clk);
+  ports[0].quiet = 1;
+  ports[1].quiet = 1;
+  apb_read(port_status_address(0), data, 1);
+  apb_write(CTRL_ADDRESS, 32'h1, 1);
+  apb_read(port_config_address(1), data);
+  check(data == RESETS_PORT_1, $sformatf("PORT1_CFG %h during core reset", data));
+  #200;
+
+  @(negedge pclk);
+  core_rst_n = 1'b1;
+  apb_transfer(1'b0, port_status_address(1), 32'b0, data, slave_error);
+  check(slave_error, "status read in the first cycle after core reset was served");
+  ports[0].quiet = 0;
+  ports[1].quiet = 0;
+  wait_registers_ready(1000.0);
+  wait_port_state(0, TRACK, 3000.0);
+  wait_port_state(1, TRACK, 3000.0);
+  expect_port(0, TRACK, 4'hF, 0);
+  expect_port(1, TRACK, 4'h3, 0);
+  #500;
+  set_resync(0, 0);
+  set_resync(1, 0);
+endtask
+
+task automatic presetn_alone();
+  logic [31:0] data;
+  bit          slave_error;
+
+  set_resync(0, 1);
+  set_resync(1, 1);
+  #3;
+  presetn = 1'b0;
+  #100;
+  @(negedge pclk);
+  presetn = 1'b1;
+  configuration_writes = 0;
+  apb_transfer(1'b1, lane_address(7, 4), 32'h1234_5678, data, slave_error);
+  check(!slave_error, "write in the first cycle after presetn answered PSLVERR");
+  configuration_writes++;
+  apb_read(lane_address(7, 4), data);
+  check(data == 32'h1234_5678, $sformatf("LANE7_MARKER %h after a write in the first cycle after presetn", data));
+
+  // Reset configuration: ports and lanes off
+  apb_read(port_config_address(0), data);
+  check(data == 32'h00FF_0703, $sformatf("PORT0_CFG %h after presetn", data));
+  apb_read(lane_address(4, 0), data);
+  check(data == 32'h0000_0040, $sformatf("LANE4_CFG %h after presetn", data));
+  apb_read(lane_address(0, 4), data);
+  check(data == MARKER_RESET, $sformatf("LANE0_MARKER %h after presetn", data));
+  wait_port_state(0, OFF, 2000.0);
+  wait_port_state(1, OFF, 2000.0);
+  #100;
+  ports[0].quiet = 1;
+  ports[1].quiet = 1;
+  #300;
+endtask
+
+task automatic test_resets();
+  logic [31:0]  data;
+  bit           slave_error;
+
+  watchdog_ns = 30000.0;
+  power_on_reset();
+  stop_recovered_clocks(8'hC0);
+
+  // Access rules: read-only, unlisted addresses, byte strobes, address bits 1:0
+  apb_write(ID_ADDRESS, 32'h0);
+  apb_read(ID_ADDRESS, data);
+  check(data == ID_VALUE, $sformatf("ID %h after a write to it", data));
+  apb_read(12'h018, data, 1);
+  apb_write(12'h180, 32'hFFFF_FFFF, 1);
+  apb_read(lane_address(7, 0), data);
+  check(data == 32'h0000_0040, $sformatf("LANE7_CFG %h after a write to an unlisted address", data));
+  apb_write(lane_address(7, 4), 32'hAABB_CCDD, 0, 4'b0101);
+  apb_read(lane_address(7, 4) | 12'h3, data);
+  check(data == 32'h4DBB_A5DD, $sformatf("LANE7_MARKER %h after a write with strobes 0101", data));
+  configure_resets_run();
+
+  // rx_rst_n of lane 2 alone: port 0 realigns, port 1 goes on untouched
+  set_resync(0, 1);
+  rx_rst_n[2] = 1'b0;
+  #1000;
+  @(negedge pclk);
+  rx_rst_n[2] = 1'b1;
+  apb_transfer(1'b0, lane_address(2, 8), 32'b0, data, slave_error);
+  check(!slave_error, "LANE2_STATUS read in the first cycle after rx_rst_n_2 answered PSLVERR");
+  wait_port_state(0, TRACK, 3000.0);
+  #500;
+  set_resync(0, 0);
+  expect_port(0, TRACK, 4'hF, 1);
+  expect_port(1, TRACK, 4'h3, 0);
+  check(ports[1].slot[0].resyncs == 0 && core_cycles - ports[1].last_valid_cycle < 50,
+        "port 1 was disturbed by rx_rst_n_2");
+
+  write_parity(1);
+  core_reset_alone();
+
+  // CTRL.CLEAR written during the core reset must have changed nothing: a realignment is
+  // counted now, and a CLEAR now must clear it.
+  set_resync(1, 1);
+  rx_rst_n[5] = 1'b0;
+  #300;
+  rx_rst_n[5] = 1'b1;
+  wait_port_state(1, TRACK, 3000.0);
+  #300;
+  set_resync(1, 0);
+  expect_port(1, TRACK, 4'h3, 1);
+  apb_write(CTRL_ADDRESS, 32'h1);
+  #200;
+  expect_port(1, TRACK, 4'h3, 0);
+
+  write_parity(0);
+  core_reset_alone();
+
+  write_parity(0);
+  presetn_alone();
+  configure_resets_run();
+  write_parity(1);
+  presetn_alone();
+  configure_resets_run();
+  for (int p = 0; p < 2; p++)
+    check(core_cycles - ports[p].last_valid_cycle < 50, $sformatf("port %0d not delivering at the end", p));
+endtask
+
+// PROTOCOL CHANGE
+// Port 0 goes from DisplayPort to USB4 by lane off and on, and must deliver only the new
+// stream. Port 1 takes three header errors on lane 5 (counted, lock kept), then a run of
+// seven on lane 6, which holds four inside one 64-block window and drops its lock.
+task automatic test_protocol();
+  int           none [4] = '{0, 0, 0, 0};
+  lane_status_t lane;
+  longint       delivered;
+
+  watchdog_ns = 12000.0;
+  power_on_reset();
+  bring_up_port(0, MODE_DP, PROTO_DP128, 0, 7, 40, none);
+  bring_up_port(1, MODE_DP, PROTO_DP128, 0, 7, 40, none);
+  wait_port_state(0, TRACK, 3000.0);
+  wait_port_state(1, TRACK, 3000.0);
+  #500;
+  snapshot_lanes(8'hF0);
+
+  tx[5].inject_header_errors(3, 10);
+  #600;
+  read_lane_status(5, lane);
+  check(lane.header_errors == lane_snapshot[5].header_errors + 3 && lane.lock_losses == lane_snapshot[5].lock_losses,
+        $sformatf("lane 5 after three header errors: HDR_ERRORS %0d LOCK_LOSSES %0d", lane.header_errors,
+                  lane.lock_losses));
+  expect_port(1, TRACK, 4'hF, 0);
+
+  set_resync(1, 1);
+  tx[6].inject_header_errors(7, 1);
+
+  set_resync(0, 1);
+  for (int i = 0; i < 4; i++)
+    apb_write(lane_address(i, 0), {24'b0, 5'd8, PROTO_DP128, 1'b0});
+  wait_port_state(0, WAIT, 2000.0);
+  #100;
+  ports[0].quiet = 1;
+  apb_write(port_config_address(0), {8'b0, 8'd255, 8'd7, 5'b0, 1'b0, MODE_USB4});
+  tx[2] = null;
+  tx[3] = null;
+  phy_rxelecidle[3:2] = 2'b11;
+  bring_up_port(0, MODE_USB4, PROTO_USB4, 0, 7, 40, none);
+  wait_port_state(0, TRACK, 4000.0);
+  wait_port_state(1, TRACK, 4000.0);
+  set_resync(1, 0);
+  delivered = fewest_entries(0);
+  #1500;
+
+  check(fewest_entries(0) - delivered >= 150, "port 0 delivers too little after the change to USB4");
+  expect_port(0, TRACK, 4'h3, 1);
+  expect_port(1, TRACK, 4'hF, 1);
+  read_lane_status(6, lane);
+  check(lane.lock_losses == lane_snapshot[6].lock_losses + 1 && lane.header_errors >= lane_snapshot[6].header_errors + 4,
+        $sformatf("lane 6 after seven header errors: HDR_ERRORS %0d LOCK_LOSSES %0d", lane.header_errors,
+                  lane.lock_losses));
+  read_lane_status(5, lane);
+  check(lane.header_errors == lane_snapshot[5].header_errors + 3, "lane 5 counted more header errors");
+endtask
+
+// MEMORY BIST
+// mbist_mode is held from before the core reset ends. BIST starts straight after presetn,
+// while every lane is off.
+task automatic test_bist();
+  logic [31:0] data;
+  bit          slave_error;
+  int          refused;
+  realtime     deadline;
+
+  watchdog_ns = 6000.0;
+  mbist_mode = 1'b1;
+  core_rst_n = 1'b0;
+  presetn    = 1'b0;
+  rx_rst_n   = '0;
+  #100;
+  checking       = 1;
+  ports[0].quiet = 1;
+  ports[1].quiet = 1;
+  #100;
+  rx_rst_n = '1;
+  #20;
+  core_rst_n = 1'b1;
+  #100;
+  @(negedge pclk);
+  presetn = 1'b1;
+  apb_transfer(1'b0, ID_ADDRESS, 32'b0, data, slave_error);
+  check(!slave_error && data == ID_VALUE, $sformatf("ID read in the first cycle after presetn: %h", data));
+  apb_write(IRQ_ENABLE_ADDRESS, 32'h4);
+
+  refused = 0;
+  do begin
+    @(negedge pclk);
+    apb_transfer(1'b1, CTRL_ADDRESS, 32'h2, data, slave_error);
+    refused += slave_error;
+  end while (slave_error && refused < 100);
+  check(!slave_error, "BIST_START refused");
+  $display("BIST_START accepted after %0d refused attempts", refused);
+
+  deadline = $realtime + 3000.0;
+  do
+    apb_read(BIST_STATUS_ADDRESS, data);
+  while (!data[0] && $realtime < deadline);
+  check(data[2:0] == 3'b011, $sformatf("BIST_STATUS %h, expected DONE and PASS", data));
+  apb_read(BIST_FAILMAP_ADDRESS, data);
+  check(data == 32'b0, $sformatf("BIST_FAILMAP %h", data));
+  check(apb_irq === 1'b1, "no interrupt at BIST done");
+  apb_read(IRQ_STATUS_ADDRESS, data);
+  check(data[2:0] == 3'b100, $sformatf("IRQ_STATUS %h after BIST", data));
+
+  // A start with mbist_mode low is ignored
+  core_rst_n = 1'b0;
+  #50;
+  mbist_mode = 1'b0;
+  #50;
+  core_rst_n = 1'b1;
+  wait_registers_ready(2000.0);
+  apb_write(CTRL_ADDRESS, 32'h2);
+  #600;
+  apb_read(BIST_STATUS_ADDRESS, data);
+  check(data[2] == 1'b0 && data[0] == 1'b0, $sformatf("BIST_STATUS %h after a start with mbist_mode low", data));
+endtask
