@@ -1,4 +1,6 @@
 // Simulation model of the 32x46 register file macro with masked writes.
+`timescale 1ns/1ps
+
 package sram_activity_pkg;
 
   int unsigned     macros = 0;          // macro model instances, counted at time zero
@@ -32,8 +34,10 @@ module fakeregfile_32x46 (
   // A read edge that comes within this window after a write edge to the same entry, or a
   // write edge within it after a read, returns X on the written bits. The macro has no
   // bypass and its Liberty gives no read-after-write timing, so such a read is undefined.
-  // Both clocks must stay high for longer than the window.
-  localparam realtime COLLISION_WINDOW = 300ps;
+  // Both clocks must stay high for longer than the window. The window is in ns, the unit of
+  // the timescale below, and is written as a plain number because stub readers take no time
+  // literal.
+  localparam real COLLISION_WINDOW = 0.3;
 
   localparam int BITS  = 46;
   localparam int DEPTH = 32;
