@@ -375,9 +375,12 @@ Drift window
 ~~~~~~~~~~~~
 
 Each port has one window per physical lane: a FIFO of ``DRIFT_DEPTH`` entries of 35 bits
-(``lo_mark`` and ``lo_data``) in flops. ``DRIFT_DEPTH`` is 8. The functional minimum is 6
-(one block of slip, one word written ahead and one registered read), and a depth D follows
-(D - 2) / 4 blocks of drift. ``cfg_drift`` to the lanes is floor((D - 2) / 4).
+(``lo_mark`` and ``lo_data``) in flops. The functional minimum is 6 (one block of slip, one
+word written ahead and one registered read), and a depth D follows (D - 2) / 4 blocks of
+drift. ``cfg_drift`` to the lanes is floor((D - 2) / 4). The depth is chosen between 6 and 12
+to bring the top nearest its planned 14,000 cells. The first synthesis gave 17,956 own cells
+at a depth of 8, and each step of depth costs about 280 flops and their muxes, so the depth
+is 6. It follows one block of drift, as 8 would.
 
 In TRACK each active lane's ``lo_valid`` writes its window. When every active window holds a
 word:
@@ -476,3 +479,77 @@ Latency and throughput
   entry (limit 4).
 - Lane output register to ``adP_valid``: 2 core cycles when no correction is under way.
 - Each lane takes one word per recovered cycle, and each port reads one entry per slot.
+
+Timing budgets
+--------------
+
+The bonding loop has one core cycle of 941.2 ps, less 28 ps of setup uncertainty. We split
+it into three legs:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Leg
+     - Budget
+     - Where
+   * - lane flag registers to the lane's north pins
+     - 120 ps
+     - ``mk_flag``, ``lvl_low`` and the other flags leave registers within 20 um of the edge
+   * - north pins through the port's controller to the ``rd_slot`` and ``bond_hold`` pins of
+       all four lanes
+     - 420 ps
+     - a few gate levels, then wires across four lanes of about 40 um each
+   * - lane pins to ``rd_en`` and the read pointer, with setup
+     - 220 ps
+     - one AND level, registers within 20 um of the edge
+
+The 150 ps left over cover OCV (about 40 ps on the data path and 25 ps on the clock paths
+that the lanes do not share) and the skew between the lanes' core trees, which the top's
+tree holds under 30 ps. No hold buffer may sit on the loop. Hold at the macro pins is fixed
+on the ``rd_en`` and read pointer outputs, after the loop's registers.
+
+The lane's port budgets are derived from the top's. They are the same in every mode, and
+every minimum delay is 0.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Lane ports
+     - Delay outside the lane
+     - Left to the lane
+     - Reason
+   * - ``phy_rxdata``
+     - 850 ps in, on ``rx_clk``
+     - 1,090 ps
+     - the top's 800 ps, plus 50 ps for the input strip's buffer and up to 10 um of wire
+   * - ``mk_flag``, ``lvl_low``, ``lvl_high``, ``ofl_warn``, ``rd_short``, ``rd_err``
+     - 793.2 ps out
+     - 120 ps
+     - the loop's first leg (941.2 - 28 - 120)
+   * - ``rd_slot``, ``bond_hold``, ``bond_flush``, ``sk_add``, ``sk_drop``
+     - 693.2 ps in
+     - 220 ps with setup
+     - the loop's last leg
+   * - ``lo_valid``, ``lo_data``, ``lo_mark``
+     - 600 ps out
+     - 313 ps
+     - the wire to the top's band, the window's write select and setup
+   * - ``cfg_*``, ``st_*``, ``bist_*``
+     - 470 ps
+     - 443 ps
+     - about half a cycle each side, since the register file and BIST sequencer sit in the
+       centre of the band, up to about 250 um from the outer lanes
+
+At the top, the PHY data input delay is 800 ps of the 2 ns recovered period, the adapter
+output delay 425 ps of the core period (so 488 ps from the output register's clock to the
+pin), and the APB delays 2.5 ns in and out of 5 ns. Every crossing is bounded by a maximum
+delay without a hold check: a synchronised bit within 800 ps, a held word within one period
+of the receiving clock.
+
+IR drop
+-------
+
+The requirement allows 3% of static drop per rail at 1.25 times peak power, which is 2.4% at
+the workload's power. Because the drops of the levels add, we give the top 1.8% (bumps to the
+lanes' pins) and the lane 0.6% (its pins to its cells). For IR, each macro counts 0.6 mW at
+full access, scaled by its enable duty in the workload.

@@ -2,7 +2,7 @@
 module rxfab
   import rxfab_pkg::*;
 #(
-  parameter int DRIFT_DEPTH = 8
+  parameter int DRIFT_DEPTH = 6
 ) (
   // CORE CLOCK AND RESET
   input  logic         core_clk,

@@ -1,6 +1,6 @@
 // Drift windows of one port: a flop FIFO per physical lane and the marker alignment pop rule.
 module rxfab_drift #(
-  parameter int DRIFT_DEPTH = 8
+  parameter int DRIFT_DEPTH = 6
 ) (
   input  logic         clk,              // gated port clock
   input  logic         rst_n,
