@@ -60,8 +60,9 @@ define overflow_metric
 	@tail -2 $(1)/reports/3_place.tsv
 endef
 
-.PHONY: FORCE floorplan-rxlane pdn-rxlane place-rxlane floorplan-rxfab pdn-rxfab place-rxfab \
-  pictures check-floorplan test-check-floorplan
+.PHONY: FORCE floorplan-rxlane pdn-rxlane place-rxlane cts-rxlane route-rxlane gds-rxlane views-rxlane \
+  floorplan-rxfab pdn-rxfab place-rxfab cts-rxfab route-rxfab gds-rxfab pictures routed-pictures \
+  check-floorplan test-check-floorplan views
 
 # LANE
 $(LANE_DIR)/1_floorplan.sha: $(LANE_NETLIST) $(LANE_SDC_FILES) $(LANE_SETTINGS) flow/common/read_netlist.tcl \
@@ -82,17 +83,41 @@ $(LANE_DIR)/3_place.sha: $(LANE_DIR)/2_pdn.sha $(LANE_SDC_FILES) $(LANE_SETTINGS
 $(LANE_DIR)/3_place.odb: $(LANE_DIR)/3_place.sha $(LANE_DIR)/2_pdn.odb
 	$(call run_stage,$(LANE_DIR),flow/rxlane/place.tcl,$(LANE_DIR)/2_pdn.odb,,$(LANE_SDC))
 
-# Timing views of the placed lane, one session a corner
+$(LANE_DIR)/4_cts.sha: $(LANE_DIR)/3_place.sha $(LANE_SDC_FILES) $(LANE_SETTINGS) flow/common/read_stage.tcl \
+  flow/common/scan_stitch.tcl flow/common/clock_tree.tcl flow/common/scan_order.tcl flow/common/place_reports.tcl \
+  flow/common/mode_repair.tcl flow/rxlane/cts.tcl FORCE
+	$(content_stamp)
+$(LANE_DIR)/4_cts.odb: $(LANE_DIR)/4_cts.sha $(LANE_DIR)/3_place.odb
+	$(call run_stage,$(LANE_DIR),flow/rxlane/cts.tcl,$(LANE_DIR)/3_place.odb,,$(LANE_SDC))
+
+$(LANE_DIR)/5_route.sha: $(LANE_DIR)/4_cts.sha $(LANE_SETTINGS) flow/common/read_stage.tcl flow/common/place_reports.tcl \
+  flow/common/route_stage.tcl flow/common/mode_repair.tcl flow/rxlane/route.tcl FORCE
+	$(content_stamp)
+$(LANE_DIR)/5_route.odb: $(LANE_DIR)/5_route.sha $(LANE_DIR)/4_cts.odb
+	$(call run_stage,$(LANE_DIR),flow/rxlane/route.tcl,$(LANE_DIR)/4_cts.odb,,$(LANE_SDC))
+
+$(LANE_DIR)/6_final.sha: $(LANE_DIR)/5_route.sha $(LANE_SETTINGS) flow/common/read_stage.tcl flow/common/clock_tree.tcl \
+  flow/common/final_stage.tcl flow/rxlane/final.tcl FORCE
+	$(content_stamp)
+$(LANE_DIR)/final.odb: $(LANE_DIR)/6_final.sha $(LANE_DIR)/5_route.odb
+	$(call run_stage,$(LANE_DIR),flow/rxlane/final.tcl,$(LANE_DIR)/5_route.odb,,$(LANE_SDC))
+$(LANE_DIR)/final.def $(LANE_DIR)/final.v $(LANE_DIR)/final.spef: $(LANE_DIR)/final.odb
+
+# Timing views of the routed lane, one session a corner
 VIEW_CORNER_slow = SS
 VIEW_CORNER_typical = TT
 VIEW_CORNER_fast = FF
-$(LANE_DIR)/rxlane_%.lib: $(LANE_DIR)/3_place.odb $(LANE_SDC_FILES) $(FLOW_COMMON) flow/rxlane/views.tcl
-	$(call run_stage,$(LANE_DIR),flow/rxlane/views.tcl,$(LANE_DIR)/3_place.odb,,$(LANE_SDC),,,,$(VIEW_CORNER_$*))
+$(LANE_DIR)/rxlane_%.lib: $(LANE_DIR)/final.odb $(LANE_SDC_FILES) $(FLOW_COMMON) flow/rxlane/views.tcl
+	$(call run_stage,$(LANE_DIR),flow/rxlane/views.tcl,$(LANE_DIR)/final.odb,,$(LANE_SDC),,,,$(VIEW_CORNER_$*))
 $(LANE_DIR)/rxlane.lef: $(LANE_DIR)/rxlane_slow.lib
 
 floorplan-rxlane: $(LANE_DIR)/1_floorplan.odb
 pdn-rxlane: $(LANE_DIR)/2_pdn.odb
-place-rxlane: $(LANE_DIR)/3_place.odb $(LANE_DIR)/rxlane_slow.lib $(LANE_DIR)/rxlane_typical.lib \
+place-rxlane: $(LANE_DIR)/3_place.odb
+cts-rxlane: $(LANE_DIR)/4_cts.odb
+route-rxlane: $(LANE_DIR)/final.odb
+gds-rxlane: $(LANE_DIR)/final.gds
+views-rxlane: $(LANE_DIR)/rxlane.lef $(LANE_DIR)/rxlane_slow.lib $(LANE_DIR)/rxlane_typical.lib \
   $(LANE_DIR)/rxlane_fast.lib
 
 # TOP
@@ -117,15 +142,88 @@ $(TOP_DIR)/3_place.sha: $(TOP_DIR)/2_pdn.sha $(TOP_SDC_FILES) $(TOP_SETTINGS) fl
 $(TOP_DIR)/3_place.odb: $(TOP_DIR)/3_place.sha $(TOP_DIR)/2_pdn.odb
 	$(call run_stage,$(TOP_DIR),flow/rxfab/place.tcl,$(TOP_DIR)/2_pdn.odb,,$(TOP_SDC),,$(LANE_DIR)/rxlane_slow.lib,$(LANE_DIR)/rxlane_scan.tsv)
 
+$(TOP_DIR)/4_cts.sha: $(TOP_DIR)/3_place.sha $(TOP_SDC_FILES) $(TOP_SETTINGS) flow/common/read_stage.tcl \
+  flow/common/scan_stitch.tcl flow/common/clock_tree.tcl flow/common/scan_order.tcl flow/common/place_reports.tcl \
+  flow/rxfab/cts.tcl FORCE
+	$(content_stamp)
+$(TOP_DIR)/4_cts.odb: $(TOP_DIR)/4_cts.sha $(TOP_DIR)/3_place.odb
+	$(call run_stage,$(TOP_DIR),flow/rxfab/cts.tcl,$(TOP_DIR)/3_place.odb,,$(TOP_SDC),,$(LANE_DIR)/rxlane_slow.lib)
+
+$(TOP_DIR)/5_route.sha: $(TOP_DIR)/4_cts.sha $(TOP_SETTINGS) flow/common/read_stage.tcl flow/common/place_reports.tcl \
+  flow/common/route_stage.tcl flow/common/mode_repair.tcl flow/rxfab/route.tcl FORCE
+	$(content_stamp)
+$(TOP_DIR)/5_route.odb: $(TOP_DIR)/5_route.sha $(TOP_DIR)/4_cts.odb
+	$(call run_stage,$(TOP_DIR),flow/rxfab/route.tcl,$(TOP_DIR)/4_cts.odb,,$(TOP_SDC),,$(LANE_DIR)/rxlane_slow.lib)
+
+$(TOP_DIR)/6_final.sha: $(TOP_DIR)/5_route.sha $(TOP_SETTINGS) flow/common/read_stage.tcl flow/common/clock_tree.tcl \
+  flow/common/final_stage.tcl flow/rxfab/final.tcl FORCE
+	$(content_stamp)
+$(TOP_DIR)/final.odb: $(TOP_DIR)/6_final.sha $(TOP_DIR)/5_route.odb
+	$(call run_stage,$(TOP_DIR),flow/rxfab/final.tcl,$(TOP_DIR)/5_route.odb,,$(TOP_SDC),,$(LANE_DIR)/rxlane_slow.lib)
+$(TOP_DIR)/final.def $(TOP_DIR)/final.v $(TOP_DIR)/final.spef: $(TOP_DIR)/final.odb
+
 floorplan-rxfab: $(TOP_DIR)/1_floorplan.odb
 pdn-rxfab: $(TOP_DIR)/2_pdn.odb
 place-rxfab: $(TOP_DIR)/3_place.odb
+cts-rxfab: $(TOP_DIR)/4_cts.odb
+route-rxfab: $(TOP_DIR)/final.odb
+gds-rxfab: $(TOP_DIR)/final.gds
+
+# GDS
+# KLayout merges the cells' layouts into the routed DEF, through a run-time copy of the
+# kit's layer file that names this level's LEF files. The register file ships with no
+# layout, so its cells may stay empty; the top takes the lane's GDS as a cell.
+KIT_LEF_FILES = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+  $(PLATFORM_DIR)/lef/fakeregfile_32x46.lef
+KIT_GDS_FILES = $(foreach vt,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+GDS_EMPTY_CELLS = fakeregfile.*
+GDS_LEF_rxlane = $(KIT_LEF_FILES)
+GDS_LEF_rxfab = $(KIT_LEF_FILES) $(LANE_DIR)/rxlane.lef
+GDS_CELLS_rxlane = $(KIT_GDS_FILES)
+GDS_CELLS_rxfab = $(KIT_GDS_FILES) $(LANE_DIR)/final.gds
+
+$(LAYOUT_BUILD)/%/klayout.lyt: $(PLATFORM_DIR)/KLayout/asap7.lyt
+	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $< --output $@ \
+	  --lef-files $(abspath $(GDS_LEF_$*)) --reference-dir $(abspath $(dir $@))
+
+$(LAYOUT_BUILD)/rxlane/final.gds: $(LANE_DIR)/final.def $(LANE_DIR)/klayout.lyt
+$(LAYOUT_BUILD)/rxfab/final.gds: $(TOP_DIR)/final.def $(TOP_DIR)/klayout.lyt $(LANE_DIR)/final.gds $(LANE_DIR)/rxlane.lef
+$(LAYOUT_BUILD)/%/final.gds:
+	@echo "klayout merge -> $@"
+	@cd $(CURDIR) && env GDS_ALLOW_EMPTY='$(GDS_EMPTY_CELLS)' QT_QPA_PLATFORM=offscreen klayout -zz \
+	  -rd design_name=$* -rd in_def=$(abspath $(LAYOUT_BUILD)/$*/final.def) \
+	  -rd in_files="$(abspath $(GDS_CELLS_$*))" -rd seal_file="" -rd layer_map="" \
+	  -rd tech_file=$(abspath $(LAYOUT_BUILD)/$*/klayout.lyt) -rd out_file=$(abspath $@) \
+	  -r $(FLOW_HOME)/util/def2stream.py > $(LAYOUT_BUILD)/$*/logs/gds.log 2>&1 \
+	  || { tail -20 $(LAYOUT_BUILD)/$*/logs/gds.log; echo "GDS merge failed: $@"; rm -f $@; exit 1; }
+	@grep -h 'ERROR\|WARNING' $(LAYOUT_BUILD)/$*/logs/gds.log | head -5 || true
+
+# HAND-OFF VIEWS
+HANDOFF_DIR = $(LAYOUT_BUILD)/handoff
+views: gds-rxlane views-rxlane gds-rxfab
+	rm -rf $(HANDOFF_DIR)
+	mkdir -p $(HANDOFF_DIR)/sdc/rxfab $(HANDOFF_DIR)/sdc/rxlane
+	cp $(TOP_DIR)/final.gds $(HANDOFF_DIR)/rxfab.gds
+	cp $(TOP_DIR)/final.v $(HANDOFF_DIR)/rxfab.v
+	cp $(TOP_DIR)/final.spef $(HANDOFF_DIR)/rxfab.spef
+	cp $(TOP_DIR)/final.def $(HANDOFF_DIR)/rxfab.def
+	cp $(LANE_DIR)/final.gds $(HANDOFF_DIR)/rxlane.gds
+	cp $(LANE_DIR)/final.v $(HANDOFF_DIR)/rxlane.v
+	cp $(LANE_DIR)/final.spef $(HANDOFF_DIR)/rxlane.spef
+	cp $(LANE_DIR)/rxlane.lef $(LANE_DIR)/rxlane_slow.lib $(LANE_DIR)/rxlane_typical.lib $(LANE_DIR)/rxlane_fast.lib \
+	  $(HANDOFF_DIR)/
+	cp sdc/rxfab/*.sdc $(HANDOFF_DIR)/sdc/rxfab/
+	cp sdc/rxlane/*.sdc $(HANDOFF_DIR)/sdc/rxlane/
+	ls -l $(HANDOFF_DIR)
 
 # PICTURES
 # Drawn by openroad from the placed DEF, which it reads where the router's database
 # can't be. Cells are drawn only down to about 0.27 um a pixel.
 PICTURE_RESOLUTION_rxlane = 0.18
 PICTURE_RESOLUTION_rxfab = 0.27
+# Routed pictures show every layer, so the top is drawn coarser to stay small.
+ROUTED_PICTURE_RESOLUTION_rxlane = 0.18
+ROUTED_PICTURE_RESOLUTION_rxfab = 0.45
 
 $(LAYOUT_BUILD)/%/3_place.png: $(LAYOUT_BUILD)/%/3_place.odb scripts/layout_picture.tcl
 	@echo "openroad scripts/layout_picture.tcl -> $@"
@@ -138,7 +236,19 @@ $(LAYOUT_BUILD)/%/3_place.png: $(LAYOUT_BUILD)/%/3_place.odb scripts/layout_pict
 runs/%_placed.png: $(LAYOUT_BUILD)/%/3_place.png
 	cp $< $@
 
+$(LAYOUT_BUILD)/%/final.png: $(LAYOUT_BUILD)/%/final.odb scripts/layout_picture.tcl
+	@echo "openroad scripts/layout_picture.tcl -> $@"
+	@cd $(CURDIR) && env QT_QPA_PLATFORM=offscreen FLOW_DIR=flow PLATFORM_DIR=$(PLATFORM_DIR) IMAGE_ROUTED=1 \
+	  DEF_FILE=$(LAYOUT_BUILD)/$*/final.def BLOCK_LEF_FILES="$(if $(filter rxfab,$*),$(LANE_DIR)/rxlane.lef)" \
+	  IMAGE_FILE=$@ IMAGE_RESOLUTION=$(ROUTED_PICTURE_RESOLUTION_$*) \
+	  $(OPENROAD) scripts/layout_picture.tcl > $(LAYOUT_BUILD)/$*/logs/picture_routed.log 2>&1 \
+	  || { echo "picture failed: $(LAYOUT_BUILD)/$*/logs/picture_routed.log"; exit 1; }
+
+runs/%_routed.png: $(LAYOUT_BUILD)/%/final.png
+	cp $< $@
+
 pictures: runs/rxlane_placed.png runs/rxfab_placed.png
+routed-pictures: runs/rxlane_routed.png runs/rxfab_routed.png
 
 # FLOORPLAN CHECK
 check-floorplan: $(LANE_DIR)/3_place.odb $(TOP_DIR)/3_place.odb
