@@ -3,3 +3,7 @@ rxlane_place_1,rxlane,floorplan (stopped),,,,,,3280.5
 rxlane_place_2,rxlane,place,-169.9,-315.0,-10.0,0,,3280.5
 rxlane_place_3,rxlane,place,-168.7,-313.0,-10.0,0,,3280.5
 rxfab_place_1,rxfab,place,-192.4,-2158.8,-122.9,0,,42007.9
+rxlane_route_1,rxlane,route (fill, gds),15.0,0.0,16.2,0,0,3280.5
+rxlane_route_2,rxlane,route (fill, gds),-1.2,-1.2,23.7,0,0,3280.5
+rxfab_route_1,rxfab,route (fill, gds),55.6,0.0,-276.4,0,0,42007.9
+rxfab_route_2,rxfab,route (fill, gds),110.2,0.0,-270.3,0,0,42007.9

@@ -8,7 +8,11 @@ foreach lef [split [string trim [expr {[info exists ::env(BLOCK_LEF_FILES)] ? $:
 }
 read_def $::env(DEF_FILE)
 
-# Cells and macros only: the supply grid would cover the placement. This build of
-# save_image takes a single display option.
+# Cells and macros only for a placement, where the supply grid would cover the cells, and
+# every layer for a routed level. This build of save_image takes a single display option.
 set resolution [expr {[info exists ::env(IMAGE_RESOLUTION)] ? $::env(IMAGE_RESOLUTION) : 0.1}]
-save_image -resolution $resolution -display_option {Layers/* false} $::env(IMAGE_FILE)
+if {[info exists ::env(IMAGE_ROUTED)]} {
+  save_image -resolution $resolution $::env(IMAGE_FILE)
+} else {
+  save_image -resolution $resolution -display_option {Layers/* false} $::env(IMAGE_FILE)
+}

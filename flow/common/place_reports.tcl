@@ -77,8 +77,9 @@ proc bond_leg_report {flag_ports control_ports} {
   global CORE_SETUP_UNCERTAINTY
   set period [expr {[get_property [get_clocks core_clk] period] - $CORE_SETUP_UNCERTAINTY}]
   set leg1 0.0
+  # Both legs count from the register's clock pin, so the lane's tree stays out of them.
   foreach path [find_timing_paths -to $flag_ports -path_delay max -group_path_count 1000 -endpoint_path_count 1] {
-    set leg1 [expr {max($leg1, [get_property $path arrival])}]
+    set leg1 [expr {max($leg1, [get_property $path arrival] - [lindex [path_points $path] 0 1])}]
   }
   set leg3 0.0
   foreach path [find_timing_paths -from $control_ports -path_delay max -group_path_count 1000 -endpoint_path_count 1] {
@@ -87,4 +88,77 @@ proc bond_leg_report {flag_ports control_ports} {
   }
   metric bond_leg1_ps [format %.1f $leg1]
   metric bond_leg3_ps [format %.1f $leg3]
+}
+
+# Bonding loop at the top: from the lanes' flag pins through the port's controller to the
+# read controls of the lanes, with each leg's delay. Leg 3 is what the required time
+# leaves of the period after the setup uncertainty.
+proc bond_loop_report {lane_insts report} {
+  global BOND_FLAG_PINS BOND_CONTROL_PINS CORE_SETUP_UNCERTAINTY
+  set period [get_property [get_clocks core_clk] period]
+  set flag_pins {}
+  set control_pins {}
+  dict for {index inst} $lane_insts {
+    foreach pin $BOND_FLAG_PINS {
+      lappend flag_pins [get_pins [$inst getName]/$pin]
+    }
+    foreach pin $BOND_CONTROL_PINS {
+      lappend control_pins [get_pins [$inst getName]/$pin]
+    }
+  }
+  report_checks -through $flag_pins -to $control_pins -path_delay max -group_path_count 4 \
+    -fields {fanout capacitance slew} > $report
+  set worst ""
+  foreach path [find_timing_paths -through $flag_pins -to $control_pins -path_delay max \
+                  -group_path_count 1000 -endpoint_path_count 1] {
+    set slack [get_property $path slack]
+    if {$worst eq "" || $slack < [lindex $worst 0]} {
+      set points [path_points $path]
+      set leg1 ""
+      foreach point $points {
+        if {[regexp "/([join $BOND_FLAG_PINS |])\$" [lindex $point 0]]} {
+          set leg1 [lindex $point 1]
+        }
+      }
+      set arrival [get_property $path arrival]
+      set worst [list $slack $leg1 [expr {$arrival - $leg1}] \
+        [expr {$period - $CORE_SETUP_UNCERTAINTY - [get_property $path required]}] \
+        [lindex $points 0 0] [lindex $points end 0]]
+    }
+  }
+  if {$worst eq ""} {
+    error "bonding loop: no timed path from the lanes' flags to their read controls"
+  }
+  metric bond_loop_slack_ps [format %.1f [lindex $worst 0]]
+  metric bond_loop_leg1_ps [format %.1f [lindex $worst 1]]
+  metric bond_loop_leg2_ps [format %.1f [lindex $worst 2]]
+  metric bond_loop_leg3_ps [format %.1f [lindex $worst 3]]
+  metric bond_loop_path "[lindex $worst 4] -> [lindex $worst 5]"
+}
+
+# Lanes by the index of the PHY clock port on their recovered clock pin.
+proc lane_instances {} {
+  global LANE_MASTER LANE_CLOCK_PORT
+  set lanes [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] ne $LANE_MASTER} {
+      continue
+    }
+    set net [[$inst findITerm $LANE_CLOCK_PORT] getNet]
+    foreach bterm [$net getBTerms] {
+      regexp {_(\d+)$} [$bterm getName] -> index
+    }
+    if {![info exists index]} {
+      # Behind the tree the port is one or more buffers away.
+      set driver [net_driver $net]
+      while {[llength $driver] == 1} {
+        set net [[[$driver getInst] findITerm A] getNet]
+        set driver [net_driver $net]
+      }
+      regexp {_(\d+)$} [lindex $driver 1] -> index
+    }
+    dict set lanes $index $inst
+    unset index
+  }
+  return $lanes
 }

@@ -54,17 +54,23 @@ proc buffer_groups {name level groups} {
 }
 
 proc build_scan_tree {port_name fanout} {
-  global scan_tree_buffers
-  set scan_tree_buffers {}
-  set block [ord::get_db_block]
-  set bterm [$block findBTerm $port_name]
-  set root [$bterm getNet]
+  set root [[[ord::get_db_block] findBTerm $port_name] getNet]
   if {$root eq "NULL"} {
     return 0
   }
+  build_net_tree $root $port_name $fanout
+}
+
+# The same for a net inside the design, such as an inverted copy of a static control.
+proc build_net_tree {root name fanout} {
+  global scan_tree_buffers
+  set scan_tree_buffers {}
   set cells {}
   set partitions {}
   foreach iterm [$root getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
     lassign [iterm_center $iterm] x y
     if {[[[$iterm getInst] getMaster] isBlock]} {
       lappend partitions [list [list $iterm $x $y]]
@@ -73,11 +79,11 @@ proc build_scan_tree {port_name fanout} {
     }
   }
   set level 0
-  set loads [concat [buffer_groups $port_name b $partitions] \
-    [buffer_groups $port_name $level [split_by_location $cells $fanout]]]
+  set loads [concat [buffer_groups $name b $partitions] \
+    [buffer_groups $name $level [split_by_location $cells $fanout]]]
   while {[llength $loads] > $fanout} {
     incr level
-    set loads [buffer_groups $port_name $level [split_by_location $loads $fanout]]
+    set loads [buffer_groups $name $level [split_by_location $loads $fanout]]
   }
   foreach item $loads {
     set iterm [lindex $item 0]
@@ -90,4 +96,31 @@ proc build_scan_tree {port_name fanout} {
     $buffer setDoNotTouch 1
   }
   return [llength $loads]
+}
+
+# Nets behind a port through inverters and buffers that drive more than fanout loads.
+proc wide_nets_behind {port_name fanout} {
+  set found {}
+  set nets [list [[[ord::get_db_block] findBTerm $port_name] getNet]]
+  for {set depth 0} {$depth < 3 && [llength $nets] > 0} {incr depth} {
+    set next {}
+    foreach net $nets {
+      foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {![$iterm isInputSignal] || ![regexp {^(INV|BUF)} [[$inst getMaster] getName]]} {
+          continue
+        }
+        set output [[$inst findITerm Y] getNet]
+        if {$output eq "NULL"} {
+          continue
+        }
+        lappend next $output
+        if {[llength [$output getITerms]] - 1 > $fanout} {
+          lappend found $output
+        }
+      }
+    }
+    set nets $next
+  }
+  return $found
 }

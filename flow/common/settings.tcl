@@ -38,13 +38,29 @@ set CORE_SETUP_UNCERTAINTY 28.0   ;# ps, taken off the core period before the lo
 # SCAN CELLS
 set SCAN_BUFFER_CELL BUFx4_ASAP7_75t_R
 set SCAN_OUTPUT_BUFFER_CELL BUFx2_ASAP7_75t_R
+set PORT_BUFFER_CELL BUFx2_ASAP7_75t_R
 set SCAN_INVERTER_CELL INVx2_ASAP7_75t_R
 set LOCKUP_CELL DLLx1_ASAP7_75t_R
 set SCAN_TREE_FANOUT 12
 set SYNC_FIRST_PATTERN {*sync_meta*}   ;# first stage of the synchroniser wrappers
+set SCAN_LATENCY_BIN 10.0         ;# ps, for the chain order by clock latency
 
 # CLOCK WIRES
 set CLOCK_WIRE_LAYER M5
 
 # MACROS
 set MACRO_MASTERS {fakeregfile_32x46}
+set MACRO_CLOCK_PINS {wclk rclk}
+
+# CLOCK TREE
+set CTS_ROOT_BUFFER BUFx12_ASAP7_75t_R
+set CTS_BUFFERS {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12_ASAP7_75t_R}
+set MACRO_CLOCK_BUFFER BUFx4_ASAP7_75t_R
+set CTS_MAX_SKEW 25             ;# under the 30 ps that sign-off allows at port registers
+set CTS_MAX_SLEW 60             ;# clock pin slew limit of the kit
+set HOLD_MARGIN 20              ;# the flow repairs at SS; this covers the fast corner at the macro pins
+
+# ROUTING
+# Each flavour fills its own implant.
+set FILL_CELLS {FILLERxp5_ASAP7_75t_* FILLER_ASAP7_75t_* DECAPx1_ASAP7_75t_* DECAPx2_ASAP7_75t_* \
+  DECAPx4_ASAP7_75t_* DECAPx6_ASAP7_75t_* DECAPx10_ASAP7_75t_*}

@@ -53,9 +53,10 @@ set scan_growth [expr {$scan_growth + $tree_buffers * [master_area [$db findMast
   + $lane_count / $port_count * [master_area [$db findMaster $LOCKUP_CELL]])}]
 
 # DIE FROM THE LANE OUTLINE
-# Channels snap down to whole sites, so that none grows past its width.
-set lane_channel [expr {floor($LANE_CHANNEL / $SITE_WIDTH + 1e-6) * $SITE_WIDTH}]
-set port_channel [expr {floor($PORT_CHANNEL / $SITE_WIDTH + 1e-6) * $SITE_WIDTH}]
+# Channels snap down to the lane grid, so that none grows past its width and every lane
+# pin stays on a track.
+set lane_channel [expr {floor($LANE_CHANNEL / $LANE_GRID + 1e-6) * $LANE_GRID}]
+set port_channel [expr {floor($PORT_CHANNEL / $LANE_GRID + 1e-6) * $LANE_GRID}]
 # Width: the lane row with its channels and side strips. Height: the PHY strip, the
 # lanes and a band that holds the top's own cells at the band utilization.
 set row_width [expr {$lane_count * $lane_w + $port_count * ($LANES_PER_PORT - 1) * $lane_channel \
@@ -76,11 +77,12 @@ puts [format "floorplan: die %.2f x %.2f um, band %.2f um" $width $height $band]
 
 # LANE ROW
 # Port 0 (lanes 0 to 3) to the west, port 1 to the east, on the PHY strip.
-set side [expr {floor(($width - $row_width) / 2.0 / $SITE_WIDTH) * $SITE_WIDTH}]
+set side [expr {floor(($width - $row_width) / 2.0 / $LANE_GRID) * $LANE_GRID}]
 set lane_x {}
 for {set i 0} {$i < $lane_count} {incr i} {
   set port [expr {$i / $LANES_PER_PORT}]
   set x [expr {$side + $i * $lane_w + ($i - $port) * $lane_channel + $port * $port_channel}]
+  set x [expr {round($x / $LANE_GRID) * $LANE_GRID}]
   set inst [dict get $lane_insts $i]
   place_macro -macro_name [$inst getName] -location [list $x $PHY_STRIP] -orientation R0 -exact
   $inst setPlacementStatus FIRM

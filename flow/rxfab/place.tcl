@@ -121,9 +121,16 @@ for {set k 0} {$k < $SCAN_CHAINS} {incr k} {
 close $summary
 
 # TEST CONTROL TREES
-foreach port {scan_en scan_mode} {
+# mbist_mode is constant in the flow, so repair leaves its loads alone. It reaches them
+# through inverters, whose outputs get trees like the scan controls.
+foreach port {scan_en scan_mode mbist_mode} {
   set roots [build_scan_tree $port $SCAN_TREE_FANOUT]
   puts "scan: $port tree with $roots loads on the port"
+}
+set index 0
+foreach net [wide_nets_behind mbist_mode $SCAN_TREE_FANOUT] {
+  set roots [build_net_tree $net mbist_mode_copy_[incr index] $SCAN_TREE_FANOUT]
+  puts "scan: mbist_mode copy [$net getName] tree with $roots loads on the net"
 }
 puts "scan: [sweep_dangling] dangling cells removed"
 
@@ -134,7 +141,32 @@ read_sdc $::env(SDC_FILE)
 # PINS AND PLACEMENT
 source $::env(FLOW_DIR)/rxfab/pins.tcl
 global_placement -timing_driven -routability_driven -density $PLACE_DENSITY
+
+# PORT BUFFERS
+# The PHY inputs got theirs in the fenced strip at the floorplan, and the test controls
+# drive their trees, so the other inputs are buffered here by hand.
+set port_buffers 0
+foreach bterm [$block getBTerms] {
+  set name [$bterm getName]
+  set net [$bterm getNet]
+  if {[$bterm getIoType] ne "INPUT" || $net eq "NULL" || [$net getSigType] eq "CLOCK"
+      || [regexp {^(phy_|rx_rst_n_|rx_clk_|scan_en$|scan_mode$|mbist_mode$|core_clk$|pclk$)} $name]} {
+    continue
+  }
+  lassign [bterm_center $bterm] x y
+  set buffer [new_inst $PORT_BUFFER_CELL "input_buffer_$port_buffers" $x $y]
+  set load_net [new_net "input_buffer_${port_buffers}_out"]
+  foreach iterm [$net getITerms] {
+    $iterm disconnect
+    $iterm connect $load_net
+  }
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $load_net
+  incr port_buffers
+}
+puts "place: $port_buffers input buffers"
 estimate_parasitics -placement
+buffer_ports -outputs -buffer_cell $PORT_BUFFER_CELL
 repair_design
 detailed_placement
 optimize_mirroring
@@ -154,46 +186,8 @@ clock_slacks
 
 # BONDING LOOP
 # From the lanes' flag pins through the bonding controller to rd_slot and bond_hold of
-# the lanes of the same port, timed through the lanes' placed views.
-set period [get_property [get_clocks core_clk] period]
-set flag_pins {}
-set control_pins {}
-dict for {index inst} $lane_insts {
-  foreach pin $BOND_FLAG_PINS {
-    lappend flag_pins [get_pins [$inst getName]/$pin]
-  }
-  foreach pin $BOND_CONTROL_PINS {
-    lappend control_pins [get_pins [$inst getName]/$pin]
-  }
-}
-report_checks -through $flag_pins -to $control_pins -path_delay max -group_path_count 4 \
-  -fields {fanout capacitance slew} > $::env(REPORTS_DIR)/3_place_bond.rpt
-set worst ""
-foreach path [find_timing_paths -through $flag_pins -to $control_pins -path_delay max \
-                -group_path_count 1000 -endpoint_path_count 1] {
-  set slack [get_property $path slack]
-  if {$worst eq "" || $slack < [lindex $worst 0]} {
-    set points [path_points $path]
-    set leg1 ""
-    foreach point $points {
-      if {[regexp "/([join $BOND_FLAG_PINS |])\$" [lindex $point 0]]} {
-        set leg1 [lindex $point 1]
-      }
-    }
-    set arrival [get_property $path arrival]
-    set worst [list $slack $leg1 [expr {$arrival - $leg1}] \
-      [expr {$period - $CORE_SETUP_UNCERTAINTY - [get_property $path required]}] \
-      [lindex $points 0 0] [lindex $points end 0]]
-  }
-}
-if {$worst eq ""} {
-  error "bonding loop: no timed path from the lanes' flags to their read controls"
-}
-metric bond_loop_slack_ps [format %.1f [lindex $worst 0]]
-metric bond_loop_leg1_ps [format %.1f [lindex $worst 1]]
-metric bond_loop_leg2_ps [format %.1f [lindex $worst 2]]
-metric bond_loop_leg3_ps [format %.1f [lindex $worst 3]]
-metric bond_loop_path "[lindex $worst 4] -> [lindex $worst 5]"
+# the lanes of the same port, timed through the lanes' views.
+bond_loop_report $lane_insts $::env(REPORTS_DIR)/3_place_bond.rpt
 
 # CONGESTION
 congestion_summary $::env(REPORTS_DIR)/3_place_congestion.rpt

@@ -15,6 +15,7 @@ set BAND_MIN 12.0
 set LANE_HALO_X 5.0                 ;# no rows beside the lanes: channels and side strips carry wires only
 set LANE_HALO_Y 0.54
 set DIE_STEP 0.54
+set LANE_GRID 0.108                 ;# lane origins on whole sites and M3 tracks, so that the lane pins meet the tracks
 
 # PINS
 set PIN_LAYER_VERTICAL M3
@@ -53,3 +54,9 @@ set SCAN_CHAINS 16
 set SCAN_DOMAINS {core_clk pclk rx_clk_0 rx_clk_1 rx_clk_2 rx_clk_3 rx_clk_4 rx_clk_5 rx_clk_6 rx_clk_7}
 set BOND_FLAG_PINS {mk_flag lvl_low lvl_high ofl_warn rd_short rd_err}
 set BOND_CONTROL_PINS {rd_slot bond_hold bond_flush sk_add sk_drop}
+
+# CLOCK TREE AND ROUTING
+set REPAIR_MODES {}             ;# the lanes' views hold the functional clocking only
+# pclk's hold uncertainty of 150 ps pads every pclk path, so hold repair may use the
+# delay cells, which the platform's *xp* pattern bars.
+set HOLD_CELLS {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}

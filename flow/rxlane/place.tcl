@@ -78,9 +78,16 @@ foreach domain $SCAN_DOMAINS share $shares {
 close $scan_file
 
 # TEST CONTROL TREES
-foreach port {scan_en scan_mode} {
+# mbist_mode is constant in the flow, so repair leaves its loads alone. It reaches them
+# through inverters, whose outputs get trees like the scan controls.
+foreach port {scan_en scan_mode mbist_mode} {
   set roots [build_scan_tree $port $SCAN_TREE_FANOUT]
   puts "scan: $port tree with $roots loads on the port"
+}
+set index 0
+foreach net [wide_nets_behind mbist_mode $SCAN_TREE_FANOUT] {
+  set roots [build_net_tree $net mbist_mode_copy_[incr index] $SCAN_TREE_FANOUT]
+  puts "scan: mbist_mode copy [$net getName] tree with $roots loads on the net"
 }
 puts "scan: [sweep_dangling] dangling cells removed"
 
@@ -137,6 +144,7 @@ foreach register $held {
   $register setPlacementStatus PLACED
 }
 estimate_parasitics -placement
+buffer_ports -buffer_cell $PORT_BUFFER_CELL
 repair_design
 detailed_placement
 optimize_mirroring

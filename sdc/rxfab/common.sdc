@@ -62,18 +62,23 @@ proc timing_clocks {pins} {
   }
   return [lsort -unique $clocks]
 }
+# The first clock of a port replaces what an earlier reading of this file set, as before the tree.
 foreach port [get_ports scan_in*] {
+  set add {}
   foreach clock [timing_clocks [get_fanout -from $port -endpoints_only -flat]] {
     set period [get_property [get_clocks $clock] period]
-    set_input_delay {*}[at_mean_arrival $clock] -max [expr {$period / 2}] -add_delay $port
-    set_input_delay {*}[at_mean_arrival $clock] -min 0 -add_delay $port
+    set_input_delay {*}[at_mean_arrival $clock] -max [expr {$period / 2}] {*}$add $port
+    set_input_delay {*}[at_mean_arrival $clock] -min 0 {*}$add $port
+    set add -add_delay
   }
 }
 foreach port [get_ports scan_out*] {
+  set add {}
   foreach clock [timing_clocks [get_fanin -to $port -startpoints_only -flat]] {
     set period [get_property [get_clocks $clock] period]
-    set_output_delay {*}[at_mean_arrival $clock] -max [expr {$period / 2}] -add_delay $port
-    set_output_delay {*}[at_mean_arrival $clock] -min 0 -add_delay $port
+    set_output_delay {*}[at_mean_arrival $clock] -max [expr {$period / 2}] {*}$add $port
+    set_output_delay {*}[at_mean_arrival $clock] -min 0 {*}$add $port
+    set add -add_delay
   }
 }
 
@@ -141,3 +146,26 @@ set lane_async_pins [get_pins -hierarchical {*/phy_rxelecidle */rx_rst_n */core_
 set_max_delay -ignore_clock_latency 800 -to $lane_async_pins
 # The lanes' asynchronous pins have no hold relation with any clock.
 set_false_path -hold -to $lane_async_pins
+
+# SCAN LINKS ACROSS CLOCKS
+# A chain changes clock only through a lockup latch on the source's clock. Such a link shifts only in scan shift, where the tester runs every clock at 100 MHz from one source and the link is timed in full.
+if {!$scan_shift} {
+  set links [dict create]
+  foreach latch [get_cells -quiet scan_lockup_*] {
+    set output [get_pins [get_full_name $latch]/Q]
+    foreach source [get_property [get_pins [get_full_name $latch]/CLK] clocks] {
+      foreach target [timing_clocks [get_fanout -from $output -endpoints_only -flat]] {
+        if {[get_name $source] ne $target} {
+          dict lappend links [list [get_name $source] $target] $output
+        }
+      }
+    }
+  }
+  dict for {pair outputs} $links {
+    lassign $pair source target
+    # Outside shift a cross-clock scan link carries nothing while scan_en is 0, and its shift timing needs it within half the 10 ns shift period.
+    set_max_delay -ignore_clock_latency 5000 -from [get_clocks $source] -through $outputs -to [get_clocks $target]
+    # The lockup latch holds its value for half a shift cycle, so the link has no hold relation outside shift.
+    set_false_path -hold -from [get_clocks $source] -through $outputs -to [get_clocks $target]
+  }
+}

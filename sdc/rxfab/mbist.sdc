@@ -3,6 +3,7 @@ set rx_period 2000.0
 set apb_period 5000.0
 set core_uncertainty {8 28}
 set rx_uncertainty {8 60}
+set scan_shift 0
 set apb_uncertainty {150 150}
 
 # Memory test: scan is off.

@@ -3,6 +3,7 @@ set rx_period 10000.0
 set apb_period 10000.0
 set core_uncertainty {8 60}
 set rx_uncertainty {8 60}
+set scan_shift 1
 set apb_uncertainty {8 60}
 
 # Scan shift: every flop takes its scan input.

@@ -70,18 +70,23 @@ proc timing_clocks {pins} {
   }
   return [lsort -unique $clocks]
 }
+# The first clock of a port replaces what an earlier reading of this file set, as before the tree.
 foreach port [get_ports scan_in*] {
+  set add {}
   foreach clock [timing_clocks [get_fanout -from $port -endpoints_only -flat]] {
     set period [get_property [get_clocks $clock] period]
-    set_input_delay {*}[at_mean_arrival $clock] -max [expr {$period / 2}] -add_delay $port
-    set_input_delay {*}[at_mean_arrival $clock] -min 0 -add_delay $port
+    set_input_delay {*}[at_mean_arrival $clock] -max [expr {$period / 2}] {*}$add $port
+    set_input_delay {*}[at_mean_arrival $clock] -min 0 {*}$add $port
+    set add -add_delay
   }
 }
 foreach port [get_ports scan_out*] {
+  set add {}
   foreach clock [timing_clocks [get_fanin -to $port -startpoints_only -flat]] {
     set period [get_property [get_clocks $clock] period]
-    set_output_delay {*}[at_mean_arrival $clock] -max [expr {$period / 2}] -add_delay $port
-    set_output_delay {*}[at_mean_arrival $clock] -min 0 -add_delay $port
+    set_output_delay {*}[at_mean_arrival $clock] -max [expr {$period / 2}] {*}$add $port
+    set_output_delay {*}[at_mean_arrival $clock] -min 0 {*}$add $port
+    set add -add_delay
   }
 }
 
@@ -146,3 +151,25 @@ set_false_path -hold -from [get_ports cfg_*] -to [get_clocks rx_clk]
 set_max_delay -ignore_clock_latency 800 -from [get_ports {rx_rst_n core_rst_n}]
 # Reset assertion has no hold relation with either clock.
 set_false_path -hold -from [get_ports {rx_rst_n core_rst_n}]
+
+# MACRO WRITE PORT
+# The write launch registers and the write clock gate sit behind the write clock mux, which passes rx_clk, or core_clk while mbist_mode is high.
+set write_registers [get_cells u_ram.macro_write*]
+set write_port [get_pins {u_ram.macro_write*/D u_ram.macro_write*/SI u_ram.u_cg_write.u_icg/ENA}]
+if {$memory_test} {
+  # Functional write commands are held out by the mode multiplexer in memory test, so they keep only the bound of their functional half rx period, less its setup uncertainty.
+  set_max_delay -ignore_clock_latency 940 -from [get_clocks rx_clk] -to $write_port
+  # Held-out functional write commands have no hold relation with the core_clk write port.
+  set_false_path -hold -from [get_clocks rx_clk] -to $write_port
+  # In memory test the write registers reach the recovered side only by their scan links, which carry nothing while scan_en is 0, so they keep the same bound.
+  set_max_delay -ignore_clock_latency 940 -from $write_registers -to [get_clocks rx_clk]
+  # Those scan links have no hold relation with rx_clk outside shift.
+  set_false_path -hold -from $write_registers -to [get_clocks rx_clk]
+} else {
+  # BIST write commands are static outside memory test, because the collar's clock gate is closed. In memory test the port takes them on the falling edge of core_clk, so half a core period less its setup uncertainty bounds them here too.
+  set_max_delay -ignore_clock_latency 442 -from [get_clocks core_clk] -to $write_port
+  # The layout takes this bound off while it repairs the memory test mode on its own.
+  set ::mode_bounds [list [list -from [get_clocks core_clk] -to $write_port]]
+  # Static BIST write commands have no hold relation with the rx_clk write port.
+  set_false_path -hold -from [get_clocks core_clk] -to $write_port
+}

@@ -2,6 +2,7 @@ set core_period 10000.0
 set rx_period 10000.0
 set core_setup_uncertainty 60
 set rx_setup_uncertainty 60
+set memory_test 0
 
 # Scan shift: every flop takes its scan input.
 foreach port {scan_en scan_mode} { set_case_analysis 1 [get_ports $port] }

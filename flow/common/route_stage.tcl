@@ -1,0 +1,42 @@
+source $::env(FLOW_DIR)/common/scan_cells.tcl
+source $::env(FLOW_DIR)/common/netlist_query.tcl
+source $::env(FLOW_DIR)/common/place_reports.tcl
+source $::env(FLOW_DIR)/common/mode_repair.tcl
+set_thread_count $::env(NUM_CORES)
+source $::env(FLOW_DIR)/common/read_stage.tcl
+set ::clock_tree_built 1
+source $::env(FLOW_DIR)/common/timing_setup.tcl
+set_propagated_clock [all_clocks]
+set_routing_layers -signal $MIN_ROUTING_LAYER-$MAX_ROUTING_LAYER
+set metrics_file [open $::env(REPORTS_DIR)/5_route.tsv w]
+
+# GLOBAL ROUTE AND REPAIR
+global_route -congestion_iterations 30 -verbose \
+  -congestion_report_file $::env(REPORTS_DIR)/5_global_route_congestion.rpt
+estimate_parasitics -global_routing
+repair_design
+if {[info exists HOLD_CELLS]} {
+  unset_dont_use $HOLD_CELLS
+}
+repair_timing -setup -hold -hold_margin $HOLD_MARGIN
+repair_other_modes {estimate_parasitics -global_routing}
+repair_timing -setup -hold -hold_margin $HOLD_MARGIN
+detailed_placement
+check_placement -verbose
+global_route -congestion_iterations 30 -verbose \
+  -congestion_report_file $::env(REPORTS_DIR)/5_global_route_congestion.rpt
+estimate_parasitics -global_routing
+clock_slacks
+write_db $::env(RESULTS_DIR)/5_1_grt.odb
+
+# ANTENNAS
+# The kit's technology LEF has no antenna rules; the check is run to show that.
+check_antennas -report_file $::env(REPORTS_DIR)/5_antenna.rpt
+
+# DETAILED ROUTE
+detailed_route -bottom_routing_layer $MIN_ROUTING_LAYER -top_routing_layer $MAX_ROUTING_LAYER \
+  -output_drc $::env(REPORTS_DIR)/5_route_drc.rpt -verbose 1
+set markers [finish_route]
+metric router_markers $markers
+write_db $::env(RESULTS_DIR)/5_route.odb
+close $metrics_file

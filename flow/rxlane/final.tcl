@@ -1,0 +1,7 @@
+source $::env(FLOW_DIR)/common/settings.tcl
+source $::env(FLOW_DIR)/rxlane/settings.tcl
+source $::env(FLOW_DIR)/common/final_stage.tcl
+
+# BONDING LOOP, LANE LEGS
+bond_leg_report [get_ports $BOND_FLAG_PORTS] [get_ports $BOND_CONTROL_PORTS]
+close $metrics_file
