@@ -8,6 +8,9 @@ lane_slow = "build/rxlane/rxlane_slow.lib"
 lane_typical = "build/rxlane/rxlane_typical.lib"
 lane_fast = "build/rxlane/rxlane_fast.lib"
 
+# Bench run whose activity gives power
+workload = "test=workload"
+
 [files]
 synth = "build/synth/rxfab/synth.v"
 def = "build/rxfab/final.def"
@@ -30,6 +33,7 @@ sdc = ["sdc/rxfab/mbist.sdc"]
 # The bumps, VDD and VSS alternating at 50 um over the die, land on the M9 mesh at these
 # points (the floorplan's bump list for the 370.44 x 113.40 um die).
 [power]
+workload = "$workload"
 sources.VDD = [["M9", 33.420, 31.700], ["M9", 83.420, 81.700], ["M9", 133.420, 31.700], ["M9", 183.420, 81.700], ["M9", 233.420, 31.700], ["M9", 283.420, 81.700], ["M9", 333.420, 31.700]]
 sources.VSS = [["M9", 37.020, 81.700], ["M9", 87.020, 31.700], ["M9", 137.020, 81.700], ["M9", 187.020, 31.700], ["M9", 237.020, 81.700], ["M9", 287.020, 31.700], ["M9", 337.020, 81.700]]
 

@@ -1,0 +1,108 @@
+# PROJECT CHECKS
+CHECKS_DIR ?= build/checks
+CHECK_TOP_NETLIST ?= build/rxfab/final.v
+CHECK_BLOCK_NETLISTS ?= build/rxlane/final.v
+
+# check: log name, command. Shows the log and keeps the command's exit.
+define project_check
+	@mkdir -p $(CHECKS_DIR)
+	@$(2) > $(CHECKS_DIR)/$(1).log 2>&1; status=$$?; cat $(CHECKS_DIR)/$(1).log; \
+	  echo "exit $$status, $(CHECKS_DIR)/$(1).log"; exit $$status
+endef
+
+# expect failure: log name, command, text that the failing run must print
+define project_check_fails
+	@mkdir -p $(CHECKS_DIR)
+	@$(2) > $(CHECKS_DIR)/$(1).log 2>&1; status=$$?; cat $(CHECKS_DIR)/$(1).log; \
+	  if [ $$status -eq 1 ] && grep -q '$(3)' $(CHECKS_DIR)/$(1).log; then echo "bad input failed: $(1)"; \
+	  else echo "bad input not failed as expected (exit $$status): $(1)"; exit 1; fi
+endef
+
+.PHONY: gating-share vt-share power-runs power-ratios project-checks \
+  test-gating-share test-vt-share test-power-ratios test-project-checks
+project-checks: gating-share vt-share power-ratios four-state
+test-project-checks: test-gating-share test-vt-share test-power-ratios test-four-state
+
+# CLOCK GATING AND VT MIX
+gating-share:
+	$(call project_check,gating_share,scripts/gating_share $(CHECK_TOP_NETLIST) $(CHECK_BLOCK_NETLISTS))
+
+vt-share:
+	$(call project_check,vt_share,scripts/vt_share $(CHECK_TOP_NETLIST) $(CHECK_BLOCK_NETLISTS))
+
+# POWER RATIOS
+# Sign-off's own power check runs once for each bench run, at the top and on the lane. The
+# run is set with -D, so each configuration needs a workload entry under [vars]. The top
+# counts every lane copy with the lane's own full-workload run, so power_ratios adds the
+# lane's share for each workload itself. The lane's check refuses the partial run, whose
+# recovered clock is slower than the signed-off period, so the lane runs only the other two.
+# Run at most two side by side (make -j 2).
+POWER_DIR ?= build/power
+POWER_JOBS ?= 3
+POWER_WORKLOADS = workload idle partial
+TOP_POWER_CONFIG ?= signoff/rxfab.toml
+LANE_POWER_CONFIG ?= signoff/rxlane.toml
+TOP_POWER_REPORTS = $(foreach run,$(POWER_WORKLOADS),$(POWER_DIR)/$(run)/report.json)
+LANE_POWER_REPORTS = $(foreach run,workload idle,$(POWER_DIR)/rxlane_$(run)/report.json)
+TOP_POWER_INPUTS ?= build/rxfab/final.def $(TOP_POWER_CONFIG) design.json
+LANE_POWER_INPUTS ?= build/rxlane/final.def $(LANE_POWER_CONFIG) designs/rxlane.json
+
+# run: configuration, bench run, folder
+define power_run
+	@mkdir -p $(POWER_DIR)
+	signoff run $(1) --only power -D workload=test=$(2) --out $(3) -j $(POWER_JOBS) > $(3).log 2>&1 \
+	  || { tail -20 $(3).log; rm -f $(3)/report.json; exit 1; }
+	@tail -3 $(3).log
+endef
+
+power-runs: $(TOP_POWER_REPORTS) $(LANE_POWER_REPORTS)
+
+$(POWER_DIR)/rxlane_%/report.json: $(LANE_POWER_INPUTS)
+	$(call power_run,$(LANE_POWER_CONFIG),$*,$(POWER_DIR)/rxlane_$*)
+
+$(POWER_DIR)/%/report.json: $(TOP_POWER_INPUTS)
+	$(call power_run,$(TOP_POWER_CONFIG),$*,$(POWER_DIR)/$*)
+
+power-ratios: $(TOP_POWER_REPORTS) $(LANE_POWER_REPORTS)
+	$(call project_check,power_ratios,scripts/power_ratios $(TOP_POWER_REPORTS) $(LANE_POWER_REPORTS))
+
+# CHECKS OF THE CHECKS
+# Each script is run once on an input that it must reject, made in a scratch folder from
+# the real netlists or from small reports written here.
+CHECK_BAD_DIR = $(CHECKS_DIR)/bad_inputs
+CHECK_LANE_NETLIST = $(firstword $(CHECK_BLOCK_NETLISTS))
+
+test-gating-share: $(CHECK_LANE_NETLIST)
+	rm -rf $(CHECK_BAD_DIR)/gating && mkdir -p $(CHECK_BAD_DIR)/gating
+	sed 's/^\( *\)ICG/\1REMOVED_ICG/' $(CHECK_LANE_NETLIST) > $(CHECK_BAD_DIR)/gating/ungated.v
+	! cmp -s $(CHECK_LANE_NETLIST) $(CHECK_BAD_DIR)/gating/ungated.v
+	: > $(CHECK_BAD_DIR)/gating/empty.v
+	$(call project_check_fails,gating_share_ungated,scripts/gating_share $(CHECK_BAD_DIR)/gating/ungated.v,^FAIL:)
+	$(call project_check_fails,gating_share_empty,scripts/gating_share $(CHECK_BAD_DIR)/gating/empty.v,no module)
+
+test-vt-share: $(CHECK_LANE_NETLIST)
+	rm -rf $(CHECK_BAD_DIR)/vt && mkdir -p $(CHECK_BAD_DIR)/vt
+	sed 's/_ASAP7_75t_R /_ASAP7_75t_SL /' $(CHECK_LANE_NETLIST) > $(CHECK_BAD_DIR)/vt/slvt.v
+	! cmp -s $(CHECK_LANE_NETLIST) $(CHECK_BAD_DIR)/vt/slvt.v
+	: > $(CHECK_BAD_DIR)/vt/empty.v
+	$(call project_check_fails,vt_share_slvt,scripts/vt_share $(CHECK_BAD_DIR)/vt/slvt.v,^FAIL:)
+	$(call project_check_fails,vt_share_empty,scripts/vt_share $(CHECK_BAD_DIR)/vt/empty.v,no module)
+
+# power report: file, run name, total mW, macro mW
+define power_report
+	printf '{"name": "rxfab", "figures": {"power_mw": %s, "macro_power_mw": %s}, "checks": {"power": {"status": "pass", "items": [{"name": "total", "status": "pass", "text": "%s mW on the run %s, mode func, corner TT"}]}}}\n' $(3) $(4) $(3) $(2) > $(1)
+endef
+
+test-power-ratios:
+	rm -rf $(CHECK_BAD_DIR)/power && mkdir -p $(CHECK_BAD_DIR)/power
+	$(call power_report,$(CHECK_BAD_DIR)/power/top_workload.json,test=workload,30.0,20.0)
+	$(call power_report,$(CHECK_BAD_DIR)/power/top_idle.json,test=idle,26.0,20.0)
+	$(call power_report,$(CHECK_BAD_DIR)/power/top_partial.json,test=partial,24.0,20.0)
+	$(call power_report,$(CHECK_BAD_DIR)/power/lane_workload.json,test=workload,4.0,2.0)
+	$(call power_report,$(CHECK_BAD_DIR)/power/lane_idle.json,test=idle,2.5,2.0)
+	sed 's/, "macro_power_mw": [0-9.]*//' $(CHECK_BAD_DIR)/power/lane_idle.json > $(CHECK_BAD_DIR)/power/lane_no_macro.json
+	$(call project_check_fails,power_ratios_high,scripts/power_ratios $(addprefix $(CHECK_BAD_DIR)/power/, \
+	  top_workload.json top_idle.json top_partial.json lane_workload.json lane_idle.json),^FAIL: idle)
+	$(call project_check_fails,power_ratios_missing,scripts/power_ratios $(addprefix $(CHECK_BAD_DIR)/power/, \
+	  top_workload.json top_idle.json top_partial.json lane_workload.json lane_no_macro.json), \
+	  no figure macro_power_mw)
