@@ -200,7 +200,8 @@ module rxfab
     .lane_up          (apb_lane_up),
     .lane_hdr_errors  (apb_lane_hdr_errors),
     .lane_code_errors (apb_lane_code_errors),
-    .lane_lock_losses (apb_lane_lock_losses)
+    .lane_lock_losses (apb_lane_lock_losses),
+    .scan_en          (scan_en)
   );
 
   assign apb_pready = 1'b1;
@@ -238,7 +239,8 @@ module rxfab
     .cfg_core         (core_cfg_words),
     .cmd_clear        (cmd_clear),
     .cmd_bist_start   (cmd_bist_start),
-    .status_core      (core_status_words)
+    .status_core      (core_status_words),
+    .scan_en          (scan_en)
   );
 
   // CORE CONFIGURATION
@@ -786,8 +788,21 @@ module rxfab
   logic [63:0] core_lane_code_errors;
   logic [63:0] core_lane_lock_losses;
 
+  logic        count_clk;
+  logic        count_enable;
+
+  // The counters' gate opens on any lane event, on CLEAR and in reset.
+  assign count_enable = !core_reset_n || cmd_clear || (|lane_st_hdr_err) || (|lane_st_code_err) || (|lane_st_lock_loss);
+
+  clk_gate u_count_gate (
+    .clk     (core_clk),
+    .en      (count_enable),
+    .test_en (scan_en),
+    .gclk    (count_clk)
+  );
+
   for (genvar i = 0; i < 8; i++) begin : g_lane_count
-    always_ff @(posedge core_clk) begin
+    always_ff @(posedge count_clk) begin
       if (!core_reset_n || cmd_clear) begin
         core_lane_hdr_errors[8*i +: 8] <= 8'd0;
       end else if (lane_st_hdr_err[i] && core_lane_hdr_errors[8*i +: 8] != 8'hFF) begin
@@ -795,7 +810,7 @@ module rxfab
       end
     end
 
-    always_ff @(posedge core_clk) begin
+    always_ff @(posedge count_clk) begin
       if (!core_reset_n || cmd_clear) begin
         core_lane_code_errors[8*i +: 8] <= 8'd0;
       end else if (lane_st_code_err[i] && core_lane_code_errors[8*i +: 8] != 8'hFF) begin
@@ -803,7 +818,7 @@ module rxfab
       end
     end
 
-    always_ff @(posedge core_clk) begin
+    always_ff @(posedge count_clk) begin
       if (!core_reset_n || cmd_clear) begin
         core_lane_lock_losses[8*i +: 8] <= 8'd0;
       end else if (lane_st_lock_loss[i] && core_lane_lock_losses[8*i +: 8] != 8'hFF) begin

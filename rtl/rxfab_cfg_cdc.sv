@@ -25,7 +25,10 @@ module rxfab_cfg_cdc #(
   output logic [CFG_WIDTH-1:0]    cfg_core,
   output logic                    cmd_clear,
   output logic                    cmd_bist_start,
-  input  logic [STATUS_WIDTH-1:0] status_core
+  input  logic [STATUS_WIDTH-1:0] status_core,
+
+  // TEST
+  input  logic                    scan_en
 );
 
   // CONFIGURATION, PCLK SOURCE
@@ -38,6 +41,7 @@ module rxfab_cfg_cdc #(
   logic                 cfg_start;
   logic                 cfg_preset_q;            // first transfer after presetn
   logic [CFG_WIDTH+2:0] cfg_held_q;
+  logic                 cfg_held_clk;
 
   assign cfg_source_reset_n = apb_reset_n && core_reset_apb_n;
   assign cfg_start          = cfg_source_reset_n && cfg_pending_q && !cfg_request_q && !cfg_acknowledge_sync;
@@ -64,7 +68,14 @@ module rxfab_cfg_cdc #(
     end
   end
 
-  always_ff @(posedge pclk) begin
+  clk_gate u_cfg_held_gate (
+    .clk     (pclk),
+    .en      (cfg_start),
+    .test_en (scan_en),
+    .gclk    (cfg_held_clk)
+  );
+
+  always_ff @(posedge cfg_held_clk) begin
     if (cfg_start) begin
       cfg_held_q <= {cfg_preset_q, bist_toggle, clear_toggle, cfg_words};
     end
@@ -88,6 +99,7 @@ module rxfab_cfg_cdc #(
   logic clear_seen_q;
   logic bist_seen_q;
   logic command_enable;
+  logic cfg_copy_clk;
 
   cdc_sync #(
     .WIDTH (1)
@@ -99,6 +111,15 @@ module rxfab_cfg_cdc #(
   );
 
   assign cfg_copy = cfg_armed_q && cfg_request_sync && !cfg_acknowledge_q;
+
+  // The copy gate also opens while presetn holds the core side in reset, so that the copy takes
+  // its reset value.
+  clk_gate u_cfg_copy_gate (
+    .clk     (core_clk),
+    .en      (cfg_copy || !apb_reset_core_n),
+    .test_en (scan_en),
+    .gclk    (cfg_copy_clk)
+  );
 
   always_ff @(posedge core_clk) begin
     if (!core_reset_n) begin
@@ -121,7 +142,7 @@ module rxfab_cfg_cdc #(
   // COMMANDS
   // The toggles are taken with the words and compared a cycle later. The first transfer
   // after either reset only records them.
-  always_ff @(posedge core_clk) begin
+  always_ff @(posedge cfg_copy_clk) begin
     if (cfg_copy) begin
       {preset_taken_q, bist_taken_q, clear_taken_q} <= cfg_held_q[CFG_WIDTH +: 3];
     end
@@ -149,7 +170,7 @@ module rxfab_cfg_cdc #(
 
   // The copy is reset by presetn alone, so the lanes stay enabled and keep alignment through
   // core_rst_n. A core reset blocks cfg_copy until the first transfer after its release.
-  always_ff @(posedge core_clk) begin
+  always_ff @(posedge cfg_copy_clk) begin
     if (!apb_reset_core_n) begin
       cfg_core <= CFG_RESET;
     end else if (cfg_copy) begin
@@ -173,6 +194,7 @@ module rxfab_cfg_cdc #(
   logic                    status_start;
   logic [STATUS_WIDTH-1:0] status_held_q;
   logic                    status_acknowledge_q;
+  logic                    status_held_clk;
 
   assign status_source_reset_n = core_reset_n && apb_reset_core_n;
   assign status_start          = status_source_reset_n && !status_request_q && !status_acknowledge_sync;
@@ -187,7 +209,14 @@ module rxfab_cfg_cdc #(
     end
   end
 
-  always_ff @(posedge core_clk) begin
+  clk_gate u_status_held_gate (
+    .clk     (core_clk),
+    .en      (status_start),
+    .test_en (scan_en),
+    .gclk    (status_held_clk)
+  );
+
+  always_ff @(posedge status_held_clk) begin
     if (status_start) begin
       status_held_q <= status_core;
     end
@@ -206,6 +235,7 @@ module rxfab_cfg_cdc #(
   logic status_request_sync;
   logic status_capture;
   logic status_preset_q;                // no capture yet since presetn
+  logic status_words_clk;
 
   cdc_sync #(
     .WIDTH (1)
@@ -236,7 +266,14 @@ module rxfab_cfg_cdc #(
     end
   end
 
-  always_ff @(posedge pclk) begin
+  clk_gate u_status_words_gate (
+    .clk     (pclk),
+    .en      (status_capture),
+    .test_en (scan_en),
+    .gclk    (status_words_clk)
+  );
+
+  always_ff @(posedge status_words_clk) begin
     if (status_capture) begin
       status_words <= status_held_q;
     end

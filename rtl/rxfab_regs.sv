@@ -51,7 +51,10 @@ module rxfab_regs
   input  logic [7:0]   lane_up,
   input  logic [63:0]  lane_hdr_errors,
   input  logic [63:0]  lane_code_errors,
-  input  logic [63:0]  lane_lock_losses
+  input  logic [63:0]  lane_lock_losses,
+
+  // TEST
+  input  logic         scan_en
 );
 
   localparam logic [31:0] ID_VALUE = 32'h4C43_5801;
@@ -92,6 +95,7 @@ module rxfab_regs
   logic        request_error;
   logic [31:0] read_data;
   logic [31:0] read_merged;
+  logic        setup_clk;
 
   assign setup = psel && !penable;
 
@@ -102,7 +106,14 @@ module rxfab_regs
     prdata   <= (setup && !pwrite && !request_error) ? read_merged : 32'd0;
   end
 
-  always_ff @(posedge pclk) begin
+  clk_gate u_setup_gate (
+    .clk     (pclk),
+    .en      (setup),
+    .test_en (scan_en),
+    .gclk    (setup_clk)
+  );
+
+  always_ff @(posedge setup_clk) begin
     if (setup) begin
       write_q   <= pwrite;
       address_q <= paddr[11:2];
@@ -134,9 +145,20 @@ module rxfab_regs
 
   assign cfg_write = write_ctrl || (|write_port) || (|write_lane_cfg) || (|write_lane_marker);
 
+  // REGISTER GATE
+  // Registers change only on a commit or in reset. Each keeps its own write enable.
+  logic register_clk;
+
+  clk_gate u_register_gate (
+    .clk     (pclk),
+    .en      (commit_q || !reset_n),
+    .test_en (scan_en),
+    .gclk    (register_clk)
+  );
+
   // PORT CONFIGURATION
   for (genvar p = 0; p < 2; p++) begin : g_port
-    always_ff @(posedge pclk) begin
+    always_ff @(posedge register_clk) begin
       if (!reset_n) begin
         port_mode[2*p +: 2] <= MODE_OFF;
         port_flip[p]        <= 1'b0;
@@ -146,7 +168,7 @@ module rxfab_regs
       end
     end
 
-    always_ff @(posedge pclk) begin
+    always_ff @(posedge register_clk) begin
       if (!reset_n) begin
         port_cadence[8*p +: 8] <= 8'd7;
       end else if (write_port[p] && strobe_q[1]) begin
@@ -154,7 +176,7 @@ module rxfab_regs
       end
     end
 
-    always_ff @(posedge pclk) begin
+    always_ff @(posedge register_clk) begin
       if (!reset_n) begin
         port_timeout[8*p +: 8] <= 8'd255;
       end else if (write_port[p] && strobe_q[2]) begin
@@ -165,7 +187,7 @@ module rxfab_regs
 
   // LANE CONFIGURATION
   for (genvar i = 0; i < 8; i++) begin : g_lane
-    always_ff @(posedge pclk) begin
+    always_ff @(posedge register_clk) begin
       if (!reset_n) begin
         lane_enable[i]        <= 1'b0;
         lane_proto[2*i +: 2]  <= PROTO_DP128;
@@ -178,7 +200,7 @@ module rxfab_regs
     end
 
     for (genvar b = 0; b < 4; b++) begin : g_marker_byte
-      always_ff @(posedge pclk) begin
+      always_ff @(posedge register_clk) begin
         if (!reset_n) begin
           lane_marker[32*i + 8*b +: 8] <= MARKER_RESET[8*b +: 8];
         end else if (write_lane_marker[i] && strobe_q[b]) begin
@@ -189,7 +211,7 @@ module rxfab_regs
   end
 
   // COMMAND TOGGLES
-  always_ff @(posedge pclk) begin
+  always_ff @(posedge register_clk) begin
     if (!reset_n) begin
       clear_toggle <= 1'b0;
       bist_toggle  <= 1'b0;
@@ -209,8 +231,16 @@ module rxfab_regs
   logic [2:0]  irq_status_q;
   logic [2:0]  irq_status_view;
   logic [2:0]  irq_enable_q;
+  logic        status_clk;
 
-  always_ff @(posedge pclk) begin
+  clk_gate u_status_gate (
+    .clk     (pclk),
+    .en      (status_loaded),
+    .test_en (scan_en),
+    .gclk    (status_clk)
+  );
+
+  always_ff @(posedge status_clk) begin
     if (status_loaded) begin
       realigns_last_q <= port_realigns;
       done_last_q     <= bist_done;
@@ -230,7 +260,7 @@ module rxfab_regs
     irq_status_q <= irq_status_view;
   end
 
-  always_ff @(posedge pclk) begin
+  always_ff @(posedge register_clk) begin
     if (!reset_n) begin
       irq_enable_q <= 3'b000;
     end else if (write_irq_enable && strobe_q[0]) begin
