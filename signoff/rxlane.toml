@@ -1,10 +1,17 @@
 include = "signoff/rxlane.limits.toml"
 design = "designs/rxlane.json"
 
+# Bench run whose activity gives power
+[vars]
+workload = "test=workload"
+
 [files]
 synth = "build/synth/rxlane/synth.v"
 def = "build/rxlane/final.def"
 gds = "build/rxlane/final.gds"
+
+[power]
+workload = "$workload"
 
 # MODES
 [[mode]]
@@ -18,12 +25,6 @@ sdc = ["sdc/rxlane/shift.sdc"]
 [[mode]]
 name = "mbist"
 sdc = ["sdc/rxlane/mbist.sdc"]
-
-# POWER
-# The register file's Liberty is a stand-in model that draws about 4.3 mW a macro in the
-# workload. Its IR load is the specification's 0.6 mW a macro at full access instead.
-[power]
-macro_mw.fakeregfile_32x46 = 0.6
 
 # MACROS
 # The kit ships the register file with a typical view only, and a model with the wrong ports.
