@@ -7,3 +7,4 @@ rxlane_route_1,rxlane,route (fill, gds),15.0,0.0,16.2,0,0,3280.5
 rxlane_route_2,rxlane,route (fill, gds),-1.2,-1.2,23.7,0,0,3280.5
 rxfab_route_1,rxfab,route (fill, gds),55.6,0.0,-276.4,0,0,42007.9
 rxfab_route_2,rxfab,route (fill, gds),110.2,0.0,-270.3,0,0,42007.9
+rxfab_route_3,rxfab,route (fill, gds),46.3,0.0,-270.2,0,0,41007.7

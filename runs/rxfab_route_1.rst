@@ -41,7 +41,7 @@ Three faults showed up in the first tree and are fixed in the flow:
   snap to 0.108 um, whole sites and M3 tracks, which makes the channel between the
   ports 9.936 um.
 * The recovered clocks reach no edge-triggered register of the top's own, only the
-  lockup latches, and the router's copy of the arrival helper leaves the PHY inputs at
+  lockup latches, and the router's branch of at_mean_arrival leaves the PHY inputs at
   the ideal edge, about 330 ps ahead of the lanes' registers. Hold repair then padded
   all 336 PHY inputs. Sign-off counts the latches, which the tree balances with the
   lanes, so the flow keeps the PHY input nets from hold repair. The flow's own report
@@ -95,5 +95,46 @@ rules passed after the reorder. On the top's final DEF the check could not run,
 because it names the lanes by the rx_clk port on their pin, which the tree now
 buffers.
 
-Not checked here: flat timing across the levels, the hold of the PHY inputs as
-sign-off sees it (see rxfab_signoff_1 in runs.csv once run), and drc of the top GDS.
+Sign-off of timing and layout
+-----------------------------
+
+The second routed top went through ``signoff run signoff/rxfab.toml --only
+timing,layout``, with the bumps given as the supply sources. Placement, grid, macros,
+routing, power (12 items), ir, parasitics, electrical and corners passed. Setup passed
+in every mode and corner, and so did hold at SS. Hold failed at TT and FF::
+
+    fail hold/func/TT: -0.04181 ns (at least 0), u_cfg_cdc.cfg_held_q[265]$_DFFE_PP_/QN to u_regs.lane_target[38]$_SDFFE_PP1P_/SI; 2184 of 10455 endpoints miss
+    fail hold/func/FF: -0.07585 ns (at least 0), u_cfg_cdc.cfg_held_q[106]$_DFFE_PP_/QN to u_cfg_cdc.cfg_held_q[141]$_DFFE_PP_/SI; 2331 of 10455 endpoints miss
+    fail output_hold/func/FF: -0.054131 ns (at least 0), u_regs.prdata[18]$_DFF_P_/QN to apb_prdata[18]; 42 of 324 endpoints miss
+    fail hold/shift/FF: -0.003092 ns (at least 0), phy_rxdata_3[33] to u_lane_3/phy_rxdata[33]; 36 of 10511 endpoints miss
+
+The failing ends are pclk paths, padded at SS against the 150 ps hold uncertainty,
+whose delay shrinks at the faster corners. The flow reads the SS libraries alone, so
+hold must also be repaired with the fast corner loaded (two corners in the stage
+sessions). That was not run. In func and mbist the PHY inputs met hold, which
+confirms that the flow's -270 ps there comes from its branch of at_mean_arrival. The
+run's other checks (clocks, sdc, constrained, exceptions) had not reported when it was
+read.
+
+Third build
+-----------
+
+The next top netlist (18,364 cells down to 4,366 registers, with the die 110.70 um
+high) was built by ``make views`` from the tree on, after one fix: the chain walk of
+the scan order followed at most four repair buffers, and a lockup latch's link to the
+top's own flops now had more. It follows up to twelve. That build gave core_clk
++46.3 ps, pclk +768.7 ps, hold +29.3 ps on core_clk and +19.1 ps on pclk at SS, the
+bonding loop +181.5 ps, 11.1 ps between the lane core trees, no overflow and no router
+markers, with 5,312 hold buffers. Its hand-off views are in build/handoff. The bump
+list moved with the die, and the sign-off configuration took the new one. A timing
+and layout sign-off run on this build passed placement, routing, power, grid and
+macros, and failed ir, which had passed on the 113.40 um die::
+
+    fail drop/VDD: 4.6326 % (at most 1.8), 32.4 mV at clkbuf_leaf_17__04845_ (347.598, 97.47)
+    fail drop/VSS: 6.402 % (at most 1.8), 44.8 mV at u_lane_2 (115.513, 49.683)
+
+The cause was not found in this run.
+
+Not checked here: flat timing across the levels, a whole sign-off run of the top
+(drc of the top GDS among it), and the top rebuilt on the netlist that followed
+(4,366 registers, a die 110.70 um high), which ``make views`` produced afterwards.

@@ -31,11 +31,12 @@ sdc = ["sdc/rxfab/mbist.sdc"]
 
 # POWER
 # The bumps, VDD and VSS alternating at 50 um over the die, land on the M9 mesh at these
-# points (the floorplan's bump list for the 370.44 x 113.40 um die).
+# points (the power grid stage's bump list, build/rxfab/bumps.tsv, for the 370.44 x
+# 110.70 um die). They move with the die height.
 [power]
 workload = "$workload"
-sources.VDD = [["M9", 33.420, 31.700], ["M9", 83.420, 81.700], ["M9", 133.420, 31.700], ["M9", 183.420, 81.700], ["M9", 233.420, 31.700], ["M9", 283.420, 81.700], ["M9", 333.420, 31.700]]
-sources.VSS = [["M9", 37.020, 81.700], ["M9", 87.020, 31.700], ["M9", 137.020, 81.700], ["M9", 187.020, 31.700], ["M9", 237.020, 81.700], ["M9", 287.020, 31.700], ["M9", 337.020, 81.700]]
+sources.VDD = [["M9", 33.420, 30.350], ["M9", 83.420, 80.350], ["M9", 133.420, 30.350], ["M9", 183.420, 80.350], ["M9", 233.420, 30.350], ["M9", 283.420, 80.350], ["M9", 333.420, 30.350]]
+sources.VSS = [["M9", 37.020, 80.350], ["M9", 87.020, 30.350], ["M9", 137.020, 80.350], ["M9", 187.020, 30.350], ["M9", 237.020, 80.350], ["M9", 287.020, 30.350], ["M9", 337.020, 80.350]]
 
 # MACROS
 [[macro]]

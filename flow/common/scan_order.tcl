@@ -10,7 +10,7 @@
 # The scan input that a net feeds, through repair buffers and inverters: {kind iterm} or "".
 # Reordering joins the flops directly and leaves those cells to the sweep.
 proc scan_load {net {depth 0}} {
-  if {$net eq "NULL" || $depth > 4} {
+  if {$net eq "NULL" || $depth > 12} {
     return ""
   }
   foreach iterm [$net getITerms] {

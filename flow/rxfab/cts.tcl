@@ -35,7 +35,7 @@ estimate_parasitics -placement
 
 # PHY INPUTS
 # The recovered clocks reach no edge-triggered register of the top's own, so the router's
-# copy of the arrival helper leaves the PHY inputs' delays at the ideal edge, 300 ps
+# branch of at_mean_arrival leaves the PHY inputs' delays at the ideal edge, 300 ps
 # ahead of the lanes' registers. Sign-off counts the lockup latches, which the tree
 # balances with the lanes. The input nets are kept from hold repair, which would
 # otherwise pad all 336 of them.
