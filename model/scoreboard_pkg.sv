@@ -361,8 +361,14 @@ package scoreboard_pkg;
         error(cycle, "valid is unknown");
         return;
       end
-      if (!valid)
+
+      // An inactive slot is zero in every cycle, valid or not
+      if (!valid) begin
+        foreach (slot[k])
+          if (slot[k] == null && data[34*k +: 34] !== '0)
+            error(cycle, $sformatf("inactive slot %0d carries %h while valid is low", k, data[34*k +: 34]));
         return;
+      end
       if (quiet || first_active() < 0) begin
         error(cycle, "valid while the port must be quiet");
         return;

@@ -38,10 +38,12 @@ module rxfab_tb;
   endfunction
 
   // DUT
+  // Resets start high and fall at time zero, so that every reset synchroniser sees an edge
+  // whatever state its flops start in.
   logic         core_clk = 1'b0;
-  logic         core_rst_n = 1'b0;
+  logic         core_rst_n = 1'b1;
   logic [7:0]   rx_clk = '0;
-  logic [7:0]   rx_rst_n = '0;
+  logic [7:0]   rx_rst_n = '1;
   logic [39:0]  phy_rxdata [8];
   logic [7:0]   phy_rxelecidle = '1;
   logic         ad0_valid;
@@ -49,7 +51,7 @@ module rxfab_tb;
   logic         ad1_valid;
   logic [135:0] ad1_data;
   logic         pclk = 1'b0;
-  logic         presetn = 1'b0;
+  logic         presetn = 1'b1;
   logic         apb_psel = 1'b0;
   logic         apb_penable = 1'b0;
   logic         apb_pwrite = 1'b0;
@@ -397,7 +399,10 @@ module rxfab_tb;
     end
   endtask
 
-  task automatic expect_port(int p, int state, int lanes_up, int realigns);
+  // A negative count is not compared. OVERFLOWS is not compared by default: lanes that lock or
+  // restart on different markers overflow the hold, and the port retries. A port of one lane
+  // cannot overflow it.
+  task automatic expect_port(int p, int state, int lanes_up, int realigns, int timeouts = 0, int overflows = -1);
     port_status_t status;
     read_port_status(p, status);
     check(status.state == state, $sformatf("port %0d state %0d, expected %0d", p, status.state, state));
@@ -405,6 +410,68 @@ module rxfab_tb;
           $sformatf("port %0d LANES_UP %h, expected %h", p, status.lanes_up, lanes_up));
     check(status.realigns == realigns,
           $sformatf("port %0d REALIGNS %0d, expected %0d", p, status.realigns, realigns));
+    check(timeouts < 0 || status.timeouts == timeouts,
+          $sformatf("port %0d TIMEOUTS %0d, expected %0d", p, status.timeouts, timeouts));
+    check(overflows < 0 || status.overflows == overflows,
+          $sformatf("port %0d OVERFLOWS %0d, expected %0d", p, status.overflows, overflows));
+  endtask
+
+  // Every register that the core side backs answers PSLVERR with read data 0.
+  task automatic expect_core_backed_refused(string when);
+    logic [11:0] addresses [$];
+    logic [31:0] data;
+    bit          slave_error;
+    addresses = '{CTRL_ADDRESS, port_status_address(0), port_status_address(1), port_drift_address(0),
+                  port_drift_address(1), BIST_STATUS_ADDRESS, BIST_FAILMAP_ADDRESS};
+    for (int i = 0; i < 8; i++)
+      addresses.push_back(lane_address(i, 8));
+    foreach (addresses[j]) begin
+      @(negedge pclk);
+      apb_transfer(1'b0, addresses[j], 32'b0, data, slave_error);
+      check(slave_error, $sformatf("read of %h %s was served", addresses[j], when));
+    end
+    @(negedge pclk);
+    apb_transfer(1'b1, CTRL_ADDRESS, 32'h0, data, slave_error);
+    check(slave_error, $sformatf("write of CTRL %s was served", when));
+  endtask
+
+  // LOCK TIME
+  // SEARCH finds the first marker after the lane starts and VERIFY needs the next one, so a
+  // lane locks within two marker periods. The allowance covers what the specification does
+  // not time: the configuration transfer, the enable crossing, the aligner pipeline, the lock
+  // crossing, the status transfer and one round of polling.
+  localparam real LOCK_ALLOWANCE_NS = 200.0;
+
+  realtime lane_started [8];
+
+  function automatic real marker_period_ns(int i);
+    return real'(tx[i].period) * (tx[i].symbols() ? 3.0 : 3.3) * rx_period_ns[i];
+  endfunction
+
+  // Counts from lane_started, the end of the write that enabled the lane or of its electrical idle.
+  task automatic expect_lock_in_time(bit [7:0] lanes);
+    lane_status_t status;
+    realtime      deadline [8];
+    bit [7:0]     waiting;
+    waiting = lanes;
+    for (int i = 0; i < 8; i++)
+      if (lanes[i])
+        deadline[i] = lane_started[i] + 2.0 * marker_period_ns(i) + LOCK_ALLOWANCE_NS + 8.0 * rx_period_ns[i];
+    while (waiting != 0) begin
+      for (int i = 0; i < 8; i++)
+        if (waiting[i]) begin
+          read_lane_status(i, status);
+          if (status.lock) begin
+            waiting[i] = 0;
+            $display("lane %0d seen locked %0.1f ns after its start, marker period %0.1f ns", i,
+                     $realtime - lane_started[i], marker_period_ns(i));
+          end else if ($realtime > deadline[i]) begin
+            fail($sformatf("lane %0d not locked %0.1f ns after its start, marker period %0.1f ns", i,
+                           $realtime - lane_started[i], marker_period_ns(i)));
+            waiting[i] = 0;
+          end
+        end
+    end
   endtask
 
   // Error counters of the given lanes must not move between two calls.
@@ -501,6 +568,7 @@ module rxfab_tb;
       if (marker != MARKER_RESET)
         apb_write(lane_address(lane, 4), marker);
       apb_write(lane_address(lane, 0), {24'b0, 5'(target), proto, 1'b1});
+      lane_started[lane] = $realtime;
     end
     apb_write(port_config_address(p), {8'b0, 8'(timeout), 8'(cadence), 5'b0, flip, mode});
     watch_port(p, mode, flip, cadence);

@@ -20,6 +20,7 @@ task automatic test_workload();
   bring_up_port(1, MODE_DP, PROTO_DP128, 1, 7, 40, skewed);
   if (inject == "misalign")
     tx[1].marker_offset = 1;
+  expect_lock_in_time(8'hFF);
   wait_port_state(0, TRACK, 3000.0);
   wait_port_state(1, TRACK, 3000.0);
   snapshot_lanes(8'hFF);
@@ -112,9 +113,9 @@ task automatic test_idle();
 
   for (int p = 0; p < 2; p++) begin
     read_port_status(p, status);
-    check(status.state == WAIT && status.lanes_up == 0 && status.realigns == 1,
-          $sformatf("port %0d in idle: state %0d LANES_UP %h REALIGNS %0d", p, status.state,
-                    status.lanes_up, status.realigns));
+    check(status.state == WAIT && status.lanes_up == 0 && status.realigns == 1 && status.timeouts == 0,
+          $sformatf("port %0d in idle: state %0d LANES_UP %h REALIGNS %0d TIMEOUTS %0d", p, status.state,
+                    status.lanes_up, status.realigns, status.timeouts));
   end
   foreach (tx[i])
     if (tx[i] != null) begin
@@ -128,9 +129,11 @@ task automatic test_idle();
     if (tx[i] != null) begin
       tx[i].idle        = 0;
       phy_rxelecidle[i] = 0;
+      lane_started[i]   = $realtime;
     end
   ports[0].quiet = 0;
   ports[1].quiet = 0;
+  expect_lock_in_time(8'hF3);
   wait_port_state(0, TRACK, 3000.0);
   wait_port_state(1, TRACK, 3000.0);
   #1000;
@@ -144,14 +147,15 @@ endtask
 // One USB 3.2 Gen 2 lane a port at 10 Gbps (250 MHz), read every 14 core cycles. The other
 // six lanes are off with their recovered clocks running.
 task automatic test_partial();
-  int  none [4] = '{0, 0, 0, 0};
-  real from_ns;
+  int      none [4] = '{0, 0, 0, 0};
+  real     from_ns;
 
   watchdog_ns = 9000.0;
   set_recovered_clocks(8'hFF, 4.0);
   power_on_reset();
   bring_up_port(0, MODE_USB32, PROTO_USB32, 0, 14, 40, none);
   bring_up_port(1, MODE_USB32, PROTO_USB32, 1, 14, 40, none);
+  expect_lock_in_time(8'h81);
   wait_port_state(0, TRACK, 4000.0);
   wait_port_state(1, TRACK, 4000.0);
   snapshot_lanes(8'h81);
@@ -162,7 +166,7 @@ task automatic test_partial();
   for (int p = 0; p < 2; p++) begin
     check(fewest_entries(p) >= 250, $sformatf("port %0d delivered %0d entries", p, fewest_entries(p)));
     check(outstanding(p) <= 40, $sformatf("port %0d left %0d entries undelivered", p, outstanding(p)));
-    expect_port(p, TRACK, p == 0 ? 4'h1 : 4'h8, 0);
+    expect_port(p, TRACK, p == 0 ? 4'h1 : 4'h8, 0, 0, 0);
     check_fill(p, 8);
   end
   expect_lanes_clean(8'h81);
@@ -190,6 +194,7 @@ task automatic test_skp(bit drops);
   stop_recovered_clocks(~lanes);
   bring_up_port(0, MODE_USB4, PROTO_USB4, drops, 7, 40, none);
   bring_up_port(1, MODE_USB32, PROTO_USB32, drops, 14, 40, none);
+  expect_lock_in_time(lanes);
   wait_port_state(0, TRACK, 3000.0);
   wait_port_state(1, TRACK, 4000.0);
   snapshot_lanes(lanes);
@@ -208,7 +213,7 @@ task automatic test_skp(bit drops);
       if (ports[p].slot[k] != null)
         check((drops ? ports[p].slot[k].adds : ports[p].slot[k].drops) <= 1,
               $sformatf("port %0d slot %0d: SKP %s against the clock offset", p, k, drops ? "adds" : "drops"));
-    expect_port(p, TRACK, p == 0 ? (drops ? 4'hC : 4'h3) : (drops ? 4'h8 : 4'h1), 0);
+    expect_port(p, TRACK, p == 0 ? (drops ? 4'hC : 4'h3) : (drops ? 4'h8 : 4'h1), 0, 0, p == 1 ? 0 : -1);
   end
   expect_lanes_clean(lanes);
 endtask
@@ -217,8 +222,8 @@ endtask
 // 8b/10b on both ports: HBR3 (8.1 Gbps, 202.5 MHz, cadence 15) on port 0 and RBR
 // (1.62 Gbps, 40.5 MHz, cadence 78, target 4) on port 1, which is flipped.
 task automatic test_legacy();
-  int none [4] = '{0, 0, 0, 0};
-  int skewed [4] = '{1, 0, 2, 0};
+  int      none [4] = '{0, 0, 0, 0};
+  int      skewed [4] = '{1, 0, 2, 0};
 
   watchdog_ns = 16000.0;
   set_recovered_clocks(8'h0F, 1000.0 / 202.5);
@@ -226,6 +231,7 @@ task automatic test_legacy();
   power_on_reset();
   bring_up_port(0, MODE_DP, PROTO_DP8B10B, 0, 15, 40, skewed);
   bring_up_port(1, MODE_DP, PROTO_DP8B10B, 1, 78, 40, none, 4);
+  expect_lock_in_time(8'hFF);
   wait_port_state(0, TRACK, 4000.0);
   wait_port_state(1, TRACK, 10000.0);
   snapshot_lanes(8'hFF);
@@ -304,6 +310,7 @@ endtask
 
 task automatic test_drift();
   int none [4] = '{0, 0, 0, 0};
+  int fixes;
 
   watchdog_ns = 14000.0;
   power_on_reset();
@@ -318,6 +325,20 @@ task automatic test_drift();
   #800;
   for (int p = 0; p < 2; p++)
     check(core_cycles - ports[p].last_valid_cycle < 20, $sformatf("port %0d stopped delivering", p));
+
+  // CLEAR zeroes DRIFT_FIXES and REALIGNS
+  for (int p = 0; p < 2; p++) begin
+    read_drift_fixes(p, fixes);
+    check(fixes >= 2, $sformatf("port %0d DRIFT_FIXES %0d before CLEAR", p, fixes));
+  end
+  apb_write(CTRL_ADDRESS, 32'h1);
+  wait_configuration_taken(1000.0);
+  #100;
+  for (int p = 0; p < 2; p++) begin
+    read_drift_fixes(p, fixes);
+    check(fixes == 0, $sformatf("port %0d DRIFT_FIXES %0d after CLEAR", p, fixes));
+    expect_port(p, TRACK, 4'hF, 0);
+  end
 endtask
 
 // MARKERS
@@ -369,14 +390,34 @@ task automatic test_markers();
   #1000;
   for (int p = 0; p < 2; p++) begin
     check(core_cycles - ports[p].last_valid_cycle < 20, $sformatf("port %0d did not recover", p));
-    expect_port(p, TRACK, 4'hF, 1);
+    expect_port(p, TRACK, 4'hF, 1, -1, -1);
   end
+  read_port_status(0, status);
+  check(status.timeouts >= 2 && status.overflows == 0,
+        $sformatf("port 0 after recovery: TIMEOUTS %0d OVERFLOWS %0d", status.timeouts, status.overflows));
+  read_port_status(1, status);
+  check(status.timeouts == 0 && status.overflows >= 1,
+        $sformatf("port 1 after recovery: TIMEOUTS %0d OVERFLOWS %0d", status.timeouts, status.overflows));
+
+  // CLEAR zeroes every port counter, and zeroing REALIGNS sets the interrupt
+  apb_read(IRQ_STATUS_ADDRESS, data);
+  check(data[2:0] == 3'b000, $sformatf("IRQ_STATUS %h after recovery", data));
+  apb_write(CTRL_ADDRESS, 32'h1);
+  wait_configuration_taken(1000.0);
+  #100;
+  for (int p = 0; p < 2; p++)
+    expect_port(p, TRACK, 4'hF, 0, 0, 0);
+  apb_read(IRQ_STATUS_ADDRESS, data);
+  check(data[2:0] == 3'b011, $sformatf("IRQ_STATUS %h after CLEAR zeroed REALIGNS", data));
+  check(apb_irq === 1'b1, "no interrupt after CLEAR zeroed REALIGNS");
 endtask
 
 // RESETS
 // Each reset alone in mid-traffic, with an APB access in the first pclk cycle after it ends,
 // and each of core_rst_n and presetn after an odd and after an even number of configuration
-// writes. Port 0 runs DisplayPort on lanes 0 to 3 and port 1 USB4 on lanes 4 and 5.
+// writes. Port 0 runs DisplayPort on lanes 0 to 3 and port 1 USB4 on lanes 4 and 5. Last,
+// presetn falls inside a core reset, after which both ports must stay OFF, and port 1 comes
+// back flipped onto lanes 7 and 6.
 localparam logic [31:0] RESETS_PORT_1 = {8'b0, 8'd255, 8'd7, 5'b0, 1'b0, MODE_USB4};
 
 task automatic configure_resets_run();
@@ -407,11 +448,11 @@ task automatic core_reset_alone();
   repeat (3) @(posedge core_clk);
   ports[0].quiet = 1;
   ports[1].quiet = 1;
-  apb_read(port_status_address(0), data, 1);
+  expect_core_backed_refused("during core reset");
   apb_write(CTRL_ADDRESS, 32'h1, 1);
   apb_read(port_config_address(1), data);
   check(data == RESETS_PORT_1, $sformatf("PORT1_CFG %h during core reset", data));
-  #200;
+  #50;
 
   @(negedge pclk);
   core_rst_n = 1'b1;
@@ -462,11 +503,46 @@ task automatic presetn_alone();
   #300;
 endtask
 
+// The core side's copy of the configuration returns to ports off while the bonding
+// controllers are held in core reset.
+task automatic both_resets();
+  port_status_t status;
+
+  set_resync(0, 1);
+  set_resync(1, 1);
+  #3;
+  core_rst_n = 1'b0;
+  repeat (3) @(posedge core_clk);
+  ports[0].quiet = 1;
+  ports[1].quiet = 1;
+  #100;
+  presetn = 1'b0;
+  #100;
+  @(negedge pclk);
+  presetn = 1'b1;
+  configuration_writes = 0;
+  #50;
+  core_rst_n = 1'b1;
+  wait_registers_ready(1000.0);
+  repeat (4) begin
+    for (int p = 0; p < 2; p++) begin
+      read_port_status(p, status);
+      check(status.state == OFF && status.realigns == 0 && status.timeouts == 0 && status.overflows == 0,
+            $sformatf("port %0d after core reset and presetn: STATE %0d REALIGNS %0d TIMEOUTS %0d OVERFLOWS %0d", p,
+                      status.state, status.realigns, status.timeouts, status.overflows));
+    end
+    #150;
+  end
+  set_resync(0, 0);
+  set_resync(1, 0);
+endtask
+
 task automatic test_resets();
   logic [31:0]  data;
   bit           slave_error;
+  int           none [4] = '{0, 0, 0, 0};
 
-  watchdog_ns = 30000.0;
+  watchdog_ns = 36000.0;
   power_on_reset();
   stop_recovered_clocks(8'hC0);
 
@@ -526,12 +602,25 @@ task automatic test_resets();
   presetn_alone();
   configure_resets_run();
   for (int p = 0; p < 2; p++)
+    check(core_cycles - ports[p].last_valid_cycle < 50, $sformatf("port %0d not delivering", p));
+
+  both_resets();
+  rx_running[6] = 1;
+  rx_running[7] = 1;
+  bring_up_port(0, MODE_DP, PROTO_DP128, 0, 7, 40, none);
+  bring_up_port(1, MODE_USB4, PROTO_USB4, 1, 7, 40, none);
+  wait_port_state(0, TRACK, 3000.0);
+  wait_port_state(1, TRACK, 3000.0);
+  #500;
+  expect_port(0, TRACK, 4'hF, 0);
+  expect_port(1, TRACK, 4'hC, 0);
+  for (int p = 0; p < 2; p++)
     check(core_cycles - ports[p].last_valid_cycle < 50, $sformatf("port %0d not delivering at the end", p));
 endtask
 
 // PROTOCOL CHANGE
-// Port 0 goes from DisplayPort to USB4 by lane off and on, and must deliver only the new
-// stream. Port 1 takes three header errors on lane 5 (counted, lock kept), then a run of
+// Port 0 goes from DisplayPort to USB 3.2, flipped onto lane 3, by lane off and on, and must
+// deliver only the new stream. Port 1 takes three header errors on lane 5 (counted, lock kept), then a run of
 // seven on lane 6, which holds four inside one 64-block window and drops its lock.
 task automatic test_protocol();
   int           none [4] = '{0, 0, 0, 0};
@@ -564,19 +653,19 @@ task automatic test_protocol();
   wait_port_state(0, WAIT, 2000.0);
   #100;
   ports[0].quiet = 1;
-  apb_write(port_config_address(0), {8'b0, 8'd255, 8'd7, 5'b0, 1'b0, MODE_USB4});
-  tx[2] = null;
-  tx[3] = null;
-  phy_rxelecidle[3:2] = 2'b11;
-  bring_up_port(0, MODE_USB4, PROTO_USB4, 0, 7, 40, none);
+  apb_write(port_config_address(0), {8'b0, 8'd255, 8'd7, 5'b0, 1'b1, MODE_USB32});
+  for (int i = 0; i < 3; i++)
+    tx[i] = null;
+  phy_rxelecidle[2:0] = 3'b111;
+  bring_up_port(0, MODE_USB32, PROTO_USB32, 1, 7, 40, none);
   wait_port_state(0, TRACK, 4000.0);
   wait_port_state(1, TRACK, 4000.0);
   set_resync(1, 0);
   delivered = fewest_entries(0);
   #1500;
 
-  check(fewest_entries(0) - delivered >= 150, "port 0 delivers too little after the change to USB4");
-  expect_port(0, TRACK, 4'h3, 1);
+  check(fewest_entries(0) - delivered >= 150, "port 0 delivers too little after the change to USB 3.2");
+  expect_port(0, TRACK, 4'h8, 1, 0, 0);
   expect_port(1, TRACK, 4'hF, 1);
   read_lane_status(6, lane);
   check(lane.lock_losses == lane_snapshot[6].lock_losses + 1 && lane.header_errors >= lane_snapshot[6].header_errors + 4,
@@ -588,14 +677,49 @@ endtask
 
 // MEMORY BIST
 // mbist_mode is held from before the core reset ends. BIST starts straight after presetn,
-// while every lane is off.
-task automatic test_bist();
-  logic [31:0] data;
-  bit          slave_error;
-  int          refused;
-  realtime     deadline;
+// while every lane is off, and runs twice. Then, with mbist_mode low, all eight lanes run
+// DisplayPort UHBR lines with both ports off: no lane is read, each FIFO fills, and every
+// write into a full FIFO counts as a header error, which takes HDR_ERRORS to saturation.
+localparam int MARCH_OPERATIONS = 10 * 32 * 2;
 
-  watchdog_ns = 6000.0;
+// The status reads that see RUNNING and DONE first lag the run by the same status path,
+// give or take one status transfer and one read.
+localparam real BIST_TIMING_SLACK_NS = 60.0;
+
+task automatic run_bist(int run);
+  logic [31:0] data;
+  realtime     deadline;
+  realtime     running_seen;
+  realtime     done_seen;
+
+  running_seen = 0.0;
+  deadline     = $realtime + 3000.0;
+  do begin
+    apb_read(BIST_STATUS_ADDRESS, data);
+    if (data[2] && running_seen == 0.0)
+      running_seen = $realtime;
+  end while (!(running_seen != 0.0 && data[0] && !data[2]) && $realtime < deadline);
+  done_seen = $realtime;
+
+  check(running_seen != 0.0, $sformatf("BIST run %0d: RUNNING never seen", run));
+  check(data[2:0] == 3'b011, $sformatf("BIST run %0d: BIST_STATUS %h, expected DONE and PASS", run, data));
+  $display("BIST run %0d: RUNNING to DONE seen %0.1f ns apart, %0d operations take %0.1f ns", run,
+           done_seen - running_seen, MARCH_OPERATIONS, MARCH_OPERATIONS * core_period_ns);
+  check(running_seen == 0.0 || done_seen - running_seen >= MARCH_OPERATIONS * core_period_ns - BIST_TIMING_SLACK_NS,
+        $sformatf("BIST run %0d: DONE %0.1f ns after RUNNING, shorter than %0d operations", run,
+                  done_seen - running_seen, MARCH_OPERATIONS));
+  apb_read(BIST_FAILMAP_ADDRESS, data);
+  check(data == 32'b0, $sformatf("BIST run %0d: BIST_FAILMAP %h", run, data));
+endtask
+
+task automatic test_bist();
+  logic [31:0]  data;
+  bit           slave_error;
+  int           refused;
+  int           none [4] = '{0, 0, 0, 0};
+  lane_status_t lane;
+
+  watchdog_ns = 12000.0;
   mbist_mode = 1'b1;
   core_rst_n = 1'b0;
   presetn    = 1'b0;
@@ -623,27 +747,67 @@ task automatic test_bist();
   end while (slave_error && refused < 100);
   check(!slave_error, "BIST_START refused");
   $display("BIST_START accepted after %0d refused attempts", refused);
-
-  deadline = $realtime + 3000.0;
-  do
-    apb_read(BIST_STATUS_ADDRESS, data);
-  while (!data[0] && $realtime < deadline);
-  check(data[2:0] == 3'b011, $sformatf("BIST_STATUS %h, expected DONE and PASS", data));
-  apb_read(BIST_FAILMAP_ADDRESS, data);
-  check(data == 32'b0, $sformatf("BIST_FAILMAP %h", data));
+  run_bist(1);
   check(apb_irq === 1'b1, "no interrupt at BIST done");
   apb_read(IRQ_STATUS_ADDRESS, data);
   check(data[2:0] == 3'b100, $sformatf("IRQ_STATUS %h after BIST", data));
 
+  apb_write(CTRL_ADDRESS, 32'h2);
+  run_bist(2);
+
   // A start with mbist_mode low is ignored
   core_rst_n = 1'b0;
-  #50;
+  #20;
+  expect_core_backed_refused("during core reset");
   mbist_mode = 1'b0;
   #50;
   core_rst_n = 1'b1;
   wait_registers_ready(2000.0);
+  apb_read(BIST_STATUS_ADDRESS, data);
+  check(data[2:0] == 3'b000, $sformatf("BIST_STATUS %h after core reset", data));
   apb_write(CTRL_ADDRESS, 32'h2);
   #600;
   apb_read(BIST_STATUS_ADDRESS, data);
-  check(data[2] == 1'b0 && data[0] == 1'b0, $sformatf("BIST_STATUS %h after a start with mbist_mode low", data));
+  check(data[2:0] == 3'b000, $sformatf("BIST_STATUS %h after a start with mbist_mode low", data));
+  apb_read(BIST_FAILMAP_ADDRESS, data);
+  check(data == 32'b0, $sformatf("BIST_FAILMAP %h after a start with mbist_mode low", data));
+
+  // LANE COUNTERS
+  for (int i = 0; i < 8; i++) begin
+    start_line(i, PROTO_DP128, 40, 0);
+    apb_write(lane_address(i, 0), {24'b0, 5'd8, PROTO_DP128, 1'b1});
+    lane_started[i] = $realtime;
+  end
+  expect_lock_in_time(8'hFF);
+  #2200;
+  for (int i = 0; i < 8; i++) begin
+    read_lane_status(i, lane);
+    check(lane.lock && lane.up && !lane.idle && lane.header_errors == 255 && lane.code_errors == 0 &&
+          lane.lock_losses == 0,
+          $sformatf("lane %0d with a full FIFO: LOCK %b UP %b IDLE %b HDR_ERRORS %0d CODE_ERRORS %0d LOCK_LOSSES %0d",
+                    i, lane.lock, lane.up, lane.idle, lane.header_errors, lane.code_errors, lane.lock_losses));
+  end
+
+  // Seven header errors in a row drop the lock once on every lane
+  for (int i = 0; i < 8; i++)
+    tx[i].inject_header_errors(7, 1);
+  #800;
+  for (int i = 0; i < 8; i++) begin
+    read_lane_status(i, lane);
+    check(lane.lock && lane.header_errors == 255 && lane.lock_losses == 1,
+          $sformatf("lane %0d after seven header errors: LOCK %b HDR_ERRORS %0d LOCK_LOSSES %0d", i, lane.lock,
+                    lane.header_errors, lane.lock_losses));
+  end
+
+  // The full FIFOs count on after CLEAR, at most one header error per block
+  apb_write(CTRL_ADDRESS, 32'h1);
+  wait_configuration_taken(1000.0);
+  #60;
+  for (int i = 0; i < 8; i++) begin
+    read_lane_status(i, lane);
+    check(lane.header_errors < 100 && lane.lock_losses == 0,
+          $sformatf("lane %0d after CLEAR: HDR_ERRORS %0d LOCK_LOSSES %0d", i, lane.header_errors, lane.lock_losses));
+  end
+  for (int p = 0; p < 2; p++)
+    expect_port(p, OFF, 4'hF, 0, 0, 0);
 endtask
