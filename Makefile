@@ -32,3 +32,16 @@ ci:
 	  "rxfab-early=$(MAKE) synth-rxfab && signoff run signoff/rxfab.toml --early $(SYNTH_DIR)/rxfab/synth.v -j $(SIGNOFF_CORES) --out $(CI_DIR)/rxfab-early" \
 	  "rxlane-floorplan=$(MAKE) check-floorplan-rxlane" \
 	  "floorplan-check-bad-input=$(MAKE) test-check-floorplan"
+
+# SIGN-OFF
+# Every level from the committed files to GDS, then the sign-off of the lane, of the top, and
+# the project's own checks. It runs outside CI.
+.PHONY: signoff
+signoff:
+	scripts/run_checks build/signoff-all \
+	  "rxlane-layout=$(MAKE) gds-rxlane views-rxlane" \
+	  "rxfab-layout=$(MAKE) gds-rxfab views" \
+	  "rxlane-signoff=signoff run signoff/rxlane.toml -j $(SIGNOFF_CORES)" \
+	  "rxfab-signoff=signoff run signoff/rxfab.toml -j $(SIGNOFF_CORES)" \
+	  "power-runs=$(MAKE) -j 2 power-runs" \
+	  "project-checks=$(MAKE) project-checks"
