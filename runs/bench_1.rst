@@ -58,3 +58,13 @@ and 15 of 20 in control logic, which passes both bars. Six survive: the lane 7 B
 gate enable stuck at 1, the top gates' reset opening stuck at 0, the lane 4 gearbox position
 enable stuck at 1, the lane 6 USB test stuck at 1, and two in the lane's clear control
 (``lane_run_last`` and ``clear_done``). Each needs a better test or a reason it cannot show.
+
+The lane's own mutation check, drawn over the lane RTL alone (same commit, 850 s at 6
+cores), caught 22 of 30 drawn mutants, short of 26, and 15 of 20 in control logic, which
+passes. The drawn survivors are the Gray code of the read pointer's bit 1, the BIST collar's
+clear stuck at 1, the framer's first-block flag inverted, ``mbist_mode`` stuck at 0 at the
+write clock mux, the clear-done synchroniser stuck at 0, bit 5 of the high limit stuck at 0,
+the lock-loss event guard stuck at 1, and ``rd_en`` stuck at 0 in the read-ahead term. Several
+point at missing tests: a BIST run with the recovered clocks stopped would catch the write
+clock mux, and a FIFO run that wraps the read pointer past 2 with occupancy checked at the
+flags would catch the Gray bit. These tests are not written yet.
