@@ -5,7 +5,8 @@ The plan of the receive fabric was reviewed before design work in three independ
 each looking across the whole design for one kind of failure: ordinary operation; limits,
 errors and mode changes; budgets. A second reading of the plan and the requirements added
 cases S1 to S3. Each finding below held for the plan. The fix is in the specification, and a
-finding stays open until the test or run that covers it exists and passes.
+finding stays open until the test or run that covers it exists and passes. The status gives
+the bench runs of commit 37c0eec and later, as run by the sign-off bench check.
 
 .. list-table::
    :header-rows: 1
@@ -24,7 +25,7 @@ finding stays open until the test or run that covers it exists and passes.
      - One read-slot counter per port drives ``rd_slot`` to every lane; each lane's target
        includes its offset captured at release, and a skip is taken for the whole port.
      - bench run with lanes skewed by 0 to 3 blocks for over 20 us, no realignment
-     - open
+     - closed: bench run ``bonding`` passes
    * - R2
      - Reads continue from an empty FIFO in USB modes and in electrical idle, so the macros
        run at 7 to 14% duty in idle and stale blocks leave with valid set.
@@ -32,14 +33,14 @@ finding stays open until the test or run that covers it exists and passes.
      - ``rd_en`` requires FIFO not empty and lane up in every mode; electrical idle runs the
        clear sequence and closes the root gates.
      - idle run (``idle_sram_duty_pct``); lane assertion that no empty FIFO is read
-     - open
+     - closed: run ``idle`` gives 0.000; the assertion holds in every run
    * - R3
      - A 32-bit SKP unit does not fit a FIFO entry that always holds one block.
      - high
      - Each entry carries a word count; a drop writes a three-word entry and an add an extra
        one-word entry.
      - USB runs with recovered clock offsets each way, checked word by word
-     - open
+     - closed: runs ``skp_add`` and ``skp_drop`` pass
    * - R4
      - A depth picked by cell count can fall below what one block of drift needs.
      - high
@@ -47,7 +48,7 @@ finding stays open until the test or run that covers it exists and passes.
        gets a corrected estimate, not logic.
      - drift run: a one-block slip and back without realignment, then a slip past the window
        that realigns and counts
-     - open
+     - closed: run ``drift`` passes
    * - R5
      - The bonding hold overflows held FIFOs, and a lane without markers holds its port
        forever.
@@ -55,7 +56,7 @@ finding stays open until the test or run that covers it exists and passes.
      - Alignment starts when every active lane is up; a held lane at 28 entries or a marker
        time-out flushes, counts and retries.
      - reset run (one lane reset in mid-traffic); run with the markers removed on one lane
-     - open
+     - closed: runs ``markers`` and ``resets`` pass
    * - R6
      - A toggle-synchronised configuration depends on history after one side's reset, and
        writes during a core reset were accepted.
@@ -64,7 +65,7 @@ finding stays open until the test or run that covers it exists and passes.
        PSLVERR for core-backed registers during a core reset.
      - reset run after odd and even write counts, with an access in the first cycle after
        each reset
-     - open
+     - closed: run ``resets`` passes
    * - R7
      - Flops behind closed root gates never reset, "lane off, lane on" keeps old state, and
        BIST cannot clock the collars after ``presetn``.
@@ -73,34 +74,34 @@ finding stays open until the test or run that covers it exists and passes.
        reset; ``mbist_mode`` opens the lane core gate.
      - four-state run from unknown state with every lane off; protocol change run; BIST run
        after ``presetn``
-     - open
+     - closed: four-state check, runs ``protocol`` and ``bist`` pass
    * - R8
      - Hold repair on the macro read enable eats the bonding loop's margin.
      - high
      - The loop ends at the ``rd_en`` register and read pointer, which drive the macro pins;
        no hold buffer sits on the loop.
      - flat timing report of the loop at SS setup and FF hold for every lane pair
-     - open
+     - open: the loop is reported as one slack (+181.5 ps on the third top build), the flat report per leg is not written, and the lane has hold buffers on rd_slot and bond_hold
    * - R9
      - Eight lanes with 10 um channels do not fit a 500 um die.
      - medium
      - 4 um channels within a port group and 10 um between the groups, on a die of about
        510 um.
      - floorplan check in CI
-     - open
+     - closed: the floorplan check passes
    * - R10
      - The 4-cycle latency is ambiguous for the later words of a block.
      - medium
      - The latency counts to the first word: 3 cycles from ``rd_en`` to the lane output.
      - lane assertion on every block
-     - open
+     - closed: the assertion holds in every run
    * - R11
      - A throughput of 7 core cycles a block is impossible at the input rate, which gives
        7.0125.
      - medium
      - The figure is the worst lane's mean over the workload's steady state, bounded at 7.05.
      - workload run (``core_cycles_per_block``) with its delivery checks
-     - open
+     - closed: run ``workload`` gives 7.0103
    * - S1
      - Legacy DisplayPort lanes that lock one word apart pack different symbols into an
        entry, so a bonded port stays four symbols out of step, which no word-level shift
@@ -109,7 +110,7 @@ finding stays open until the test or run that covers it exists and passes.
      - In 8b/10b mode every entry starts at a marker, and the marker period is a multiple of
        12 symbols; a marker anywhere else drops lock.
      - 8b/10b run with the lanes of a port locking in different word phases
-     - open
+     - closed: run ``legacy`` (lanes start at different code-group offsets and block skews) passes
    * - S2
      - Bonded USB4 lanes act on one add request at different SKIP ordered sets when the
        request arrives between them, and the words in between pair wrongly.
@@ -118,7 +119,7 @@ finding stays open until the test or run that covers it exists and passes.
        names the second marker after the last one read, so every lane changes the same SKIP
        block.
      - USB run with skewed lanes and forced adds and drops
-     - open
+     - open: the USB runs force adds and drops on unskewed lanes only
    * - S3
      - Top-level clock gates block the synchronous reset, so ``adP_valid`` can stay at 1
        after ``core_rst_n`` and the BIST sequencer starts from an unknown state.
@@ -126,4 +127,4 @@ finding stays open until the test or run that covers it exists and passes.
      - Every top gate opens for at least 4 cycles after ``core_rst_n`` asserts; a port gate
        closes only with its windows empty and its valid register at 0.
      - reset run checking that valid drops; four-state run from unknown state
-     - open
+     - open: the four-state check passes, and no run yet checks that valid falls at core_rst_n

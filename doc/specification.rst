@@ -553,3 +553,56 @@ The requirement allows 3% of static drop per rail at 1.25 times peak power, whic
 the workload's power. Because the drops of the levels add, we give the top 1.8% (bumps to the
 lanes' pins) and the lane 0.6% (its pins to its cells). For IR, each macro counts 0.6 mW at
 full access, scaled by its enable duty in the workload.
+
+Floorplan and power grid
+------------------------
+
+The outlines were set from the first synthesis, which gave far fewer cells than planned. The
+lane came to 7,683 cells and 1,014 um2 of cell area against the planned 20,000 cells and
+2,900 um2, and the top to 17,956 own cells at a window depth of 8. We corrected the planned
+sizes and added no logic to reach the old ones.
+
+**Lane.** The core holds the cells (with room for the scan flops), the taps and the three
+macros (3 x 102 um2) at 48% utilization, with the height twice the width. That gives a die of
+40.50 x 81.00 um, against the first estimate of 58 x 116 um.
+
+- The PHY pins (``rx_clk``, ``rx_rst_n``, ``phy_rxdata``, ``phy_rxelecidle``) are on the
+  south edge, every other pin on the north edge. The bonding pins sit in the middle 6 um of
+  the north edge, so the port's controller sees the same wire to each lane.
+- The three macros (6.08 x 16.80 um, pins on the west edge on M4) form one row whose south
+  edge is at two thirds of the die height. The lane is too narrow for three 8 um channels,
+  so the first two macros face each other across one channel of 10.73 um (orientations
+  R180 and MX) and the third faces west onto a channel of 9.37 um. Each pin edge has a
+  partial blockage 4 um deep at 50% density.
+- The recovered-clock logic fills the southern two thirds. The flag registers, ``rd_en`` and
+  the read pointer are held within 20 um of the north edge.
+- Rails on M1 and M2, straps on M5 and M6 at a 5.4 um pitch, supply pins on M6. Signals
+  route on M2 to M6.
+
+**Top.** The eight lanes sit in one row along the south edge, port 0 (lanes 0 to 3) west and
+port 1 (lanes 4 to 7) east, with 4 um channels within a port group and 10 um between the
+groups: 8 x 40.50 + 6 x 4 + 10 = 358 um of lanes, plus 6 um side strips, which gives a die
+width of 370.44 um. A fenced strip of 10 um under the lanes holds the PHY input buffers. The
+band above the lanes holds each port's bonding controller, drift windows, lane mux and
+output registers over its own lanes, and the register file and BIST sequencer in the centre.
+It is sized for 40% utilization, which gives a die of 370.44 x 110.70 um.
+
+- Adapter pins are on the north edge over their port's lanes, the APB, core and test pins
+  in the middle 60 um of the north edge, and the PHY pins on the south edge under their lane.
+- Signals route on M2 to M7. M7 straps (0.544 um at a 10.8 um pitch) join the lanes' M6
+  pins, and an M8 and M9 mesh (1.6 um straps at a 25 um pitch) carries the supply from the
+  bumps, VDD and VSS alternating at a 50 um pitch.
+
+Test
+----
+
+Every flop but the reset synchronisers is a scan flop. Each lane has eight segments, each in
+one clock domain (six on ``rx_clk`` and two on ``core_clk``). Each of the 16 top chains
+threads one segment of each of the four lanes of a port and then some of the top's own
+flops, with a lockup latch (DLLx1) at every change of clock. After the clock tree is built,
+each chain is ordered by falling clock latency, so that the flop with the latest clock is
+nearest ``scan_in``, which is the hold-safe order given in "Boundary Scan Design and
+Verification Flow Using Buffer Chain Method", section II (Methods, Problems and Solutions).
+No chain ends on a synchroniser's first stage. ``scan_en`` and ``scan_mode`` are buffered as
+trees with at most 12 loads a buffer and one branch per lane, following the buffering of long
+test-control nets in the same section.

@@ -59,7 +59,7 @@ gate enable stuck at 1, the top gates' reset opening stuck at 0, the lane 4 gear
 enable stuck at 1, the lane 6 USB test stuck at 1, and two in the lane's clear control
 (``lane_run_last`` and ``clear_done``). Each needs a better test or a reason it cannot show.
 
-The lane's own mutation check, drawn over the lane RTL alone (same commit, 850 s at 6
+The lane's own mutation check, drawn over the lane RTL alone (same commit, 424 s at 6
 cores), caught 22 of 30 drawn mutants, short of 26, and 15 of 20 in control logic, which
 passes. The drawn survivors are the Gray code of the read pointer's bit 1, the BIST collar's
 clear stuck at 1, the framer's first-block flag inverted, ``mbist_mode`` stuck at 0 at the
