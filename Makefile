@@ -4,6 +4,7 @@ include tools/synth.mk
 include tools/layout.mk
 include tools/equiv.mk
 include tools/checks.mk
+include tools/scan.mk
 include checks.mk
 
 .PHONY: place

@@ -20,8 +20,8 @@ endef
 
 .PHONY: gating-share vt-share power-runs power-ratios project-checks \
   test-gating-share test-vt-share test-power-ratios test-project-checks
-project-checks: gating-share vt-share power-ratios four-state
-test-project-checks: test-gating-share test-vt-share test-power-ratios test-four-state
+project-checks: gating-share vt-share power-ratios four-state scan-shift
+test-project-checks: test-gating-share test-vt-share test-power-ratios test-four-state test-scan-shift
 
 # CLOCK GATING AND VT MIX
 gating-share:
