@@ -34,15 +34,16 @@ define content_stamp
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "inputs changed: $@"; fi
 endef
 
-# stage command: level dir, script, input database, netlist, SDC, block LEF, block Liberty,
-# block scan table, view corner
+# stage command: level dir, script, input database, netlist, SDC, block LEF, block slow Liberty
+# (the fast view is found beside it), block scan table, view corner
 define run_stage
 	@mkdir -p $(1)/logs $(1)/reports
 	@echo "laypnr $(2) -> $(1)/logs/$(notdir $(basename $(2)))$(9).log"
 	@cd $(CURDIR) && env FLOW_DIR=flow PLATFORM_DIR=$(PLATFORM_DIR) NUM_CORES=$(NUM_CORES) \
 	  RESULTS_DIR=$(1) REPORTS_DIR=$(1)/reports LOG_DIR=$(1)/logs \
 	  SYNTH_NETLIST_FILES=$(4) SDC_FILE=$(5) STAGE_INPUT=$(3) \
-	  BLOCK_LEF_FILES="$(6)" BLOCK_LIB_FILES="$(7)" BLOCK_SCAN_FILES="$(8)" \
+	  BLOCK_LEF_FILES="$(6)" BLOCK_LIB_FILES="$(7)" BLOCK_FAST_LIB_FILES="$(subst _slow.lib,_fast.lib,$(7))" \
+	  BLOCK_SCAN_FILES="$(8)" \
 	  $(if $(filter views,$(notdir $(basename $(2)))),SDC_NO_DRIVERS=1 LIB_CORNER=$(9)) \
 	  $(LAYPNR) -log $(1)/logs/$(notdir $(basename $(2)))$(9).log $(2) > /dev/null \
 	  || { tail -5 $(1)/logs/$(notdir $(basename $(2)))$(9).log; echo "stage failed: $(2)"; exit 1; }
@@ -121,7 +122,7 @@ views-rxlane: $(LANE_DIR)/rxlane.lef $(LANE_DIR)/rxlane_slow.lib $(LANE_DIR)/rxl
   $(LANE_DIR)/rxlane_fast.lib
 
 # TOP
-LANE_VIEWS = $(LANE_DIR)/rxlane.lef $(LANE_DIR)/rxlane_slow.lib $(LANE_DIR)/rxlane_scan.tsv
+LANE_VIEWS = $(LANE_DIR)/rxlane.lef $(LANE_DIR)/rxlane_slow.lib $(LANE_DIR)/rxlane_fast.lib $(LANE_DIR)/rxlane_scan.tsv
 $(LANE_DIR)/rxlane_scan.tsv: $(LANE_DIR)/3_place.odb
 
 $(TOP_DIR)/1_floorplan.sha: $(TOP_NETLIST) $(TOP_SDC_FILES) $(LANE_VIEWS) $(TOP_SETTINGS) flow/common/read_netlist.tcl \
