@@ -71,7 +71,12 @@ proc attach_macro_clocks {detached} {
 # that the register acts on, from any edge of the clock.
 proc clock_pin_latency {pin clock} {
   set active [expr {[is_falling_edge [get_name [get_property [get_property $pin instance] liberty_cell]]] ? "f" : "r"}]
-  with_output_to_variable text [list report_arrival $pin]
+  # With two corners loaded, latencies are read at the slow one.
+  set corner {}
+  if {[info exists ::HOLD_CORNERS] && ![info exists ::env(LIB_CORNER)]} {
+    set corner [list -scene [lindex $::HOLD_CORNERS 0]]
+  }
+  with_output_to_variable text [list report_arrival {*}$corner $pin]
   # Arrivals from the falling source edge count from that edge.
   set fall [sta::time_sta_ui [lindex [[lindex [get_clocks $clock] 0] waveform] 1]]
   set latency ""

@@ -6,8 +6,6 @@ foreach lef $::env(BLOCK_LEF_FILES) {
   read_lef $lef
 }
 source $::env(FLOW_DIR)/common/read_libs.tcl
-foreach lib $::env(BLOCK_LIB_FILES) {
-  read_liberty $lib
-}
+read_block_libs
 read_verilog $::env(SYNTH_NETLIST_FILES)
 link_design $DESIGN_NAME

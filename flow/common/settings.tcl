@@ -11,13 +11,17 @@ set MACRO_LEF_FILES [list $PLATFORM_DIR/lef/fakeregfile_32x46.lef]
 # The stages run at the slow corner; the lane's views are also written at TT and FF.
 set LIB_CORNER [expr {[info exists ::env(LIB_CORNER)] ? $::env(LIB_CORNER) : "SS"}]
 set LIB_DIR $PLATFORM_DIR/lib/NLDM
-set LIB_FILES {}
-foreach vt {RVT LVT SLVT} {
-  foreach group {AO_%_@_nldm_211120.lib.gz INVBUF_%_@_nldm_220122.lib.gz OA_%_@_nldm_211120.lib.gz
-                 SEQ_%_@_nldm_220123.lib SIMPLE_%_@_nldm_211120.lib.gz} {
-    lappend LIB_FILES $LIB_DIR/asap7sc7p5t_[string map [list % $vt @ $LIB_CORNER] $group]
+proc kit_lib_files {corner} {
+  set files {}
+  foreach vt {RVT LVT SLVT} {
+    foreach group {AO_%_@_nldm_211120.lib.gz INVBUF_%_@_nldm_220122.lib.gz OA_%_@_nldm_211120.lib.gz
+                   SEQ_%_@_nldm_220123.lib SIMPLE_%_@_nldm_211120.lib.gz} {
+      lappend files $::LIB_DIR/asap7sc7p5t_[string map [list % $vt @ $corner] $group]
+    }
   }
+  return $files
 }
+set LIB_FILES [kit_lib_files $LIB_CORNER]
 set MACRO_LIB_FILES [list $LIB_DIR/fakeregfile_32x46.lib]
 
 set PLACE_SITE asap7sc7p5t

@@ -56,6 +56,7 @@ set BOND_FLAG_PINS {mk_flag lvl_low lvl_high ofl_warn rd_short rd_err}
 set BOND_CONTROL_PINS {rd_slot bond_hold bond_flush sk_add sk_drop}
 
 # CLOCK TREE AND ROUTING
+set HOLD_CORNERS {SS FF}          ;# slow view first; pclk's 150 ps of hold uncertainty binds at FF
 set REPAIR_MODES {}             ;# the lanes' views hold the functional clocking only
 # pclk's hold uncertainty of 150 ps pads every pclk path, so hold repair may use the
 # delay cells, which the platform's *xp* pattern bars.
