@@ -554,6 +554,14 @@ the workload's power. Because the drops of the levels add, we give the top 1.8% 
 lanes' pins) and the lane 0.6% (its pins to its cells). For IR, each macro counts 0.6 mW at
 full access, scaled by its enable duty in the workload.
 
+- At the top, a lane draws its standard cells' power from its own workload run plus its three
+  macros at 0.6 mW each. We take the duty as 1, which bounds the drop from above.
+- Each bump has a 16 um pad on M9, which lands on the M9 strap of its own net. The drop
+  analysis feeds the strap at points along the pad.
+- The kit's stand-in view of the register file draws its clock pins' energy on every edge,
+  about 4.9 mW a macro in the workload, whatever its enables do. The lane's own drop is
+  therefore judged with the macros at the figure above, by the project's IR map.
+
 Floorplan and power grid
 ------------------------
 
@@ -577,7 +585,8 @@ macros (3 x 102 um2) at 48% utilization, with the height twice the width. That g
 - The recovered-clock logic fills the southern two thirds. The flag registers, ``rd_en`` and
   the read pointer are held within 20 um of the north edge.
 - Rails on M1 and M2, straps on M5 and M6 at a 5.4 um pitch, supply pins on M6. Signals
-  route on M2 to M6.
+  route on M2 to M6. Over each macro the M5 straps run at 1.08 um, so that six pairs take
+  the macro's current from its M4 stripes, where the core pitch gives one or two.
 
 **Top.** The eight lanes sit in one row along the south edge, port 0 (lanes 0 to 3) west and
 port 1 (lanes 4 to 7) east, with 4 um channels within a port group and 10 um between the
