@@ -24,10 +24,15 @@ add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
 
 # MACRO GRID
-# The FIFO macros have their supply on M4 stripes; the core's M5 straps cross them.
+# The FIFO macros have their supply on M4 stripes. The core's M5 straps cross a macro only
+# once or twice, so the macro grid adds M5 straps at a fifth of their pitch over each macro,
+# where its current enters the grid.
 define_pdn_grid -name macros -macro -cells $MACRO_MASTERS -voltage_domains CORE \
-  -halo [list $MACRO_HALO_X $MACRO_HALO_Y $MACRO_HALO_X $MACRO_HALO_Y]
+  -halo [list $MACRO_HALO_X 0 $MACRO_HALO_X 0]
+add_pdn_stripe -grid macros -layer M5 -width $M5_STRAP_WIDTH -spacing $M5_STRAP_SPACING \
+  -pitch $MACRO_M5_STRAP_PITCH -offset $MACRO_M5_STRAP_OFFSET
 add_pdn_connect -grid macros -layers {M4 M5}
+add_pdn_connect -grid macros -layers {M5 M6}
 
 pdngen
 check_power_grid -net VDD
