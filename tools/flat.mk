@@ -1,0 +1,133 @@
+# FLAT TIMING
+# Both levels timed as one design by the router's timer, one session for each corner and mode,
+# from a copy of the layouts' final files taken at the start of the run. The lane is also timed
+# alone, for the comparison of the paths inside it. The target fails on missing or inconsistent
+# inputs and on incomplete reports, and only prints the timing misses that it finds.
+FLAT_DIR ?= build/flat
+FLAT_TOP_DIR ?= build/rxfab
+FLAT_LANE_DIR ?= build/rxlane
+FLAT_JOBS ?= 4
+FLAT_THREADS ?= 1
+FLAT_MODES = func shift mbist
+FLAT_SESSIONS ?= $(foreach mode,$(FLAT_MODES),SS_$(mode) FF_$(mode) lane_SS_$(mode) lane_FF_$(mode)) TT_func
+FLAT_INPUTS = $(FLAT_DIR)/inputs
+FLAT_FILES = final.v final.spef final.def
+LAYPNR_FLAT ?= laypnr -threads $(FLAT_THREADS) -no_splash -exit
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+FLAT_MAKE = $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST))
+
+.PHONY: flat-timing flat-sessions test-flat-timing
+
+# The final stage writes the netlist and the DEF ahead of the SPEF, so a SPEF older than its
+# netlist, or a file that changes while it is copied, means that a layout run is writing. A
+# lane newer than the top means that the top was laid out over an older lane.
+flat-timing:
+	@for level in rxfab:$(FLAT_TOP_DIR) rxlane:$(FLAT_LANE_DIR); do \
+	  folder=$${level#*:}; \
+	  for file in $(FLAT_FILES); do \
+	    [ -s $$folder/$$file ] || { echo "flat timing: no file $$folder/$$file"; exit 1; }; \
+	  done; \
+	  [ ! $$folder/final.v -nt $$folder/final.spef ] \
+	    || { echo "flat timing: $$folder/final.v is newer than $$folder/final.spef"; exit 1; }; \
+	done
+	@[ ! $(FLAT_LANE_DIR)/final.v -nt $(FLAT_TOP_DIR)/final.v ] \
+	  || { echo "flat timing: $(FLAT_LANE_DIR)/final.v is newer than $(FLAT_TOP_DIR)/final.v"; exit 1; }
+	@rm -rf $(FLAT_INPUTS) $(FLAT_DIR)/logs $(FLAT_DIR)/summary.tsv \
+	  $(foreach session,$(FLAT_SESSIONS),$(FLAT_DIR)/$(session).rpt $(FLAT_DIR)/$(session).tsv)
+	@mkdir -p $(FLAT_INPUTS)/rxfab $(FLAT_INPUTS)/rxlane $(FLAT_DIR)/logs
+	@for level in rxfab:$(FLAT_TOP_DIR) rxlane:$(FLAT_LANE_DIR); do \
+	  name=$${level%%:*}; folder=$${level#*:}; \
+	  for file in $(FLAT_FILES); do \
+	    cp -p $$folder/$$file $(FLAT_INPUTS)/$$name/$$file; \
+	    cmp -s $$folder/$$file $(FLAT_INPUTS)/$$name/$$file \
+	      || { echo "flat timing: $$folder/$$file changed while it was copied"; exit 1; }; \
+	  done; \
+	done
+	@cd $(FLAT_INPUTS) && ls -l --time-style=+'%Y-%m-%d %H:%M:%S' */final.* | awk '{print $$6, $$7, $$8}' \
+	  > times.txt && sha256sum */final.* > sha256.txt
+	@cat $(FLAT_INPUTS)/times.txt
+	@$(FLAT_MAKE) -j $(FLAT_JOBS) flat-sessions
+	scripts/flat_timing_summary $(FLAT_DIR) $(FLAT_SESSIONS)
+
+flat-sessions: $(foreach session,$(FLAT_SESSIONS),$(FLAT_DIR)/$(session).rpt)
+
+# session: name, corner, mode, script
+define flat_session
+	@echo "laypnr $(4) $(2) $(3) -> $(FLAT_DIR)/$(1).rpt"
+	@start=$$(date +%s); env FLOW_DIR=flow PLATFORM_DIR=$(PLATFORM_DIR) LIB_CORNER=$(2) FLAT_MODE=$(3) \
+	  TOP_NETLIST=$(FLAT_INPUTS)/rxfab/final.v TOP_SPEF=$(FLAT_INPUTS)/rxfab/final.spef \
+	  TOP_DEF=$(FLAT_INPUTS)/rxfab/final.def LANE_NETLIST=$(FLAT_INPUTS)/rxlane/final.v \
+	  LANE_SPEF=$(FLAT_INPUTS)/rxlane/final.spef LANE_DEF=$(FLAT_INPUTS)/rxlane/final.def \
+	  FLAT_SDC=sdc/rxfab/$(3).sdc LANE_SDC=sdc/rxlane/$(3).sdc \
+	  FLAT_REPORT=$(FLAT_DIR)/$(1).rpt.part FLAT_TABLE=$(FLAT_DIR)/$(1).tsv.part \
+	  $(LAYPNR_FLAT) -log $(FLAT_DIR)/logs/$(1).log $(4) > /dev/null \
+	  || { grep -h '^Error' $(FLAT_DIR)/logs/$(1).log; echo "flat timing failed: $(1), $(FLAT_DIR)/logs/$(1).log"; exit 1; }; \
+	  echo "$(1) done in $$(( $$(date +%s) - start )) s"
+	@mv $(FLAT_DIR)/$(1).tsv.part $(FLAT_DIR)/$(1).tsv
+	@mv $(FLAT_DIR)/$(1).rpt.part $(FLAT_DIR)/$(1).rpt
+endef
+
+$(FLAT_DIR)/lane_%.rpt:
+	$(call flat_session,lane_$*,$(word 1,$(subst _, ,$*)),$(word 2,$(subst _, ,$*)),scripts/flat_timing_alone.tcl)
+
+$(FLAT_DIR)/%.rpt:
+	$(call flat_session,$*,$(word 1,$(subst _, ,$*)),$(word 2,$(subst _, ,$*)),scripts/flat_timing.tcl)
+
+$(FLAT_DIR)/summary.tsv:
+	$(FLAT_MAKE) flat-timing
+
+# CHECK OF THE CHECK
+# Each bad input must stop the run with its own message. The layout cases run the SS func
+# session on a copy of the layout with one fault, the report cases run the summary on a copy
+# of the last whole run with one fault. Their logs stay in the test folder.
+FLAT_TEST_DIR = $(FLAT_DIR)/test
+
+# expect failure: case, command, text that the failing run must print
+define flat_fails
+	@$(2) > $(FLAT_TEST_DIR)/$(1).log 2>&1; status=$$?; \
+	  if [ $$status -ne 0 ] && grep -h -m1 '$(strip $(3))' $(FLAT_TEST_DIR)/$(1).log; then echo "bad input failed: $(1)"; \
+	  else tail -5 $(FLAT_TEST_DIR)/$(1).log; echo "bad input not failed as expected (exit $$status): $(1)"; exit 1; fi
+endef
+
+# layout case: name, top folder, lane folder, text
+flat_layout_case = $(FLAT_MAKE) flat-timing FLAT_DIR=$(FLAT_TEST_DIR)/$(1) FLAT_TOP_DIR=$(2) \
+  FLAT_LANE_DIR=$(3) FLAT_SESSIONS=SS_func FLAT_JOBS=1
+
+# The faulty copies keep the times of the files that they come from, so that only their fault
+# stops the run.
+FLAT_CASES = $(FLAT_TEST_DIR)/cases
+test-flat-timing: $(FLAT_DIR)/summary.tsv
+	rm -rf $(FLAT_TEST_DIR)
+	mkdir -p $(addprefix $(FLAT_CASES)/,no_spef short_spef wrong_spef renamed_port older_top)
+	cp -p $(FLAT_INPUTS)/rxlane/final.v $(FLAT_INPUTS)/rxlane/final.def $(FLAT_CASES)/no_spef/
+	cp -p $(FLAT_INPUTS)/rxlane/final.v $(FLAT_INPUTS)/rxlane/final.def $(FLAT_CASES)/short_spef/
+	awk '/^\*D_NET/ {nets++} nets <= 10' $(FLAT_INPUTS)/rxlane/final.spef > $(FLAT_CASES)/short_spef/final.spef
+	cp -p $(FLAT_INPUTS)/rxlane/final.v $(FLAT_INPUTS)/rxlane/final.def $(FLAT_CASES)/wrong_spef/
+	cp -p $(FLAT_INPUTS)/rxfab/final.spef $(FLAT_CASES)/wrong_spef/
+	cp -p $(FLAT_INPUTS)/rxlane/final.def $(FLAT_INPUTS)/rxlane/final.spef $(FLAT_CASES)/renamed_port/
+	sed 's/\brd_slot\b/rd_slot_renamed/g' $(FLAT_INPUTS)/rxlane/final.v > $(FLAT_CASES)/renamed_port/final.v
+	touch -r $(FLAT_INPUTS)/rxlane/final.v $(FLAT_CASES)/renamed_port/final.v
+	! cmp -s $(FLAT_INPUTS)/rxlane/final.v $(FLAT_CASES)/renamed_port/final.v
+	cp $(addprefix $(FLAT_INPUTS)/rxfab/,$(FLAT_FILES)) $(FLAT_CASES)/older_top/
+	touch -d '2000-01-01' $(addprefix $(FLAT_CASES)/older_top/,$(FLAT_FILES))
+	$(call flat_fails,no_spef,$(call flat_layout_case,no_spef,$(FLAT_INPUTS)/rxfab,$(FLAT_CASES)/no_spef), \
+	  no file .*no_spef/final.spef)
+	$(call flat_fails,short_spef,$(call flat_layout_case,short_spef,$(FLAT_INPUTS)/rxfab,$(FLAT_CASES)/short_spef), \
+	  u_lane_0: only [0-9]* of [0-9]* drivers have parasitics)
+	$(call flat_fails,wrong_spef,$(call flat_layout_case,wrong_spef,$(FLAT_INPUTS)/rxfab,$(FLAT_CASES)/wrong_spef), \
+	  flat timing failed: SS_func)
+	$(call flat_fails,renamed_port,$(call flat_layout_case,renamed_port,$(FLAT_INPUTS)/rxfab,$(FLAT_CASES)/renamed_port), \
+	  lane pin u_lane_0/rd_slot_renamed connects to nothing)
+	$(call flat_fails,older_top,$(call flat_layout_case,older_top,$(FLAT_CASES)/older_top,$(FLAT_INPUTS)/rxlane), \
+	  rxlane/final.v is newer than .*older_top/final.v)
+	mkdir -p $(FLAT_TEST_DIR)/empty_section $(FLAT_TEST_DIR)/bad_figure
+	cp $(FLAT_DIR)/*.rpt $(FLAT_DIR)/*.tsv $(FLAT_TEST_DIR)/empty_section/
+	cp $(FLAT_DIR)/*.rpt $(FLAT_DIR)/*.tsv $(FLAT_TEST_DIR)/bad_figure/
+	sed -i '/^== core_clk between the lanes$$/{n;s/.*//}' $(FLAT_TEST_DIR)/empty_section/SS_func.rpt
+	sed -i 's/^setup\tlane\t[^\t]*/setup\tlane\tnan ps/' $(FLAT_TEST_DIR)/bad_figure/SS_func.tsv
+	! cmp -s $(FLAT_DIR)/SS_func.rpt $(FLAT_TEST_DIR)/empty_section/SS_func.rpt
+	! cmp -s $(FLAT_DIR)/SS_func.tsv $(FLAT_TEST_DIR)/bad_figure/SS_func.tsv
+	$(call flat_fails,empty_section,scripts/flat_timing_summary $(FLAT_TEST_DIR)/empty_section $(FLAT_SESSIONS), \
+	  section .core_clk between the lanes. is empty)
+	$(call flat_fails,bad_figure,scripts/flat_timing_summary $(FLAT_TEST_DIR)/bad_figure $(FLAT_SESSIONS), \
+	  no figure in .nan ps.)
