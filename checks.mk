@@ -20,8 +20,9 @@ endef
 
 .PHONY: gating-share vt-share power-runs power-ratios project-checks \
   test-gating-share test-vt-share test-power-ratios test-project-checks
-project-checks: gating-share vt-share power-ratios four-state scan-shift
-test-project-checks: test-gating-share test-vt-share test-power-ratios test-four-state test-scan-shift
+project-checks: gating-share vt-share power-ratios four-state scan-shift ir-map flat-timing
+test-project-checks: test-gating-share test-vt-share test-power-ratios test-four-state test-scan-shift \
+  test-ir-map test-flat-timing
 
 # CLOCK GATING AND VT MIX
 gating-share:
@@ -29,6 +30,48 @@ gating-share:
 
 vt-share:
 	$(call project_check,vt_share,scripts/vt_share $(CHECK_TOP_NETLIST) $(CHECK_BLOCK_NETLISTS))
+
+# IR MAP
+# Static drop of both levels, with each register file at the specification's 0.6 mW times
+# IR_DUTY (1.0 is full access) in place of its stand-in Liberty. The top adds the lane's own
+# drop from the lane's map, so the top runs even when the lane fails, and the target keeps
+# the worse exit (1 for a failed limit, 2 for a map that could not be made).
+IR_DIR ?= build/ir_map
+IR_DUTY ?= 1.0
+IR_SESSION ?= $(OPENROAD)
+# set_layer_rc values of the ASAP7 extraction rules, since the platform gives M8 and M9 none
+IR_M8_RESISTANCE ?= 8.4e-3
+IR_M9_RESISTANCE ?= 8.9e-3
+# the specification's IR split
+IR_LANE_LIMIT_PCT = 0.6
+IR_TOP_LIMIT_PCT = 1.8
+IR_LANE_DEF ?= build/rxlane/final.def
+IR_LANE_LEF ?= build/rxlane/rxlane.lef
+IR_TOP_DEF ?= build/rxfab/final.def
+IR_BUMPS ?= build/rxfab/bumps.tsv
+IR_LANE_POWER ?= build/signoff/rxlane/power/instances.tsv
+IR_TOP_POWER ?= build/signoff/rxfab/power/instances.tsv
+IR_MAP = env PLATFORM_DIR=$(PLATFORM_DIR) scripts/ir_map --duty $(IR_DUTY) --session "$(IR_SESSION)" \
+  --m8-resistance $(IR_M8_RESISTANCE) --m9-resistance $(IR_M9_RESISTANCE)
+
+.PHONY: ir-map test-ir-map
+ir-map:
+	@mkdir -p $(IR_DIR)
+	@$(IR_MAP) --level rxlane --design $(IR_LANE_DEF) --power $(IR_LANE_POWER) --limit-pct $(IR_LANE_LIMIT_PCT) \
+	  --out $(IR_DIR)/rxlane > $(IR_DIR)/rxlane.log 2>&1; lane=$$?; cat $(IR_DIR)/rxlane.log; \
+	  [ $$lane -le 1 ] || exit $$lane; \
+	  $(IR_MAP) --level rxfab --design $(IR_TOP_DEF) --block-lef $(IR_LANE_LEF) --power $(IR_TOP_POWER) \
+	  --lane-map $(IR_DIR)/rxlane/ir_map.json --bumps $(IR_BUMPS) --limit-pct $(IR_TOP_LIMIT_PCT) \
+	  --out $(IR_DIR)/rxfab > $(IR_DIR)/rxfab.log 2>&1; top=$$?; cat $(IR_DIR)/rxfab.log; \
+	  echo "exit $$lane for the lane, $$top for the top, logs in $(IR_DIR)"; \
+	  exit $$((lane > top ? lane : top))
+
+test-ir-map:
+	env PLATFORM_DIR=$(PLATFORM_DIR) IR_CASE_DIR=$(IR_DIR)/cases IR_SESSION="$(IR_SESSION)" \
+	  IR_M8_RESISTANCE=$(IR_M8_RESISTANCE) IR_M9_RESISTANCE=$(IR_M9_RESISTANCE) \
+	  IR_LANE_LIMIT_PCT=$(IR_LANE_LIMIT_PCT) IR_TOP_LIMIT_PCT=$(IR_TOP_LIMIT_PCT) \
+	  IR_LANE_DEF=$(IR_LANE_DEF) IR_LANE_LEF=$(IR_LANE_LEF) \
+	  IR_TOP_DEF=$(IR_TOP_DEF) IR_BUMPS=$(IR_BUMPS) tests/cases/ir_map/run
 
 # POWER RATIOS
 # Sign-off's own power check runs once for each bench run, at the top and on the lane. The
