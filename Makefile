@@ -5,6 +5,7 @@ include tools/layout.mk
 include tools/equiv.mk
 include tools/checks.mk
 include tools/scan.mk
+include tools/flat.mk
 include checks.mk
 
 .PHONY: place
