@@ -162,3 +162,33 @@ proc lane_instances {} {
   }
   return $lanes
 }
+
+# Nets of the top on a path from a lane's flags to a lane's read controls. Repair must
+# not put a hold buffer on them, because each one costs the bonding loop its delay; a hold
+# miss at a register that the flags also feed is mended on that register's own branch.
+proc bond_loop_nets {lane_insts} {
+  global BOND_FLAG_PINS BOND_CONTROL_PINS
+  set flag_pins {}
+  set control_pins {}
+  dict for {index inst} $lane_insts {
+    foreach pin $BOND_FLAG_PINS {
+      lappend flag_pins [get_pins [$inst getName]/$pin]
+    }
+    foreach pin $BOND_CONTROL_PINS {
+      lappend control_pins [get_pins [$inst getName]/$pin]
+    }
+  }
+  set downstream {}
+  foreach pin [get_fanout -from $flag_pins -flat] {
+    dict set downstream [get_full_name $pin] 1
+  }
+  set nets {}
+  foreach pin [get_fanin -to $control_pins -flat] {
+    if {[dict exists $downstream [get_full_name $pin]]} {
+      foreach net [get_nets -quiet -of_objects $pin] {
+        dict set nets [get_full_name $net] $net
+      }
+    }
+  }
+  return [dict values $nets]
+}

@@ -18,9 +18,18 @@ repair_design
 if {[info exists HOLD_CELLS]} {
   unset_dont_use $HOLD_CELLS
 }
+# A top keeps its bonding loop from repair.
+set loop_nets {}
+if {[info exists LANE_MASTER]} {
+  set loop_nets [bond_loop_nets [lane_instances]]
+  set_dont_touch $loop_nets
+}
 repair_timing -setup -hold -hold_margin $HOLD_MARGIN
 repair_other_modes {estimate_parasitics -global_routing}
 repair_timing -setup -hold -hold_margin $HOLD_MARGIN
+if {[llength $loop_nets] > 0} {
+  unset_dont_touch $loop_nets
+}
 detailed_placement
 check_placement -verbose
 global_route -congestion_iterations 30 -verbose \

@@ -55,7 +55,11 @@ foreach bterm [[ord::get_db_block] getBTerms] {
 # REPAIR
 repair_design
 unset_dont_use $HOLD_CELLS
+set loop_nets [bond_loop_nets $lane_insts]
+puts "bonding loop: [llength $loop_nets] nets kept from repair"
+set_dont_touch $loop_nets
 repair_timing -setup -hold -hold_margin $HOLD_MARGIN
+unset_dont_touch $loop_nets
 detailed_placement
 check_placement -verbose
 

@@ -37,7 +37,8 @@ set bond_inputs [get_ports {rd_slot bond_hold bond_flush sk_add sk_drop}]
 set_output_delay {*}$core_outside -max 793.2 $bond_outputs
 set_output_delay {*}$core_outside -min 0 $bond_outputs
 set_input_delay {*}$core_outside -max 693.2 $bond_inputs
-set_input_delay {*}$core_outside -min 0 $bond_inputs
+# Hold on the loop: the shortest leg outside the lane is a flag register's path to its pin (42 ps at FF) and the bonding logic (31 ps), from flat timing of the routed levels, and the lane counts 40 ps of it, so that no hold buffer lands on the loop.
+set_input_delay {*}$core_outside -min 40 $bond_inputs
 
 # LANE OUTPUT, core_clk
 set_output_delay {*}$core_outside -max 600 [get_ports {lo_valid lo_data* lo_mark}]
