@@ -45,6 +45,41 @@ report_checks -path_delay max -group_path_count 3 -format full_clock_expanded \
 report_checks -path_delay min -group_path_count 3 -format full_clock_expanded > $::env(REPORTS_DIR)/6_final_hold.rpt
 clock_report
 clock_slacks
+
+# TEST CONTROL TREES
+# Per scan control port: buffers, levels, the largest fanout of a tree net and the worst
+# slew at any load behind the tree.
+foreach port {scan_en scan_mode} {
+  set net [[$block findBTerm $port] getNet]
+  set buffers 0
+  set levels 0
+  set fanout 0
+  set slew 0.0
+  set front [list $net]
+  while {[llength $front] > 0} {
+    incr levels
+    set next {}
+    foreach net $front {
+      set loads [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+      set fanout [expr {max($fanout, [llength $loads])}]
+      foreach iterm $loads {
+        set inst [$iterm getInst]
+        set pin [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
+        set slew [expr {max($slew, [get_property $pin slew_max])}]
+        if {[regexp {^(BUF|HB)} [[$inst getMaster] getName]]} {
+          incr buffers
+          lappend next [[$inst findITerm Y] getNet]
+        }
+      }
+    }
+    set front $next
+  }
+  metric scan_tree_buffers:$port $buffers
+  metric scan_tree_levels:$port $levels
+  metric scan_tree_max_fanout:$port $fanout
+  metric scan_tree_max_slew_ps:$port [format %.1f $slew]
+}
+
 set dbu [[ord::get_db] getDbuPerMicron]
 set area 0.0
 foreach inst [[ord::get_db_block] getInsts] {
