@@ -39,6 +39,8 @@ sdc = ["sdc/rxfab/mbist.sdc"]
 # access. The lane's own run counts the macros' stand-in Liberty instead (4.9 mW each).
 [power]
 workload = "$workload"
+from_ns = "power_from_ns"
+to_ns = "power_to_ns"
 macro_mw.rxlane = 3.96
 sources.VDD = [["M9", 33.420, 24.350], ["M9", 33.420, 27.350], ["M9", 33.420, 30.350], ["M9", 33.420, 33.350], ["M9", 33.420, 36.350], ["M9", 83.420, 74.350], ["M9", 83.420, 77.350], ["M9", 83.420, 80.350], ["M9", 83.420, 83.350], ["M9", 83.420, 86.350], ["M9", 133.420, 24.350], ["M9", 133.420, 27.350], ["M9", 133.420, 30.350], ["M9", 133.420, 33.350], ["M9", 133.420, 36.350], ["M9", 183.420, 74.350], ["M9", 183.420, 77.350], ["M9", 183.420, 80.350], ["M9", 183.420, 83.350], ["M9", 183.420, 86.350], ["M9", 233.420, 24.350], ["M9", 233.420, 27.350], ["M9", 233.420, 30.350], ["M9", 233.420, 33.350], ["M9", 233.420, 36.350], ["M9", 283.420, 74.350], ["M9", 283.420, 77.350], ["M9", 283.420, 80.350], ["M9", 283.420, 83.350], ["M9", 283.420, 86.350], ["M9", 333.420, 24.350], ["M9", 333.420, 27.350], ["M9", 333.420, 30.350], ["M9", 333.420, 33.350], ["M9", 333.420, 36.350]]
 sources.VSS = [["M9", 37.020, 74.350], ["M9", 37.020, 77.350], ["M9", 37.020, 80.350], ["M9", 37.020, 83.350], ["M9", 37.020, 86.350], ["M9", 87.020, 24.350], ["M9", 87.020, 27.350], ["M9", 87.020, 30.350], ["M9", 87.020, 33.350], ["M9", 87.020, 36.350], ["M9", 137.020, 74.350], ["M9", 137.020, 77.350], ["M9", 137.020, 80.350], ["M9", 137.020, 83.350], ["M9", 137.020, 86.350], ["M9", 187.020, 24.350], ["M9", 187.020, 27.350], ["M9", 187.020, 30.350], ["M9", 187.020, 33.350], ["M9", 187.020, 36.350], ["M9", 237.020, 74.350], ["M9", 237.020, 77.350], ["M9", 237.020, 80.350], ["M9", 237.020, 83.350], ["M9", 237.020, 86.350], ["M9", 287.020, 24.350], ["M9", 287.020, 27.350], ["M9", 287.020, 30.350], ["M9", 287.020, 33.350], ["M9", 287.020, 36.350], ["M9", 337.020, 74.350], ["M9", 337.020, 77.350], ["M9", 337.020, 80.350], ["M9", 337.020, 83.350], ["M9", 337.020, 86.350]]
@@ -121,6 +123,13 @@ from = ["rx_rst_n_*", "phy_rxelecidle_*"]
 reason = "asynchronous lane inputs, synchronised inside the lane partition"
 
 [[crossing]]
+scheme = "other"
+from = ["scan_lockup_*"]
+to = ["u_lane_*.scan_in"]
+modes = ["func", "mbist"]
+reason = "scan links from a lockup latch into the next lane's segment, which only shift with scan_en at 1; in func and mbist the lane's flops take their functional input"
+
+[[crossing]]
 scheme = "synchroniser"
 from = ["u_cfg_cdc.cfg_request_q", "u_cfg_cdc.cfg_acknowledge_q", "u_cfg_cdc.status_request_q", "u_cfg_cdc.status_acknowledge_q"]
 reason = "four-phase request and acknowledge of the configuration and status transfers"
@@ -131,11 +140,13 @@ from = ["u_cfg_cdc.cfg_held_q", "u_cfg_cdc.status_held_q"]
 reason = "held words, stable while the synchronised request that takes them is up"
 
 # SCAN
+# A lane reads its scan inputs only while scan_en is 1, which the lane's own equivalence
+# check proves with scan_en held at 0, so the top compares the lanes with them held too.
 [[inserted]]
-hold = { scan_en = 0, scan_mode = 0 }
+hold = { scan_en = 0, scan_mode = 0, "u_lane_*/scan_in" = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "the chains are stitched after placement, and the RTL ties the scan outputs low"
+reason = "the chains are stitched after placement, through the lanes' scan inputs, and the RTL ties the scan outputs low"
 
 [[allow]]
 what = "latch"
