@@ -156,16 +156,15 @@ if {!$scan_shift} {
     foreach source [get_property [get_pins [get_full_name $latch]/CLK] clocks] {
       foreach target [timing_clocks [get_fanout -from $output -endpoints_only -flat]] {
         if {[get_name $source] ne $target} {
-          dict lappend links [list [get_name $source] $target] $output
+          dict lappend links $target $latch
         }
       }
     }
   }
-  dict for {pair outputs} $links {
-    lassign $pair source target
+  dict for {target latches} $links {
     # Outside shift a cross-clock scan link carries nothing while scan_en is 0, and its shift timing needs it within half the 10 ns shift period.
-    set_max_delay -ignore_clock_latency 5000 -from [get_clocks $source] -through $outputs -to [get_clocks $target]
+    set_max_delay -ignore_clock_latency 5000 -from $latches -to [get_clocks $target]
     # The lockup latch holds its value for half a shift cycle, so the link has no hold relation outside shift.
-    set_false_path -hold -from [get_clocks $source] -through $outputs -to [get_clocks $target]
+    set_false_path -hold -from $latches -to [get_clocks $target]
   }
 }
