@@ -10,8 +10,11 @@ synth = "build/synth/rxlane/synth.v"
 def = "build/rxlane/final.def"
 gds = "build/rxlane/final.gds"
 
+# Each workload's run prints the bounds of its steady state.
 [power]
 workload = "$workload"
+from_ns = "power_from_ns"
+to_ns = "power_to_ns"
 
 # MODES
 [[mode]]
@@ -44,9 +47,11 @@ input_ns = [0.0, 0.85]
 name = ["mk_flag", "lvl_low", "lvl_high", "ofl_warn", "rd_short", "rd_err"]
 output_ns = [0.0, 0.7932]
 
+# The bonding inputs' minimum counts 40 ps of the 73 ps that flat timing of both levels
+# finds outside the lane at FF on the shortest loop path.
 [[timing.port]]
 name = ["rd_slot", "bond_hold", "bond_flush", "sk_add", "sk_drop"]
-input_ns = [0.0, 0.6932]
+input_ns = [0.04, 0.6932]
 
 [[timing.port]]
 name = "lo_*"
