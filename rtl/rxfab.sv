@@ -762,7 +762,8 @@ module rxfab
       .head_data   (head_data),
       .out_valid   (window_valid),
       .empty       (window_empty),
-      .drift_fixes (core_port_drift_fixes[8*p +: 8])
+      .drift_fixes (core_port_drift_fixes[8*p +: 8]),
+      .scan_en     (scan_en)
     );
 
     rxfab_mux u_mux (
@@ -774,7 +775,8 @@ module rxfab
       .out_valid   (window_valid),
       .head_data   (head_data),
       .ad_valid    (port_valid[p]),
-      .ad_data     (port_data[136*p +: 136])
+      .ad_data     (port_data[136*p +: 136]),
+      .scan_en     (scan_en)
     );
   end
 

@@ -23,7 +23,10 @@ module rxfab_drift #(
   output logic         empty,
 
   // STATUS
-  output logic [7:0]   drift_fixes
+  output logic [7:0]   drift_fixes,
+
+  // TEST
+  input  logic         scan_en
 );
 
   localparam int POINTER_BITS = $clog2(DRIFT_DEPTH);
@@ -62,6 +65,7 @@ module rxfab_drift #(
     logic                    write;
     logic                    full;
     logic                    accept;
+    logic                    entry_clk;
 
     assign write            = track && lane_active[i] && lo_valid[i];
     assign full             = (count_q == FULL_COUNT);
@@ -69,8 +73,18 @@ module rxfab_drift #(
     assign lane_overflow[i] = write && full && !pop[i];
     assign nonempty[i]      = (count_q != '0);
 
+    // ENTRY GATE
+    // A window's entries are clocked only when the window takes a word, so the windows of
+    // lanes that are off or idle draw no clock power.
+    clk_gate u_entry_gate (
+      .clk     (clk),
+      .en      (accept),
+      .test_en (scan_en),
+      .gclk    (entry_clk)
+    );
+
     for (genvar e = 0; e < DRIFT_DEPTH; e++) begin : g_entry
-      always_ff @(posedge clk) begin
+      always_ff @(posedge entry_clk) begin
         if (accept && write_pointer_q == POINTER_BITS'(e)) begin
           entry_q[e] <= {lo_mark[i], lo_data[34*i +: 34]};
         end

@@ -14,10 +14,15 @@ module rxfab_mux (
 
   // ADAPTER OUTPUT
   output logic         ad_valid,
-  output logic [135:0] ad_data
+  output logic [135:0] ad_data,
+
+  // TEST
+  input  logic         scan_en
 );
 
   logic [135:0] slot_data;
+  logic         data_load;
+  logic         data_clk;
 
   for (genvar k = 0; k < 4; k++) begin : g_slot
     logic [33:0] word;
@@ -35,7 +40,17 @@ module rxfab_mux (
   end
 
   // Data loads with each valid word and is zeroed outside TRACK, so an inactive slot reads zero.
-  always_ff @(posedge clk) begin
+  // Its gate opens for exactly those cases.
+  assign data_load = !rst_n || !track || out_valid;
+
+  clk_gate u_data_gate (
+    .clk     (clk),
+    .en      (data_load),
+    .test_en (scan_en),
+    .gclk    (data_clk)
+  );
+
+  always_ff @(posedge data_clk) begin
     if (!rst_n || !track) begin
       ad_data <= '0;
     end else if (out_valid) begin
