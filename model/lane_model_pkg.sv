@@ -12,6 +12,7 @@ package lane_model_pkg;
     bit           control_known;   // cleared for a block with a header error
     bit           marker;
     bit           skp;
+    bit           bad_code;        // 8b/10b: symbol 4 goes out as an invalid code group
   } entry_t;
 
   // RANDOM SOURCE
@@ -205,7 +206,8 @@ package lane_model_pkg;
     logic [31:0]  marker_word;
     int           period;              // entries from one marker to the next
     int           marker_offset;       // entry number of the markers modulo period
-    int           skp_position;        // entry of a period that is a SKP block, -1 for none
+    int           skp_position;        // first entry of a period that is a SKP block, -1 for none
+    int           skp_spacing;         // entries from one SKP block to the next within a period
     random_source random;
     entry_t       sent [$];
     int           kept_limit = 8192;
@@ -226,6 +228,9 @@ package lane_model_pkg;
     int           header_errors;       // data blocks still to send with a bad header
     int           header_error_gap;
     int           header_error_wait;
+    int           code_errors;         // 8b/10b data entries still to send with a bad code group
+    int           code_error_gap;
+    int           code_error_wait;
     bit           corrupt_next;        // flip a payload bit on the line only
     bit           lose_next;           // record a data block but leave it off the line
 
@@ -236,6 +241,7 @@ package lane_model_pkg;
       this.marker_word  = marker_word;
       this.period       = period;
       this.skp_position = skp_position;
+      skp_spacing       = period;
       random            = new(seed);
       line              = '0;
       line_bits         = 0;
@@ -284,6 +290,12 @@ package lane_model_pkg;
       header_error_wait = 0;
     endfunction
 
+    function void inject_code_errors(int count, int gap);
+      code_errors     = count;
+      code_error_gap  = gap;
+      code_error_wait = 0;
+    endfunction
+
     // LINE
     function void append_bits(logic [131:0] bits, int count);
       line = line | (256'(bits) << line_bits);
@@ -327,9 +339,16 @@ package lane_model_pkg;
         return;
       end
 
+      // The invalid group has six and four ones, so the decoder leaves the running
+      // disparity positive after it, and the line goes on from there.
       if (symbols()) begin
         for (int j = 0; j < 12; j++)
-          codes[10*j +: 10] = encode_8b10b(on_line.payload[9*j +: 9], disparity_plus);
+          if (entry.bad_code && j == 4) begin
+            codes[10*j +: 10] = 10'b11_1111_1111;
+            disparity_plus    = 1;
+          end else begin
+            codes[10*j +: 10] = encode_8b10b(on_line.payload[9*j +: 9], disparity_plus);
+          end
         append_bits(132'(codes), 120);
       end else begin
         append_bits({on_line.payload, on_line.header}, 132);
@@ -368,6 +387,7 @@ package lane_model_pkg;
       entry.id            = id;
       entry.marker        = 0;
       entry.skp           = 0;
+      entry.bad_code      = 0;
       entry.control_known = 1;
       entry.payload       = '0;
       if (symbols()) begin
@@ -433,7 +453,8 @@ package lane_model_pkg;
       end
 
       // SKP blocks are ordinary control blocks in DisplayPort modes, and both patterns go out there.
-      if (position == skp_position && !symbols()) begin
+      if (skp_position >= 0 && position >= skp_position && (position - skp_position) % skp_spacing == 0 &&
+          !symbols()) begin
         if (proto == PROTO_USB4 || (proto == PROTO_DP128 && sequence_number[0]))
           skp_word = SKP_USB4;
         else
@@ -443,12 +464,27 @@ package lane_model_pkg;
         entry.control       = 4'hF;
         entry.control_known = 1;
         entry.marker        = 0;
+        entry.bad_code      = 0;
         entry.skp           = (proto == PROTO_USB4 || proto == PROTO_USB32);
         entry.payload       = {4{skp_word}};
         return entry;
       end
 
-      return make_data(id);
+      entry = make_data(id);
+
+      // A code error decodes to K30.7
+      if (symbols() && code_errors > 0) begin
+        if (code_error_wait == 0) begin
+          entry.bad_code       = 1;
+          entry.payload[44:36] = 9'h1FE;
+          entry.control[1]     = 1;
+          code_errors--;
+          code_error_wait = code_error_gap - 1;
+        end else begin
+          code_error_wait--;
+        end
+      end
+      return entry;
     endfunction
   endclass
 

@@ -48,6 +48,7 @@ package scoreboard_pkg;
     longint          drops;
     longint          resyncs;
     longint          drift_entries;
+    longint          adjusted [$];        // SKP block of every unit added or dropped, in order
 
     function new(string name, lane_transmitter tx);
       this.name            = name;
@@ -136,6 +137,7 @@ package scoreboard_pkg;
         current              = '{after_skp_id, 4, 1'b1};
         after_skp            = 0;
         markers_since_adjust = 0;
+        adjusted.push_back(after_skp_id);
         adds++;
         words++;
         return "";
@@ -146,6 +148,7 @@ package scoreboard_pkg;
         if (markers_since_adjust < 2)
           return "SKP units adjusted less than two markers apart";
         markers_since_adjust = 0;
+        adjusted.push_back(tx.sent[0].id);
         drops++;
         entries++;
         void'(tx.sent.pop_front());
@@ -267,6 +270,10 @@ package scoreboard_pkg;
       end
       skipped_slots = 0;
       odd_gaps      = 0;
+    endfunction
+
+    function void close_window();
+      window_start = 0;
     endfunction
 
     function int first_active();
@@ -410,8 +417,43 @@ package scoreboard_pkg;
       previous_cycle = cycle;
     endfunction
 
+    // SKP adjustments made by every active lane of the port at the same SKP blocks
+    function int paired_adjustments();
+      int reference;
+      reference = first_active();
+      if (reference < 0)
+        return 0;
+      foreach (slot[k])
+        if (slot[k] != null && slot[k].adjusted.size() != slot[reference].adjusted.size())
+          return 0;
+      return slot[reference].adjusted.size();
+    endfunction
+
+    function void check_adjustments();
+      int reference;
+      int count;
+      reference = first_active();
+      if (reference < 0)
+        return;
+      foreach (slot[k])
+        if (slot[k] != null && k != reference) begin
+          count = slot[k].adjusted.size() < slot[reference].adjusted.size() ? slot[k].adjusted.size() :
+                                                                              slot[reference].adjusted.size();
+          for (int j = 0; j < count; j++)
+            if (slot[k].adjusted[j] != slot[reference].adjusted[j]) begin
+              error(previous_cycle, $sformatf("SKP adjustment %0d after block %0d on slot %0d but block %0d on slot %0d",
+                                              j, slot[k].adjusted[j], k, slot[reference].adjusted[j], reference));
+              break;
+            end
+          if (slot[k].adjusted.size() != slot[reference].adjusted.size())
+            error(previous_cycle, $sformatf("%0d SKP adjustments on slot %0d but %0d on slot %0d",
+                                            slot[k].adjusted.size(), k, slot[reference].adjusted.size(), reference));
+        end
+    endfunction
+
     function void finish();
       compare(previous, previous_cycle);
+      check_adjustments();
     endfunction
   endclass
 

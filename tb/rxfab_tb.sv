@@ -532,12 +532,16 @@ module rxfab_tb;
     return 4 * p + (flip ? 3 - k : k);
   endfunction
 
+  // A SKP spacing of 0 sends one SKP block a marker period, halfway through it. A spacing N
+  // sends one at entry 1 of the period and every N entries after it.
   function automatic void start_line(int i, logic [1:0] proto, int period, int skew_entries,
-                                     logic [31:0] marker = MARKER_RESET);
+                                     logic [31:0] marker = MARKER_RESET, int skp_spacing = 0);
     int skp_position;
-    skp_position = (proto == PROTO_DP8B10B) ? -1 : period / 2;
+    skp_position = (proto == PROTO_DP8B10B) ? -1 : (skp_spacing > 0 ? 1 : period / 2);
     tx[i] = new(i, proto, marker, period, skp_position, seed * 16 + longint'(i) + 1,
                 bench_random.below(40), skew_entries);
+    if (skp_spacing > 0)
+      tx[i].skp_spacing = skp_spacing;
     phy_rxelecidle[i] = 1'b0;
   endfunction
 
@@ -560,11 +564,11 @@ module rxfab_tb;
   // Starts the lines of the port's active lanes, then programs lanes and port.
   task automatic bring_up_port(int p, logic [1:0] mode, logic [1:0] proto, bit flip, int cadence,
                                int period, int skews [4], int target = 8, int timeout = 255,
-                               logic [31:0] marker = MARKER_RESET);
+                               logic [31:0] marker = MARKER_RESET, int skp_spacing = 0);
     int lane;
     for (int k = 0; k < active_slots(mode); k++) begin
       lane = slot_lane(p, k, flip);
-      start_line(lane, proto, period, skews[lane % 4], marker);
+      start_line(lane, proto, period, skews[lane % 4], marker, skp_spacing);
       if (marker != MARKER_RESET)
         apb_write(lane_address(lane, 4), marker);
       apb_write(lane_address(lane, 0), {24'b0, 5'(target), proto, 1'b1});

@@ -47,6 +47,8 @@ task automatic test_workload();
   $display("FIGURE core_cycles_per_block %0.4f", worst);
   $display("FIGURE workload_from_ns %0.1f", from_ns);
   $display("FIGURE workload_to_ns %0.1f", to_ns);
+  $display("FIGURE power_from_ns %0.1f", from_ns);
+  $display("FIGURE power_to_ns %0.1f", to_ns);
   $display("workload SRAM enable duty %0.2f%%",
            100.0 * real'(sram_activity_pkg::enabled_edges - edges_from) / (24.0 * real'(core_cycles - cycles_from)));
 
@@ -71,17 +73,19 @@ endtask
 
 // IDLE
 // Port 0 runs USB4 and port 1 DisplayPort until every link enters electrical idle with its
-// recovered clock running. The SRAM enable duty is measured once the lanes have closed.
+// recovered clock running. The SRAM enable duty and the power window start once every lane
+// shows idle without lock, and its clear sequence and root gates have had time to close.
 task automatic test_idle();
   int           none [4] = '{0, 0, 0, 0};
   longint       edges_from;
   longint       cycles_from;
   real          duty;
   real          from_ns;
+  real          to_ns;
   port_status_t status;
   lane_status_t lane;
 
-  watchdog_ns = 9000.0;
+  watchdog_ns = 12000.0;
   power_on_reset();
   bring_up_port(0, MODE_USB4, PROTO_USB4, 0, 7, 40, none);
   bring_up_port(1, MODE_DP, PROTO_DP128, 0, 7, 40, none);
@@ -100,16 +104,25 @@ task automatic test_idle();
   ports[0].quiet = 1;
   ports[1].quiet = 1;
   #600;
+  foreach (tx[i])
+    if (tx[i] != null) begin
+      read_lane_status(i, lane);
+      check(lane.idle && !lane.up && !lane.lock,
+            $sformatf("lane %0d in idle: LOCK %b IDLE %b UP %b", i, lane.lock, lane.idle, lane.up));
+    end
+  #100;
 
   from_ns     = $realtime;
   edges_from  = sram_activity_pkg::enabled_edges;
   cycles_from = core_cycles;
-  #2000;
+  #4000;
+  to_ns = $realtime;
   duty = 100.0 * real'(sram_activity_pkg::enabled_edges - edges_from) / (24.0 * real'(core_cycles - cycles_from));
   check(sram_activity_pkg::macros == 24,
         $sformatf("%0d macro models count SRAM activity, expected 24", sram_activity_pkg::macros));
-  $display("idle window %0.1f ns to %0.1f ns", from_ns, $realtime);
   $display("FIGURE idle_sram_duty_pct %0.3f", duty);
+  $display("FIGURE power_from_ns %0.1f", from_ns);
+  $display("FIGURE power_to_ns %0.1f", to_ns);
 
   for (int p = 0; p < 2; p++) begin
     read_port_status(p, status);
@@ -121,7 +134,7 @@ task automatic test_idle();
     if (tx[i] != null) begin
       read_lane_status(i, lane);
       check(lane.idle && !lane.up && !lane.lock,
-            $sformatf("lane %0d in idle: LOCK %b IDLE %b UP %b", i, lane.lock, lane.idle, lane.up));
+            $sformatf("lane %0d after the idle window: LOCK %b IDLE %b UP %b", i, lane.lock, lane.idle, lane.up));
     end
 
   // Wake-up
@@ -145,15 +158,18 @@ endtask
 
 // PARTIAL
 // One USB 3.2 Gen 2 lane a port at 10 Gbps (250 MHz), read every 14 core cycles. The other
-// six lanes are off with their recovered clocks running.
+// six lanes are off with their recovered clocks running. Port 0 has TARGET 30, so its FIFO
+// runs with 30 or 31 entries seen at each write, one short of full, and its high level
+// limit passes 31.
 task automatic test_partial();
   int      none [4] = '{0, 0, 0, 0};
   real     from_ns;
+  real     to_ns;
 
   watchdog_ns = 9000.0;
   set_recovered_clocks(8'hFF, 4.0);
   power_on_reset();
-  bring_up_port(0, MODE_USB32, PROTO_USB32, 0, 14, 40, none);
+  bring_up_port(0, MODE_USB32, PROTO_USB32, 0, 14, 40, none, 30);
   bring_up_port(1, MODE_USB32, PROTO_USB32, 1, 14, 40, none);
   expect_lock_in_time(8'h81);
   wait_port_state(0, TRACK, 4000.0);
@@ -161,13 +177,16 @@ task automatic test_partial();
   snapshot_lanes(8'h81);
   #1000;
   from_ns = $realtime;
-  #3000;
-  $display("partial window %0.1f ns to %0.1f ns", from_ns, $realtime);
+  #4000;
+  to_ns = $realtime;
+  $display("FIGURE power_from_ns %0.1f", from_ns);
+  $display("FIGURE power_to_ns %0.1f", to_ns);
   for (int p = 0; p < 2; p++) begin
-    check(fewest_entries(p) >= 250, $sformatf("port %0d delivered %0d entries", p, fewest_entries(p)));
+    check(fewest_entries(p) >= 300, $sformatf("port %0d delivered %0d entries", p, fewest_entries(p)));
     check(outstanding(p) <= 40, $sformatf("port %0d left %0d entries undelivered", p, outstanding(p)));
+    check(fewest_adjustments(p, 1) == 0, $sformatf("port %0d dropped SKP units while its reads outrun the line", p));
     expect_port(p, TRACK, p == 0 ? 4'h1 : 4'h8, 0, 0, 0);
-    check_fill(p, 8);
+    check_fill(p, p == 0 ? 30 : 8);
   end
   expect_lanes_clean(8'h81);
 endtask
@@ -177,32 +196,52 @@ endtask
 // slow (-2000 and -5000 ppm), so reads at cadence 7 and 14 outrun arrivals. A drop needs
 // arrivals faster than reads, which no whole cadence gives at the nominal rates, so the
 // recovered clocks run fast instead (+6000 and +8000 ppm).
+//
+// The two USB4 lanes are skewed by four blocks and carry a SKIP block every third entry, so
+// whenever a request arrives one lane has written a SKIP block that the other has not. Both
+// must still add or drop at the same block, which the port checker sees as words paired
+// across the lanes. +inject=skp_offset moves the SKIP blocks of the second lane by one entry.
+// Last, a reset of the second lane realigns the port while a request may be pending, and for
+// drops a lock loss flushes port 1 while a request waits for its SKP block.
+localparam int SKP_SPACING = 3;
+
 task automatic test_skp(bit drops);
+  int           skews [4] = '{0, 4, 4, 0};
   int           none [4] = '{0, 0, 0, 0};
   real          usb4_ppm;
   real          usb32_ppm;
   realtime      deadline;
   bit [7:0]     lanes;
+  int           second;
+  lane_status_t lane;
+  longint       delivered;
 
-  watchdog_ns = 16000.0;
+  watchdog_ns = 20000.0;
   usb4_ppm  = drops ? 6000.0 : -2000.0;
   usb32_ppm = drops ? 8000.0 : -5000.0;
   lanes     = drops ? 8'h8C : 8'h13;
+  second    = slot_lane(0, 1, drops);
   set_recovered_clocks(8'h0F, 2.0 / (1.0 + usb4_ppm * 1.0e-6));
   set_recovered_clocks(8'hF0, 4.0 / (1.0 + usb32_ppm * 1.0e-6));
   power_on_reset();
   stop_recovered_clocks(~lanes);
-  bring_up_port(0, MODE_USB4, PROTO_USB4, drops, 7, 40, none);
+  bring_up_port(0, MODE_USB4, PROTO_USB4, drops, 7, 40, skews, 8, 255, MARKER_RESET, SKP_SPACING);
   bring_up_port(1, MODE_USB32, PROTO_USB32, drops, 14, 40, none);
+  if (inject == "skp_offset")
+    tx[second].skp_position = 2;
   expect_lock_in_time(lanes);
   wait_port_state(0, TRACK, 3000.0);
   wait_port_state(1, TRACK, 4000.0);
   snapshot_lanes(lanes);
 
   deadline = $realtime + 12000.0;
-  while ((fewest_adjustments(0, drops) < 2 || fewest_adjustments(1, drops) < 2) && $realtime < deadline)
+  while ((ports[0].paired_adjustments() < 2 || fewest_adjustments(1, drops) < 2) && $realtime < deadline)
     #200;
   #300;
+  $display("port 0: lanes %0d and %0d skewed by %0d blocks, SKIP blocks every %0d entries, %0d adjustments paired",
+           slot_lane(0, 0, drops), second, skews[second % 4] - skews[slot_lane(0, 0, drops) % 4], SKP_SPACING,
+           ports[0].paired_adjustments());
+  check(ports[0].paired_adjustments() >= 2, "port 0: fewer than two SKP adjustments made by both lanes together");
   for (int p = 0; p < 2; p++) begin
     $display("port %0d: %0d SKP units added and %0d dropped on the slowest slot", p,
              fewest_adjustments(p, 0), fewest_adjustments(p, 1));
@@ -216,14 +255,58 @@ task automatic test_skp(bit drops);
     expect_port(p, TRACK, p == 0 ? (drops ? 4'hC : 4'h3) : (drops ? 4'h8 : 4'h1), 0, 0, p == 1 ? 0 : -1);
   end
   expect_lanes_clean(lanes);
+
+  // A flush abandons a pending request on both sides, so no lane acts on it late and the
+  // lanes stay paired. The other lane fills while the port waits, and its dropped writes
+  // count as header errors.
+  set_resync(0, 1);
+  rx_rst_n[second] = 1'b0;
+  #100;
+  rx_rst_n[second] = 1'b1;
+  wait_port_state(0, TRACK, 3000.0);
+  #1000;
+  set_resync(0, 0);
+  expect_port(0, TRACK, drops ? 4'hC : 4'h3, 1, 0, -1);
+  check(core_cycles - ports[0].last_valid_cycle < 20, "port 0 stopped delivering after the lane reset");
+  for (int i = 0; i < 8; i++)
+    if (lanes[i]) begin
+      read_lane_status(i, lane);
+      check(lane.lock && lane.up && lane.lock_losses == lane_snapshot[i].lock_losses &&
+            lane.code_errors == lane_snapshot[i].code_errors,
+            $sformatf("lane %0d after the reset of lane %0d: LOCK %b UP %b CODE_ERRORS %0d LOCK_LOSSES %0d", i, second,
+                      lane.lock, lane.up, lane.code_errors, lane.lock_losses));
+    end
+
+  // At +8000 ppm port 1 asks for a drop every third marker. Lane 7 loses its lock 1150 ns
+  // after a drop is delivered, which lands the flush between the next request's marker and
+  // its SKP block. The delay was found by trial and holds for this line rate only.
+  if (drops) begin
+    delivered = fewest_adjustments(1, 1);
+    while (fewest_adjustments(1, 1) <= delivered)
+      #20;
+    #1150;
+    set_resync(1, 1);
+    tx[7].inject_header_errors(7, 1);
+    #300;
+    wait_port_state(1, TRACK, 4000.0);
+    #500;
+    set_resync(1, 0);
+    expect_port(1, TRACK, 4'h8, 1, 0, -1);
+    read_lane_status(7, lane);
+    check(lane.lock && lane.lock_losses == lane_snapshot[7].lock_losses + 1,
+          $sformatf("lane 7 after seven header errors: LOCK %b LOCK_LOSSES %0d", lane.lock, lane.lock_losses));
+  end
 endtask
 
 // LEGACY DISPLAYPORT
 // 8b/10b on both ports: HBR3 (8.1 Gbps, 202.5 MHz, cadence 15) on port 0 and RBR
-// (1.62 Gbps, 40.5 MHz, cadence 78, target 4) on port 1, which is flipped.
+// (1.62 Gbps, 40.5 MHz, cadence 78, target 4) on port 1, which is flipped. Then lane 0 takes
+// three code errors, which are counted and delivered as K30.7 with lock kept, and lane 1
+// seven in a row, which drop its lock and realign port 0.
 task automatic test_legacy();
-  int      none [4] = '{0, 0, 0, 0};
-  int      skewed [4] = '{1, 0, 2, 0};
+  int           none [4] = '{0, 0, 0, 0};
+  int           skewed [4] = '{1, 0, 2, 0};
+  lane_status_t lane;
 
   watchdog_ns = 16000.0;
   set_recovered_clocks(8'h0F, 1000.0 / 202.5);
@@ -245,6 +328,31 @@ task automatic test_legacy();
   check_fill(0, 8);
   check_fill(1, 4);
   expect_lanes_clean(8'hFF);
+
+  // CODE ERRORS
+  ports[0].close_window();
+  ports[1].close_window();
+  tx[0].inject_code_errors(3, 4);
+  #500;
+  read_lane_status(0, lane);
+  check(lane.lock && lane.code_errors == lane_snapshot[0].code_errors + 3 &&
+        lane.lock_losses == lane_snapshot[0].lock_losses,
+        $sformatf("lane 0 after three code errors: LOCK %b CODE_ERRORS %0d LOCK_LOSSES %0d", lane.lock,
+                  lane.code_errors, lane.lock_losses));
+  expect_port(0, TRACK, 4'hF, 0);
+
+  set_resync(0, 1);
+  tx[1].inject_code_errors(7, 1);
+  #300;
+  wait_port_state(0, TRACK, 4000.0);
+  #300;
+  set_resync(0, 0);
+  read_lane_status(1, lane);
+  check(lane.code_errors >= lane_snapshot[1].code_errors + 4 && lane.lock_losses == lane_snapshot[1].lock_losses + 1,
+        $sformatf("lane 1 after seven code errors: CODE_ERRORS %0d LOCK_LOSSES %0d", lane.code_errors,
+                  lane.lock_losses));
+  expect_port(0, TRACK, 4'hF, 1);
+  check(core_cycles - ports[0].last_valid_cycle < 40, "port 0 stopped delivering after the code errors");
 endtask
 
 // BONDING
@@ -278,7 +386,7 @@ endtask
 
 // DRIFT
 // One lane of each port slips by one block and back, which the drift windows follow, and
-// then by two blocks, past the (8 - 2) / 4 that a depth of 8 follows, which realigns.
+// then by two blocks, past the (6 - 2) / 4 that a depth of 6 follows, which realigns.
 task automatic drift_step(int lane_0, int lane_1, int slip_0, int slip_1, bit realign);
   int fixes_before [2];
   int fixes_after;
@@ -344,10 +452,12 @@ endtask
 // MARKERS
 // Lane 1 and lane 6 stop sending markers while bonded. Port 0 (marker period 40, TIMEOUT 0,
 // so 16 slots) must time out in ALIGN; port 1 (TIMEOUT 255) must abort on its held lanes
-// reaching 28 entries. Both recover once the markers return.
+// reaching 28 entries. Meanwhile lane 2 loses its lock. Both ports recover once the markers
+// return.
 task automatic test_markers();
   int           none [4] = '{0, 0, 0, 0};
   port_status_t status;
+  lane_status_t lane;
   logic [31:0]  data;
 
   watchdog_ns = 12000.0;
@@ -364,9 +474,18 @@ task automatic test_markers();
   tx[6].suppress_markers = 1;
   set_resync(0, 1);
   set_resync(1, 1);
-  #3000;
+
+  // Lane 2 loses its lock while port 0 keeps retrying ALIGN, which the port leaves for FLUSH.
+  #1000;
+  tx[2].inject_header_errors(7, 1);
+  #2000;
+  read_lane_status(2, lane);
+  check(lane.lock && lane.lock_losses == 1,
+        $sformatf("lane 2 after seven header errors in ALIGN: LOCK %b LOCK_LOSSES %0d", lane.lock, lane.lock_losses));
+  // While lane 2 relocks the port waits, its other lanes fill, and the next ALIGN aborts once
+  // on their overflow.
   read_port_status(0, status);
-  check(status.state != TRACK && status.realigns == 1 && status.timeouts >= 2 && status.overflows == 0,
+  check(status.state != TRACK && status.realigns == 1 && status.timeouts >= 2 && status.overflows == 1,
         $sformatf("port 0 without markers: state %0d REALIGNS %0d TIMEOUTS %0d OVERFLOWS %0d",
                   status.state, status.realigns, status.timeouts, status.overflows));
   read_port_status(1, status);
@@ -393,7 +512,7 @@ task automatic test_markers();
     expect_port(p, TRACK, 4'hF, 1, -1, -1);
   end
   read_port_status(0, status);
-  check(status.timeouts >= 2 && status.overflows == 0,
+  check(status.timeouts >= 2 && status.overflows == 1,
         $sformatf("port 0 after recovery: TIMEOUTS %0d OVERFLOWS %0d", status.timeouts, status.overflows));
   read_port_status(1, status);
   check(status.timeouts == 0 && status.overflows >= 1,
@@ -415,9 +534,10 @@ endtask
 // RESETS
 // Each reset alone in mid-traffic, with an APB access in the first pclk cycle after it ends,
 // and each of core_rst_n and presetn after an odd and after an even number of configuration
-// writes. Port 0 runs DisplayPort on lanes 0 to 3 and port 1 USB4 on lanes 4 and 5. Last,
-// presetn falls inside a core reset, after which both ports must stay OFF, and port 1 comes
-// back flipped onto lanes 7 and 6.
+// writes. Port 0 runs DisplayPort on lanes 0 to 3 and port 1 USB4 on lanes 4 and 5. Every
+// core reset that meets traffic checks that valid falls. Then presetn falls inside a core
+// reset, after which both ports must stay OFF, and port 1 comes back flipped onto lanes 7
+// and 6. Last, BIST runs between two core resets with the lines running.
 localparam logic [31:0] RESETS_PORT_1 = {8'b0, 8'd255, 8'd7, 5'b0, 1'b0, MODE_USB4};
 
 task automatic configure_resets_run();
@@ -437,17 +557,47 @@ task automatic write_parity(bit odd);
   $display("%0d configuration writes before the reset", configuration_writes);
 endtask
 
-task automatic core_reset_alone();
+// Every top gate stays open for at least four cycles after core_rst_n asserts, so the
+// port's valid register takes its reset within them. The reset asserts just after the
+// first word of a block leaves the given port, when valid would otherwise stay high for
+// three more cycles. Both ports must be delivering, and stay quiet while the reset is held.
+localparam int RESET_OPEN_CYCLES = 4;
+
+task automatic assert_core_reset(int aligned_port);
+  int fallen [2];
+
+  for (int p = 0; p < 2; p++)
+    check(core_cycles - ports[p].last_valid_cycle < 20,
+          $sformatf("port %0d not delivering when core_rst_n asserts", p));
+  do
+    @(negedge core_clk);
+  while (!(aligned_port == 0 ? ad0_valid && ad0_data[32] : ad1_valid && ad1_data[32]));
+  core_rst_n = 1'b0;
+
+  fallen = '{0, 0};
+  for (int cycle = 1; cycle <= RESET_OPEN_CYCLES; cycle++) begin
+    @(negedge core_clk);
+    if (fallen[0] == 0 && ad0_valid === 1'b0)
+      fallen[0] = cycle;
+    if (fallen[1] == 0 && ad1_valid === 1'b0)
+      fallen[1] = cycle;
+  end
+  ports[0].quiet = 1;
+  ports[1].quiet = 1;
+  for (int p = 0; p < 2; p++) begin
+    check(fallen[p] != 0, $sformatf("port %0d valid still high %0d cycles after core_rst_n asserted", p,
+                                    RESET_OPEN_CYCLES));
+    $display("port %0d valid fell %0d core cycles after core_rst_n asserted", p, fallen[p]);
+  end
+endtask
+
+task automatic core_reset_alone(int aligned_port);
   logic [31:0] data;
   bit          slave_error;
 
   set_resync(0, 1);
   set_resync(1, 1);
-  #3;
-  core_rst_n = 1'b0;
-  repeat (3) @(posedge core_clk);
-  ports[0].quiet = 1;
-  ports[1].quiet = 1;
+  assert_core_reset(aligned_port);
   expect_core_backed_refused("during core reset");
   apb_write(CTRL_ADDRESS, 32'h1, 1);
   apb_read(port_config_address(1), data);
@@ -510,11 +660,7 @@ task automatic both_resets();
 
   set_resync(0, 1);
   set_resync(1, 1);
-  #3;
-  core_rst_n = 1'b0;
-  repeat (3) @(posedge core_clk);
-  ports[0].quiet = 1;
-  ports[1].quiet = 1;
+  assert_core_reset(0);
   #100;
   presetn = 1'b0;
   #100;
@@ -541,6 +687,7 @@ task automatic test_resets();
   logic [31:0]  data;
   bit           slave_error;
   int           none [4] = '{0, 0, 0, 0};
+  lane_status_t lane;
 
   watchdog_ns = 36000.0;
   power_on_reset();
@@ -552,6 +699,8 @@ task automatic test_resets();
   check(data == ID_VALUE, $sformatf("ID %h after a write to it", data));
   apb_read(12'h018, data, 1);
   apb_write(12'h180, 32'hFFFF_FFFF, 1);
+  apb_read(lane_address(3, 12), data, 1);
+  apb_write(lane_address(3, 12), 32'hFFFF_FFFF, 1);
   apb_read(lane_address(7, 0), data);
   check(data == 32'h0000_0040, $sformatf("LANE7_CFG %h after a write to an unlisted address", data));
   apb_write(lane_address(7, 4), 32'hAABB_CCDD, 0, 4'b0101);
@@ -575,8 +724,22 @@ task automatic test_resets();
   check(ports[1].slot[0].resyncs == 0 && core_cycles - ports[1].last_valid_cycle < 50,
         "port 1 was disturbed by rx_rst_n_2");
 
+  // A lock loss leaves lane 0's event toggle set, which the core side must not count again
+  // after its reset.
+  set_resync(0, 1);
+  tx[0].inject_header_errors(7, 1);
+  #300;
+  wait_port_state(0, TRACK, 3000.0);
+  #300;
+  set_resync(0, 0);
+  expect_port(0, TRACK, 4'hF, 2);
+  read_lane_status(0, lane);
+  check(lane.lock_losses == 1, $sformatf("lane 0 LOCK_LOSSES %0d after seven header errors", lane.lock_losses));
+
   write_parity(1);
-  core_reset_alone();
+  core_reset_alone(0);
+  read_lane_status(0, lane);
+  check(lane.lock_losses == 0, $sformatf("lane 0 LOCK_LOSSES %0d after core reset", lane.lock_losses));
 
   // CTRL.CLEAR written during the core reset must have changed nothing: a realignment is
   // counted now, and a CLEAR now must clear it.
@@ -593,7 +756,7 @@ task automatic test_resets();
   expect_port(1, TRACK, 4'h3, 0);
 
   write_parity(0);
-  core_reset_alone();
+  core_reset_alone(1);
 
   write_parity(0);
   presetn_alone();
@@ -614,17 +777,50 @@ task automatic test_resets();
   #500;
   expect_port(0, TRACK, 4'hF, 0);
   expect_port(1, TRACK, 4'hC, 0);
+
+  // BIST between two core resets, with lanes enabled and their lines running. The status
+  // must read its reset value after the second, which lowers mbist_mode.
+  set_resync(0, 1);
+  set_resync(1, 1);
+  assert_core_reset(1);
+  mbist_mode = 1'b1;
+  #50;
+  core_rst_n = 1'b1;
+  wait_registers_ready(1000.0);
+  apb_write(CTRL_ADDRESS, 32'h2);
+  run_bist(1);
+  core_rst_n = 1'b0;
+  #20;
+  mbist_mode = 1'b0;
+  #50;
+  core_rst_n = 1'b1;
+  wait_registers_ready(1000.0);
+  apb_read(BIST_STATUS_ADDRESS, data);
+  check(data[2:0] == 3'b000, $sformatf("BIST_STATUS %h after core reset", data));
+  apb_read(BIST_FAILMAP_ADDRESS, data);
+  check(data == 32'b0, $sformatf("BIST_FAILMAP %h after core reset", data));
+
+  ports[0].quiet = 0;
+  ports[1].quiet = 0;
+  wait_port_state(0, TRACK, 3000.0);
+  wait_port_state(1, TRACK, 3000.0);
+  #300;
+  expect_port(0, TRACK, 4'hF, 0);
+  expect_port(1, TRACK, 4'hC, 0);
   for (int p = 0; p < 2; p++)
     check(core_cycles - ports[p].last_valid_cycle < 50, $sformatf("port %0d not delivering at the end", p));
 endtask
 
 // PROTOCOL CHANGE
-// Port 0 goes from DisplayPort to USB 3.2, flipped onto lane 3, by lane off and on, and must
-// deliver only the new stream. Port 1 takes three header errors on lane 5 (counted, lock kept), then a run of
-// seven on lane 6, which holds four inside one 64-block window and drops its lock.
+// Before the change lane 0 takes two groups of three header errors in different 64-block
+// windows (counted, lock kept), then seven 12 blocks apart, which drop its lock. Port 0 then
+// goes from DisplayPort to USB 3.2, flipped onto lane 3, by lane off and on, and must deliver
+// only the new stream. Port 1 takes three header errors on lane 5 (counted, lock kept), then
+// a run of seven on lane 6, which holds four inside one 64-block window and drops its lock.
 task automatic test_protocol();
   int           none [4] = '{0, 0, 0, 0};
   lane_status_t lane;
+  port_status_t status;
   longint       delivered;
 
   watchdog_ns = 12000.0;
@@ -634,8 +830,11 @@ task automatic test_protocol();
   wait_port_state(0, TRACK, 3000.0);
   wait_port_state(1, TRACK, 3000.0);
   #500;
-  snapshot_lanes(8'hF0);
+  snapshot_lanes(8'hF1);
 
+  // Three header errors in a window are counted without a lock loss. On lane 0 a second three
+  // follow more than 64 blocks later, in another window.
+  tx[0].inject_header_errors(3, 10);
   tx[5].inject_header_errors(3, 10);
   #600;
   read_lane_status(5, lane);
@@ -643,6 +842,27 @@ task automatic test_protocol();
         $sformatf("lane 5 after three header errors: HDR_ERRORS %0d LOCK_LOSSES %0d", lane.header_errors,
                   lane.lock_losses));
   expect_port(1, TRACK, 4'hF, 0);
+  tx[0].inject_header_errors(3, 10);
+  #600;
+  read_lane_status(0, lane);
+  check(lane.header_errors == lane_snapshot[0].header_errors + 6 && lane.lock_losses == lane_snapshot[0].lock_losses,
+        $sformatf("lane 0 after two windows of three header errors: HDR_ERRORS %0d LOCK_LOSSES %0d",
+                  lane.header_errors, lane.lock_losses));
+  expect_port(0, TRACK, 4'hF, 0);
+
+  // Seven header errors 12 blocks apart put at least four into one window of 64 blocks.
+  set_resync(0, 1);
+  tx[0].inject_header_errors(7, 12);
+  #800;
+  wait_port_state(0, TRACK, 3000.0);
+  #300;
+  set_resync(0, 0);
+  read_lane_status(0, lane);
+  check(lane.lock_losses == lane_snapshot[0].lock_losses + 1,
+        $sformatf("lane 0 after seven header errors 12 blocks apart: HDR_ERRORS %0d LOCK_LOSSES %0d",
+                  lane.header_errors, lane.lock_losses));
+  expect_port(0, TRACK, 4'hF, 1);
+  read_port_status(0, status);
 
   set_resync(1, 1);
   tx[6].inject_header_errors(7, 1);
@@ -665,14 +885,20 @@ task automatic test_protocol();
   #1500;
 
   check(fewest_entries(0) - delivered >= 150, "port 0 delivers too little after the change to USB 3.2");
-  expect_port(0, TRACK, 4'h8, 1, 0, 0);
+  expect_port(0, TRACK, 4'h8, 2, 0, status.overflows);
   expect_port(1, TRACK, 4'hF, 1);
   read_lane_status(6, lane);
   check(lane.lock_losses == lane_snapshot[6].lock_losses + 1 && lane.header_errors >= lane_snapshot[6].header_errors + 4,
         $sformatf("lane 6 after seven header errors: HDR_ERRORS %0d LOCK_LOSSES %0d", lane.header_errors,
                   lane.lock_losses));
+
+  // Lane 5 keeps its lock. Its FIFO can overflow while port 1 waits for lane 6, and those
+  // dropped writes count as header errors.
   read_lane_status(5, lane);
-  check(lane.header_errors == lane_snapshot[5].header_errors + 3, "lane 5 counted more header errors");
+  check(lane.lock && lane.header_errors >= lane_snapshot[5].header_errors + 3 &&
+        lane.lock_losses == lane_snapshot[5].lock_losses,
+        $sformatf("lane 5 at the end: LOCK %b HDR_ERRORS %0d LOCK_LOSSES %0d", lane.lock, lane.header_errors,
+                  lane.lock_losses));
 endtask
 
 // MEMORY BIST
@@ -680,6 +906,7 @@ endtask
 // while every lane is off, and runs twice. Then, with mbist_mode low, all eight lanes run
 // DisplayPort UHBR lines with both ports off: no lane is read, each FIFO fills, and every
 // write into a full FIFO counts as a header error, which takes HDR_ERRORS to saturation.
+// Last, a core reset must flush the full FIFOs.
 localparam int MARCH_OPERATIONS = 10 * 32 * 2;
 
 // The status reads that see RUNNING and DONE first lag the run by the same status path,
@@ -718,6 +945,7 @@ task automatic test_bist();
   int           refused;
   int           none [4] = '{0, 0, 0, 0};
   lane_status_t lane;
+  realtime      released;
 
   watchdog_ns = 12000.0;
   mbist_mode = 1'b1;
@@ -773,8 +1001,9 @@ task automatic test_bist();
   check(data == 32'b0, $sformatf("BIST_FAILMAP %h after a start with mbist_mode low", data));
 
   // LANE COUNTERS
+  // A marker period of 45 blocks puts every other marker off the word boundary.
   for (int i = 0; i < 8; i++) begin
-    start_line(i, PROTO_DP128, 40, 0);
+    start_line(i, PROTO_DP128, 45, 0);
     apb_write(lane_address(i, 0), {24'b0, 5'd8, PROTO_DP128, 1'b1});
     lane_started[i] = $realtime;
   end
@@ -810,4 +1039,20 @@ task automatic test_bist();
   end
   for (int p = 0; p < 2; p++)
     expect_port(p, OFF, 4'hF, 0, 0, 0);
+
+  // A core reset flushes the full FIFOs although no port reads them. Writing resumes at a
+  // marker into an empty FIFO, so no write is dropped for 32 blocks. The writes that meet
+  // the full FIFO between the end of the core side's settling and the flush reaching the
+  // recovered side still count, which has been two.
+  core_rst_n = 1'b0;
+  #50;
+  core_rst_n = 1'b1;
+  released = $realtime;
+  wait_registers_ready(1000.0);
+  for (int i = 0; i < 8; i++) begin
+    read_lane_status(i, lane);
+    check(lane.header_errors <= 2,
+          $sformatf("lane %0d %0.1f ns after core reset: HDR_ERRORS %0d", i, $realtime - released, lane.header_errors));
+  end
+  $display("lane status read %0.1f ns after the core reset", $realtime - released);
 endtask
