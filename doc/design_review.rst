@@ -6,7 +6,7 @@ each looking across the whole design for one kind of failure: ordinary operation
 errors and mode changes; budgets. A second reading of the plan and the requirements added
 cases S1 to S3. Each finding below held for the plan. The fix is in the specification, and a
 finding stays open until the test or run that covers it exists and passes. The status gives
-the bench runs of commit 37c0eec and later, as run by the sign-off bench check.
+the bench runs of commit 7286ef3 and later, as run by the sign-off bench check.
 
 .. list-table::
    :header-rows: 1
@@ -81,7 +81,8 @@ the bench runs of commit 37c0eec and later, as run by the sign-off bench check.
      - The loop ends at the ``rd_en`` register and read pointer, which drive the macro pins;
        no hold buffer sits on the loop.
      - flat timing report of the loop at SS setup and FF hold for every lane pair
-     - open: the loop is reported as one slack (+181.5 ps on the third top build), the flat report per leg is not written, and the lane has hold buffers on rd_slot and bond_hold
+     - closed: ``make flat-timing`` reports each leg for all 32 lane pairs; no hold buffer on
+       the loop, worst +264.0 ps at SS and +90.5 ps of hold at FF (runs/rxfab_route_4.rst)
    * - R9
      - Eight lanes with 10 um channels do not fit a 500 um die.
      - medium
@@ -119,7 +120,8 @@ the bench runs of commit 37c0eec and later, as run by the sign-off bench check.
        names the second marker after the last one read, so every lane changes the same SKIP
        block.
      - USB run with skewed lanes and forced adds and drops
-     - open: the USB runs force adds and drops on unskewed lanes only
+     - closed: runs ``skp_add`` and ``skp_drop`` skew the two USB4 lanes by four blocks, with
+       a SKIP block every third entry, and check that every adjustment pairs across the lanes
    * - S3
      - Top-level clock gates block the synchronous reset, so ``adP_valid`` can stay at 1
        after ``core_rst_n`` and the BIST sequencer starts from an unknown state.
@@ -127,4 +129,5 @@ the bench runs of commit 37c0eec and later, as run by the sign-off bench check.
      - Every top gate opens for at least 4 cycles after ``core_rst_n`` asserts; a port gate
        closes only with its windows empty and its valid register at 0.
      - reset run checking that valid drops; four-state run from unknown state
-     - open: the four-state check passes, and no run yet checks that valid falls at core_rst_n
+     - closed: run ``resets`` asserts core_rst_n just after the first word of a block and
+       checks that both ports' valid falls within 4 cycles; the four-state check passes

@@ -509,7 +509,10 @@ tree holds under 30 ps. No hold buffer may sit on the loop. Hold at the macro pi
 on the ``rd_en`` and read pointer outputs, after the loop's registers.
 
 The lane's port budgets are derived from the top's. They are the same in every mode, and
-every minimum delay is 0.
+every minimum delay is 0 but that of the bonding inputs. These count 40 ps of the shortest
+path outside the lane, a flag register's leg to its pin and the controller's logic (73 ps at
+FF in flat timing of the routed levels), so that the lane puts no hold buffer on the loop.
+At the top, repair leaves the loop's nets alone.
 
 .. list-table::
    :header-rows: 1
