@@ -503,7 +503,10 @@ module rxfab_tb;
   endtask
 
   // SET-UP
+  // The resets fall just after time zero, ahead of every clock edge, so that their
+  // asynchronous assertion is an edge in every simulator.
   task automatic power_on_reset();
+    #0.01;
     core_rst_n = 1'b0;
     presetn    = 1'b0;
     rx_rst_n   = '0;

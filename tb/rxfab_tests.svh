@@ -949,6 +949,7 @@ task automatic test_bist();
 
   watchdog_ns = 12000.0;
   mbist_mode = 1'b1;
+  #0.01;
   core_rst_n = 1'b0;
   presetn    = 1'b0;
   rx_rst_n   = '0;
