@@ -16,9 +16,11 @@ which at FF left the register file and configuration transfer paths short::
 
 The top now loads SS and FF together (``HOLD_CORNERS``), with the lane's fast view beside its
 slow one, and repairs hold at both. Timing reports read the clock latencies at SS. The
-repair takes about 10,650 delay cells (HB1 to HB4), almost all on pclk paths, which is a
-third of the top's placed logic. A falling-edge launch of the APB write data would remove
-most of them, and is not made.
+repair takes about 10,650 delay cells (HB1 to HB4) on the layout of 22:30, a third of the
+top's placed logic. On the final layout 9,796 hold cells remain: 5,350 end only at pclk
+registers, 1,023 at pclk and core_clk registers, 2,828 only at core_clk registers and the
+rest at the lanes' pins and the ports. A falling-edge launch of the APB write data would
+remove many of the pclk ones, and is not made.
 
 Bonding loop
 ------------
