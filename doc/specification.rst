@@ -562,8 +562,9 @@ full access, scaled by its enable duty in the workload.
 - Each bump has a 16 um pad on M9, which lands on the M9 strap of its own net. The drop
   analysis feeds the strap at points along the pad.
 - The kit's stand-in view of the register file draws its clock pins' energy on every edge,
-  about 4.9 mW a macro in the workload, whatever its enables do. The lane's own drop is
-  therefore judged with the macros at the figure above, by the project's IR map.
+  about 4.3 to 4.9 mW a macro in the workload, whatever its enables do. Sign-off's drop check
+  of the lane counts that view as it is, which overstates the macros' share. The project's
+  IR map counts the macros at the figure above at both levels.
 
 Floorplan and power grid
 ------------------------
