@@ -1,7 +1,7 @@
 Top sign-off and own checks
 ===========================
 
-The top was signed off on commit f9e356f with ``signoff run signoff/rxfab.toml -j 8 --record``
+The top's first whole run was on commit f9e356f, with ``signoff run signoff/rxfab.toml -j 8 --record``
 (about 52 minutes on 8 cores, beside a CI dry run on 4), after the lane's PASS on the same
 lane GDS (runs/rxlane_signoff_2.rst). The verdict was ``SIGNOFF FAIL rxfab: 28 passed;
 failed: gatesim``.
@@ -24,8 +24,21 @@ ahead of every clock edge (commit a17a13c). Rerun alone on that commit,
 and 24 of 24 bench items, and the lane's bench and gate simulation pass as well. The first
 rerun still failed the BIST run, whose reset sequence is its own; it got the same delay.
 
-Figures of the whole run
-------------------------
+Second whole run
+----------------
+
+On commit a17a13c the whole run (``signoff run signoff/rxfab.toml -j 12 --record``, 35 minutes
+alone on the machine) ends in ``SIGNOFF PASS rxfab: 29 passed; not applicable: frozen,
+antenna, rebuilt, faults, record``. The layout is the same, and every figure below is the same
+in both runs but the IR drop on VSS (1.4927% in the first, 1.4924% in the second)::
+
+    PASS  gatesim      24 of 24 items passed
+    PASS  levels       1 of 1 items passed
+    PASS  goals        2 of 2 items passed
+    SIGNOFF PASS rxfab: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+Figures of the whole runs
+-------------------------
 
 =====================================  ==============================================
 Check                                  Figure

@@ -1,4 +1,23 @@
 name,figure,value
+rxfab,bench_core_cycles_per_block,7.0103
+rxfab,bench_idle_sram_duty_pct,0
+rxfab,bench_power_from_ns,2190
+rxfab,bench_power_to_ns,6690
+rxfab,bench_workload_from_ns,2190
+rxfab,bench_workload_to_ns,6690
+rxfab,cell_area_um2,4069.18
+rxfab,core_area_um2,39973.1
+rxfab,die_area_um2,41007.7
+rxfab,excepted_endpoints,11462
+rxfab,exceptions,21
+rxfab,hold_slack_ns,0.007812
+rxfab,max_delays_ns,8.741
+rxfab,period_ns,0.9412
+rxfab,power_mw,37.1609
+rxfab,setup_slack_ns,0.041609
+rxfab,synth_cells,16166
+rxfab,timed_endpoints,30035
+rxfab,wire_length_um,176229
 rxlane,bench_core_cycles_per_block,7.0103
 rxlane,bench_idle_sram_duty_pct,0
 rxlane,bench_power_from_ns,2185
