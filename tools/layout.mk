@@ -199,24 +199,6 @@ $(LAYOUT_BUILD)/%/final.gds:
 	  || { tail -20 $(LAYOUT_BUILD)/$*/logs/gds.log; echo "GDS merge failed: $@"; rm -f $@; exit 1; }
 	@grep -h 'ERROR\|WARNING' $(LAYOUT_BUILD)/$*/logs/gds.log | head -5 || true
 
-# HAND-OFF VIEWS
-HANDOFF_DIR = $(LAYOUT_BUILD)/handoff
-views: gds-rxlane views-rxlane gds-rxfab
-	rm -rf $(HANDOFF_DIR)
-	mkdir -p $(HANDOFF_DIR)/sdc/rxfab $(HANDOFF_DIR)/sdc/rxlane
-	cp $(TOP_DIR)/final.gds $(HANDOFF_DIR)/rxfab.gds
-	cp $(TOP_DIR)/final.v $(HANDOFF_DIR)/rxfab.v
-	cp $(TOP_DIR)/final.spef $(HANDOFF_DIR)/rxfab.spef
-	cp $(TOP_DIR)/final.def $(HANDOFF_DIR)/rxfab.def
-	cp $(LANE_DIR)/final.gds $(HANDOFF_DIR)/rxlane.gds
-	cp $(LANE_DIR)/final.v $(HANDOFF_DIR)/rxlane.v
-	cp $(LANE_DIR)/final.spef $(HANDOFF_DIR)/rxlane.spef
-	cp $(LANE_DIR)/rxlane.lef $(LANE_DIR)/rxlane_slow.lib $(LANE_DIR)/rxlane_typical.lib $(LANE_DIR)/rxlane_fast.lib \
-	  $(HANDOFF_DIR)/
-	cp sdc/rxfab/*.sdc $(HANDOFF_DIR)/sdc/rxfab/
-	cp sdc/rxlane/*.sdc $(HANDOFF_DIR)/sdc/rxlane/
-	ls -l $(HANDOFF_DIR)
-
 # PICTURES
 # Drawn by openroad from the placed DEF, which it reads where the router's database
 # can't be. Cells are drawn only down to about 0.27 um a pixel.
