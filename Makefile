@@ -2,6 +2,7 @@
 
 include tools/synth.mk
 include tools/layout.mk
+include tools/views.mk
 include tools/equiv.mk
 include tools/checks.mk
 include tools/scan.mk
