@@ -33,3 +33,11 @@ name = "*"
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.060]
+
+# Outline at 48% utilization, for die cost. The routed lane at RTL freeze holds
+# 1,202.4 um2 of cells and 306.4 um2 of register files, which at 48% with height
+# twice the width give a 39.64 x 79.38 um core and, with the 1.08 um core margin,
+# a 41.80 x 81.54 um die.
+[[goal]]
+figure = "die_area_um2"
+max = 3408.4
