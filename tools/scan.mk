@@ -10,7 +10,7 @@ SCAN_CELLS ?= $(addprefix $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p
   SEQ_RVT_TT_220101.v AO_RVT_TT_201020.v INVBUF_RVT_TT_201020.v OA_RVT_TT_201020.v SIMPLE_RVT_TT_201020.v)
 SCAN_MODELS ?= model/fakeregfile_32x46.sv
 SCAN_BENCH ?= tests/scan_shift/scan_shift_tb.sv
-SCAN_BAD_INPUTS ?= tests/scan_shift/bad_inputs.tsv
+SCAN_BAD_INPUTS ?= tests/cases/scan_shift/bad_inputs.tsv
 SCAN_SEED ?= 1
 SCAN_THREADS ?= 3
 SCAN_SECONDS ?= 3600
