@@ -41,6 +41,7 @@ module rxfab_cfg_cdc #(
   logic                 cfg_start;
   logic                 cfg_preset_q;            // first transfer after presetn
   logic [CFG_WIDTH+2:0] cfg_held_q;
+  logic                 pclk_n;
   logic                 cfg_held_clk;
 
   assign cfg_source_reset_n = apb_reset_n && core_reset_apb_n;
@@ -68,17 +69,21 @@ module rxfab_cfg_cdc #(
     end
   end
 
+  // The held word is taken on the falling edge inside the cycle of cfg_start, half a pclk
+  // cycle before the request rises. Its sources change only on rising edges, so it holds the
+  // same value as at the request's edge, and the copy has half a cycle of hold by
+  // construction against pclk's 150 ps of hold uncertainty.
+  assign pclk_n = ~pclk;
+
   clk_gate u_cfg_held_gate (
-    .clk     (pclk),
+    .clk     (pclk_n),
     .en      (cfg_start),
     .test_en (scan_en),
     .gclk    (cfg_held_clk)
   );
 
   always_ff @(posedge cfg_held_clk) begin
-    if (cfg_start) begin
-      cfg_held_q <= {cfg_preset_q, bist_toggle, clear_toggle, cfg_words};
-    end
+    cfg_held_q <= {cfg_preset_q, bist_toggle, clear_toggle, cfg_words};
   end
 
   assign cfg_busy = cfg_pending_q || cfg_request_q;
@@ -171,11 +176,7 @@ module rxfab_cfg_cdc #(
   // The copy is reset by presetn alone, so the lanes stay enabled and keep alignment through
   // core_rst_n. A core reset blocks cfg_copy until the first transfer after its release.
   always_ff @(posedge cfg_copy_clk) begin
-    if (!apb_reset_core_n) begin
-      cfg_core <= CFG_RESET;
-    end else if (cfg_copy) begin
-      cfg_core <= cfg_held_q[CFG_WIDTH-1:0];
-    end
+    cfg_core <= apb_reset_core_n ? cfg_held_q[CFG_WIDTH-1:0] : CFG_RESET;
   end
 
   cdc_sync #(
@@ -217,9 +218,7 @@ module rxfab_cfg_cdc #(
   );
 
   always_ff @(posedge status_held_clk) begin
-    if (status_start) begin
-      status_held_q <= status_core;
-    end
+    status_held_q <= status_core;
   end
 
   cdc_sync #(
@@ -274,9 +273,7 @@ module rxfab_cfg_cdc #(
   );
 
   always_ff @(posedge status_words_clk) begin
-    if (status_capture) begin
-      status_words <= status_held_q;
-    end
+    status_words <= status_held_q;
   end
 
   // The core side's request is cleared at the next core edge after core_rst_n asserts, so a

@@ -114,12 +114,10 @@ module rxfab_regs
   );
 
   always_ff @(posedge setup_clk) begin
-    if (setup) begin
-      write_q   <= pwrite;
-      address_q <= paddr[11:2];
-      wdata_q   <= pwdata;
-      strobe_q  <= pstrb;
-    end
+    write_q   <= pwrite;
+    address_q <= paddr[11:2];
+    wdata_q   <= pwdata;
+    strobe_q  <= pstrb;
   end
 
   // WRITE DECODE
@@ -145,80 +143,123 @@ module rxfab_regs
 
   assign cfg_write = write_ctrl || (|write_port) || (|write_lane_cfg) || (|write_lane_marker);
 
-  // REGISTER GATE
-  // Registers change only on a commit or in reset. Each keeps its own write enable.
-  logic register_clk;
+  // REGISTER GATES
+  // Each register, or byte of a register under pstrb, has its own gate, opened by its write
+  // or by reset. D is then the next value alone, with no hold loop through the register, and
+  // the reset choice is made once per write data bit ahead of its fanout.
+  logic [2:0]  port_control_next;
+  logic [7:0]  port_cadence_next;
+  logic [7:0]  port_timeout_next;
+  logic [7:0]  lane_cfg_next;
+  logic [31:0] lane_marker_next;
+  logic [2:0]  irq_enable_next;
 
-  clk_gate u_register_gate (
-    .clk     (pclk),
-    .en      (commit_q || !reset_n),
-    .test_en (scan_en),
-    .gclk    (register_clk)
-  );
+  assign port_control_next = reset_n ? wdata_q[2:0] : {1'b0, MODE_OFF};
+  assign port_cadence_next = reset_n ? wdata_q[15:8] : 8'd7;
+  assign port_timeout_next = reset_n ? wdata_q[23:16] : 8'd255;
+  assign lane_cfg_next     = reset_n ? wdata_q[7:0] : {5'd8, PROTO_DP128, 1'b0};
+  assign lane_marker_next  = reset_n ? wdata_q : MARKER_RESET;
+  assign irq_enable_next   = reset_n ? wdata_q[2:0] : 3'b000;
 
   // PORT CONFIGURATION
   for (genvar p = 0; p < 2; p++) begin : g_port
-    always_ff @(posedge register_clk) begin
-      if (!reset_n) begin
-        port_mode[2*p +: 2] <= MODE_OFF;
-        port_flip[p]        <= 1'b0;
-      end else if (write_port[p] && strobe_q[0]) begin
-        port_mode[2*p +: 2] <= wdata_q[1:0];
-        port_flip[p]        <= wdata_q[2];
-      end
+    logic control_clk;
+    logic cadence_clk;
+    logic timeout_clk;
+
+    clk_gate u_control_gate (
+      .clk     (pclk),
+      .en      ((write_port[p] && strobe_q[0]) || !reset_n),
+      .test_en (scan_en),
+      .gclk    (control_clk)
+    );
+
+    always_ff @(posedge control_clk) begin
+      port_mode[2*p +: 2] <= port_control_next[1:0];
+      port_flip[p]        <= port_control_next[2];
     end
 
-    always_ff @(posedge register_clk) begin
-      if (!reset_n) begin
-        port_cadence[8*p +: 8] <= 8'd7;
-      end else if (write_port[p] && strobe_q[1]) begin
-        port_cadence[8*p +: 8] <= wdata_q[15:8];
-      end
+    clk_gate u_cadence_gate (
+      .clk     (pclk),
+      .en      ((write_port[p] && strobe_q[1]) || !reset_n),
+      .test_en (scan_en),
+      .gclk    (cadence_clk)
+    );
+
+    always_ff @(posedge cadence_clk) begin
+      port_cadence[8*p +: 8] <= port_cadence_next;
     end
 
-    always_ff @(posedge register_clk) begin
-      if (!reset_n) begin
-        port_timeout[8*p +: 8] <= 8'd255;
-      end else if (write_port[p] && strobe_q[2]) begin
-        port_timeout[8*p +: 8] <= wdata_q[23:16];
-      end
+    clk_gate u_timeout_gate (
+      .clk     (pclk),
+      .en      ((write_port[p] && strobe_q[2]) || !reset_n),
+      .test_en (scan_en),
+      .gclk    (timeout_clk)
+    );
+
+    always_ff @(posedge timeout_clk) begin
+      port_timeout[8*p +: 8] <= port_timeout_next;
     end
   end
 
   // LANE CONFIGURATION
   for (genvar i = 0; i < 8; i++) begin : g_lane
-    always_ff @(posedge register_clk) begin
-      if (!reset_n) begin
-        lane_enable[i]        <= 1'b0;
-        lane_proto[2*i +: 2]  <= PROTO_DP128;
-        lane_target[5*i +: 5] <= 5'd8;
-      end else if (write_lane_cfg[i] && strobe_q[0]) begin
-        lane_enable[i]        <= wdata_q[0];
-        lane_proto[2*i +: 2]  <= wdata_q[2:1];
-        lane_target[5*i +: 5] <= wdata_q[7:3];
-      end
+    logic cfg_clk;
+
+    clk_gate u_cfg_gate (
+      .clk     (pclk),
+      .en      ((write_lane_cfg[i] && strobe_q[0]) || !reset_n),
+      .test_en (scan_en),
+      .gclk    (cfg_clk)
+    );
+
+    always_ff @(posedge cfg_clk) begin
+      lane_enable[i]        <= lane_cfg_next[0];
+      lane_proto[2*i +: 2]  <= lane_cfg_next[2:1];
+      lane_target[5*i +: 5] <= lane_cfg_next[7:3];
     end
 
     for (genvar b = 0; b < 4; b++) begin : g_marker_byte
-      always_ff @(posedge register_clk) begin
-        if (!reset_n) begin
-          lane_marker[32*i + 8*b +: 8] <= MARKER_RESET[8*b +: 8];
-        end else if (write_lane_marker[i] && strobe_q[b]) begin
-          lane_marker[32*i + 8*b +: 8] <= wdata_q[8*b +: 8];
-        end
+      logic marker_clk;
+
+      clk_gate u_marker_gate (
+        .clk     (pclk),
+        .en      ((write_lane_marker[i] && strobe_q[b]) || !reset_n),
+        .test_en (scan_en),
+        .gclk    (marker_clk)
+      );
+
+      always_ff @(posedge marker_clk) begin
+        lane_marker[32*i + 8*b +: 8] <= lane_marker_next[8*b +: 8];
       end
     end
   end
 
   // COMMAND TOGGLES
-  always_ff @(posedge register_clk) begin
-    if (!reset_n) begin
-      clear_toggle <= 1'b0;
-      bist_toggle  <= 1'b0;
-    end else if (write_ctrl && strobe_q[0]) begin
-      clear_toggle <= clear_toggle ^ wdata_q[0];
-      bist_toggle  <= bist_toggle ^ wdata_q[1];
-    end
+  // A toggle's gate opens only when its bit is written as 1.
+  logic clear_clk;
+  logic bist_clk;
+
+  clk_gate u_clear_gate (
+    .clk     (pclk),
+    .en      ((write_ctrl && strobe_q[0] && wdata_q[0]) || !reset_n),
+    .test_en (scan_en),
+    .gclk    (clear_clk)
+  );
+
+  always_ff @(posedge clear_clk) begin
+    clear_toggle <= reset_n && !clear_toggle;
+  end
+
+  clk_gate u_bist_gate (
+    .clk     (pclk),
+    .en      ((write_ctrl && strobe_q[0] && wdata_q[1]) || !reset_n),
+    .test_en (scan_en),
+    .gclk    (bist_clk)
+  );
+
+  always_ff @(posedge bist_clk) begin
+    bist_toggle <= reset_n && !bist_toggle;
   end
 
   // INTERRUPT
@@ -232,6 +273,7 @@ module rxfab_regs
   logic [2:0]  irq_status_view;
   logic [2:0]  irq_enable_q;
   logic        status_clk;
+  logic        irq_enable_clk;
 
   clk_gate u_status_gate (
     .clk     (pclk),
@@ -241,10 +283,8 @@ module rxfab_regs
   );
 
   always_ff @(posedge status_clk) begin
-    if (status_loaded) begin
-      realigns_last_q <= port_realigns;
-      done_last_q     <= bist_done;
-    end
+    realigns_last_q <= port_realigns;
+    done_last_q     <= bist_done;
   end
 
   assign irq_event[0] = status_loaded && !status_first && (port_realigns[7:0] != realigns_last_q[7:0]);
@@ -260,12 +300,15 @@ module rxfab_regs
     irq_status_q <= irq_status_view;
   end
 
-  always_ff @(posedge register_clk) begin
-    if (!reset_n) begin
-      irq_enable_q <= 3'b000;
-    end else if (write_irq_enable && strobe_q[0]) begin
-      irq_enable_q <= wdata_q[2:0];
-    end
+  clk_gate u_irq_enable_gate (
+    .clk     (pclk),
+    .en      ((write_irq_enable && strobe_q[0]) || !reset_n),
+    .test_en (scan_en),
+    .gclk    (irq_enable_clk)
+  );
+
+  always_ff @(posedge irq_enable_clk) begin
+    irq_enable_q <= irq_enable_next;
   end
 
   always_ff @(posedge pclk) begin
