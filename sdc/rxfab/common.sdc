@@ -118,7 +118,7 @@ set_false_path -hold -from [get_clocks pclk] -to $core_sync_inputs
 set_false_path -hold -from [get_clocks core_clk] -to $apb_sync_inputs
 
 set config_words [get_cells -hierarchical *cfg_held_q*]
-# The configuration word is held from the edge that raises the request, which reaches core_clk through two stages, so one core period bounds it.
+# The configuration word is held from half a pclk cycle before the request rises, and the request reaches core_clk through two stages, so one core period bounds it.
 set_max_delay -ignore_clock_latency 941 -from $config_words -to [get_clocks core_clk]
 # The held configuration word has no hold relation with core_clk.
 set_false_path -hold -from $config_words -to [get_clocks core_clk]
