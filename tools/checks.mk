@@ -39,3 +39,51 @@ test-four-state: $(FOUR_STATE_RTL) $(FOUR_STATE_BENCH)
 	! diff rtl/rxfab.sv $(FOUR_STATE_MUTANT_DIR)/rtl/rxfab.sv > /dev/null
 	@$(call four_state_run,$(FOUR_STATE_MUTANT_DIR),$(FOUR_STATE_MUTANT_RTL)) \
 	  if [ "$$verdict" = "FOUR-STATE FAIL" ]; then echo "reset removal found"; else echo "reset removal not found"; exit 1; fi
+
+# POWER ACTIVITY
+# Poppy runs the bench on the routed netlists twice for each power run: once to find the
+# run's power window, then again to record SAIF over that window alone. The second run ends
+# on -timeout at the window's end, which makes Poppy exit 1, so it is judged by its log
+# instead: it must repeat the first run's window lines.
+POWER_ACTIVITY_DIR ?= build/power_routed/activity
+POWER_TOP_NETLIST ?= build/rxfab/final.v
+POWER_LANE_NETLIST ?= build/rxlane/final.v
+POWER_SIM_SEED ?= 1
+POWER_CORE_PERIOD_NS ?= 0.9412
+POWER_SIM_THREADS ?= 2
+POWER_SIM_SECONDS ?= 3600
+POWER_SIM_CELLS ?= $(wildcard $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_*.v)
+POWER_SIM_SOURCE_DIR ?= .
+POWER_SIM_SOURCES = $(addprefix $(POWER_SIM_SOURCE_DIR)/,rtl/rxfab_pkg.sv model/fakeregfile_32x46.sv \
+  model/lane_model_pkg.sv model/scoreboard_pkg.sv tb/rxfab_tb.sv)
+POWER_SIM = timeout $(POWER_SIM_SECONDS) poppy sim -f $(POWER_ACTIVITY_DIR)/files.f \
+  +incdir+$(abspath $(POWER_SIM_SOURCE_DIR)/tb) \
+  --timescale 1ns/1ps -nospecify --top rxfab_tb --seed $(POWER_SIM_SEED) --threads $(POWER_SIM_THREADS) \
+  +period_ns=$(POWER_CORE_PERIOD_NS)
+
+$(POWER_ACTIVITY_DIR)/files.f: $(POWER_TOP_NETLIST) $(POWER_LANE_NETLIST) $(POWER_SIM_SOURCES)
+	mkdir -p $(POWER_ACTIVITY_DIR)
+	scripts/power_cells --netlist $(POWER_TOP_NETLIST) --netlist $(POWER_LANE_NETLIST) \
+	  $(foreach file,$(POWER_SIM_CELLS),--cells $(file)) --out $(POWER_ACTIVITY_DIR)/cells.v
+	printf '%s\n' $(abspath $(firstword $(POWER_SIM_SOURCES)) $(POWER_TOP_NETLIST) $(POWER_LANE_NETLIST) \
+	  $(POWER_ACTIVITY_DIR)/cells.v $(wordlist 2,$(words $(POWER_SIM_SOURCES)),$(POWER_SIM_SOURCES))) > $@
+	printf -- '-v %s\n' $(POWER_SIM_CELLS) >> $@
+
+.PRECIOUS: $(POWER_ACTIVITY_DIR)/%.window.log $(POWER_ACTIVITY_DIR)/%.saif
+$(POWER_ACTIVITY_DIR)/%.window.log: $(POWER_ACTIVITY_DIR)/files.f $(POWER_SIM_SOURCE_DIR)/tb/rxfab_tests.svh
+	$(POWER_SIM) +test=$* > $@.part 2>&1 || { tail -5 $@.part; exit 1; }
+	grep -q '^BENCH PASS' $@.part || { tail -5 $@.part; exit 1; }
+	mv $@.part $@
+
+# ticks: window log, from or to. The bench's precision is 1 ps.
+power_window_ticks = $$(awk '/^FIGURE power_$(2)_ns / {printf "%d", $$3 * 1000 + 0.5}' $(1))
+
+$(POWER_ACTIVITY_DIR)/%.saif: $(POWER_ACTIVITY_DIR)/%.window.log
+	rm -f $@
+	$(POWER_SIM) +test=$* --activity $@.part --activity-scope rxfab_tb.dut \
+	  --activity-from $(call power_window_ticks,$<,from) -timeout $(call power_window_ticks,$<,to) \
+	  > $(POWER_ACTIVITY_DIR)/$*.activity.log 2>&1; \
+	  [ "$$(grep '^FIGURE power_' $<)" = "$$(grep '^FIGURE power_' $(POWER_ACTIVITY_DIR)/$*.activity.log)" ] \
+	  || { echo "$*: the recording run did not reach its window's end as $< did"; \
+	       tail -5 $(POWER_ACTIVITY_DIR)/$*.activity.log; exit 1; }
+	mv $@.part $@
