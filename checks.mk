@@ -20,9 +20,9 @@ endef
 
 .PHONY: gating-share vt-share power-runs power-ratios project-checks \
   test-gating-share test-vt-share test-power-ratios test-project-checks
-project-checks: gating-share vt-share power-ratios four-state scan-shift ir-map flat-timing
-test-project-checks: test-gating-share test-vt-share test-power-ratios test-four-state test-scan-shift \
-  test-ir-map test-flat-timing
+project-checks: gating-share vt-share power-ratios power-routed four-state scan-shift ir-map flat-timing
+test-project-checks: test-gating-share test-vt-share test-power-ratios test-power-routed test-four-state \
+  test-scan-shift test-ir-map test-flat-timing
 
 # CLOCK GATING AND VT MIX
 gating-share:
@@ -149,3 +149,35 @@ test-power-ratios:
 	$(call project_check_fails,power_ratios_missing,scripts/power_ratios $(addprefix $(CHECK_BAD_DIR)/power/, \
 	  top_workload.json top_idle.json top_partial.json lane_workload.json lane_no_macro.json), \
 	  no figure macro_power_mw)
+
+# ROUTED POWER
+# Both routed levels with their SPEF, on the activity that the bench's workload, idle and
+# partial runs give the routed netlists, with every clock at the period that the run drove.
+# The simulator's SAIF holds nets, and the timing session annotates only cell pins, so
+# power_saif writes each net's activity onto the pins that it connects.
+POWER_ROUTED_DIR ?= build/power_routed
+POWER_TOP_SPEF ?= build/rxfab/final.spef
+POWER_LANE_SPEF ?= build/rxlane/final.spef
+POWER_LANE_LIB ?= build/rxlane/rxlane_typical.lib
+POWER_SESSION ?= sta -no_splash -exit
+POWER_SESSION_THREADS ?= 2
+POWER_ROUTED_RUNS = workload idle partial
+POWER_ROUTED = env PLATFORM_DIR=$(PLATFORM_DIR) scripts/power_routed --top-netlist $(POWER_TOP_NETLIST) \
+  --top-spef $(POWER_TOP_SPEF) --lane-netlist $(POWER_LANE_NETLIST) --lane-spef $(POWER_LANE_SPEF) \
+  --lane-lib $(POWER_LANE_LIB) --session "$(POWER_SESSION)" --threads $(POWER_SESSION_THREADS)
+
+.PRECIOUS: $(POWER_ACTIVITY_DIR)/%.pins.saif
+$(POWER_ACTIVITY_DIR)/%.pins.saif: $(POWER_ACTIVITY_DIR)/%.saif $(POWER_TOP_NETLIST) $(POWER_LANE_NETLIST)
+	scripts/power_saif $< --netlist $(POWER_TOP_NETLIST) --netlist $(POWER_LANE_NETLIST) \
+	  --cell fakeregfile_32x46 --out $@ --summary $(POWER_ACTIVITY_DIR)/$*.summary.json
+
+.PHONY: power-routed test-power-routed
+power-routed: $(foreach run,$(POWER_ROUTED_RUNS),$(POWER_ACTIVITY_DIR)/$(run).pins.saif)
+	$(call project_check,power_routed,$(POWER_ROUTED) --activity-dir $(POWER_ACTIVITY_DIR) \
+	  $(foreach run,$(POWER_ROUTED_RUNS),--run $(run)) --out $(POWER_ROUTED_DIR))
+
+test-power-routed: $(POWER_ACTIVITY_DIR)/workload.pins.saif
+	env PLATFORM_DIR=$(PLATFORM_DIR) POWER_CASE_DIR=$(POWER_ROUTED_DIR)/cases POWER_ACTIVITY_DIR=$(POWER_ACTIVITY_DIR) \
+	  POWER_TOP_NETLIST=$(POWER_TOP_NETLIST) POWER_TOP_SPEF=$(POWER_TOP_SPEF) \
+	  POWER_LANE_NETLIST=$(POWER_LANE_NETLIST) POWER_LANE_SPEF=$(POWER_LANE_SPEF) POWER_LANE_LIB=$(POWER_LANE_LIB) \
+	  POWER_SESSION="$(POWER_SESSION)" tests/cases/power_routed/run
