@@ -33,11 +33,15 @@ vt-share:
 
 # IR MAP
 # Static drop of both levels, with each register file at the specification's 0.6 mW times
-# IR_DUTY (1.0 is full access) in place of its stand-in Liberty. The top adds the lane's own
-# drop from the lane's map, so the top runs even when the lane fails, and the target keeps
-# the worse exit (1 for a failed limit, 2 for a map that could not be made).
+# its enable duty in place of its stand-in Liberty: once at the duty that the routed power
+# run measured in the workload, once at IR_DUTY (1.0 is full access). The top adds the
+# lane's own drop from the lane's map, and its worst sum of the two at 1.25 times the
+# workload's power must stay within 3%. The measured duty comes from power-routed's summary,
+# so that check must have run first. The top runs even when the lane fails, and the target
+# keeps the worst exit (1 for a failed limit, 2 for a map that could not be made).
 IR_DIR ?= build/ir_map
 IR_DUTY ?= 1.0
+IR_DUTY_FROM ?= $(POWER_ROUTED_DIR)/power_routed.json
 IR_SESSION ?= $(OPENROAD)
 # set_layer_rc values of the ASAP7 extraction rules, since the platform gives M8 and M9 none
 IR_M8_RESISTANCE ?= 8.4e-3
@@ -51,20 +55,30 @@ IR_TOP_DEF ?= build/rxfab/final.def
 IR_BUMPS ?= build/rxfab/bumps.tsv
 IR_LANE_POWER ?= build/signoff/rxlane/power/instances.tsv
 IR_TOP_POWER ?= build/signoff/rxfab/power/instances.tsv
-IR_MAP = env PLATFORM_DIR=$(PLATFORM_DIR) scripts/ir_map --duty $(IR_DUTY) --session "$(IR_SESSION)" \
+IR_THREADS ?= 2
+IR_MAP = env PLATFORM_DIR=$(PLATFORM_DIR) scripts/ir_map --session "$(IR_SESSION)" --threads $(IR_THREADS) \
   --m8-resistance $(IR_M8_RESISTANCE) --m9-resistance $(IR_M9_RESISTANCE)
+IR_SETTINGS = measured:--duty-from=$(IR_DUTY_FROM) full:--duty=$(IR_DUTY)
 
-.PHONY: ir-map test-ir-map
+.PHONY: ir-map ir-map-pictures test-ir-map
 ir-map:
-	@mkdir -p $(IR_DIR)
-	@$(IR_MAP) --level rxlane --design $(IR_LANE_DEF) --power $(IR_LANE_POWER) --limit-pct $(IR_LANE_LIMIT_PCT) \
-	  --out $(IR_DIR)/rxlane > $(IR_DIR)/rxlane.log 2>&1; lane=$$?; cat $(IR_DIR)/rxlane.log; \
-	  [ $$lane -le 1 ] || exit $$lane; \
-	  $(IR_MAP) --level rxfab --design $(IR_TOP_DEF) --block-lef $(IR_LANE_LEF) --power $(IR_TOP_POWER) \
-	  --lane-map $(IR_DIR)/rxlane/ir_map.json --bumps $(IR_BUMPS) --limit-pct $(IR_TOP_LIMIT_PCT) \
-	  --out $(IR_DIR)/rxfab > $(IR_DIR)/rxfab.log 2>&1; top=$$?; cat $(IR_DIR)/rxfab.log; \
-	  echo "exit $$lane for the lane, $$top for the top, logs in $(IR_DIR)"; \
-	  exit $$((lane > top ? lane : top))
+	@worst=0; for setting in $(IR_SETTINGS); do \
+	  name=$${setting%%:*}; duty=$${setting#*:}; dir=$(IR_DIR)/$$name; mkdir -p $$dir; \
+	  $(IR_MAP) $$duty --level rxlane --design $(IR_LANE_DEF) --power $(IR_LANE_POWER) \
+	    --limit-pct $(IR_LANE_LIMIT_PCT) --out $$dir/rxlane > $$dir/rxlane.log 2>&1; lane=$$?; cat $$dir/rxlane.log; \
+	  if [ $$lane -le 1 ]; then \
+	    $(IR_MAP) $$duty --level rxfab --design $(IR_TOP_DEF) --block-lef $(IR_LANE_LEF) --power $(IR_TOP_POWER) \
+	      --lane-map $$dir/rxlane/ir_map.json --bumps $(IR_BUMPS) --limit-pct $(IR_TOP_LIMIT_PCT) \
+	      --out $$dir/rxfab > $$dir/rxfab.log 2>&1; top=$$?; cat $$dir/rxfab.log; \
+	  else top=$$lane; fi; \
+	  echo "$$name: exit $$lane for the lane, $$top for the top, logs in $$dir"; \
+	  for code in $$lane $$top; do [ $$code -le $$worst ] || worst=$$code; done; \
+	done; exit $$worst
+
+# The pictures of the measured duty's map go into runs/.
+ir-map-pictures: ir-map
+	$(foreach level,rxlane rxfab,$(foreach net,VDD VSS, \
+	  cp $(IR_DIR)/measured/$(level)/$(net).png runs/ir_$(level)_$(shell echo $(net) | tr A-Z a-z).png &&)) true
 
 test-ir-map:
 	env PLATFORM_DIR=$(PLATFORM_DIR) IR_CASE_DIR=$(IR_DIR)/cases IR_SESSION="$(IR_SESSION)" \
