@@ -20,9 +20,10 @@ endef
 
 .PHONY: gating-share vt-share power-runs power-ratios project-checks \
   test-gating-share test-vt-share test-power-ratios test-project-checks
-project-checks: gating-share vt-share power-ratios power-routed four-state scan-shift ir-map flat-timing
-test-project-checks: test-gating-share test-vt-share test-power-ratios test-power-routed test-four-state \
-  test-scan-shift test-ir-map test-flat-timing
+project-checks: gating-share vt-share power-ratios power-routed lane-power four-state scan-shift ir-map \
+  flat-timing
+test-project-checks: test-gating-share test-vt-share test-power-ratios test-power-routed test-lane-power \
+  test-four-state test-scan-shift test-ir-map test-flat-timing
 
 # CLOCK GATING AND VT MIX
 gating-share:
@@ -122,6 +123,23 @@ $(POWER_DIR)/%/report.json: $(TOP_POWER_INPUTS)
 
 power-ratios: $(TOP_POWER_REPORTS) $(LANE_POWER_REPORTS)
 	$(call project_check,power_ratios,scripts/power_ratios $(TOP_POWER_REPORTS) $(LANE_POWER_REPORTS))
+
+# LANE POWER AT THE TOP
+# The top's drop analysis counts each lane at the figure typed in its configuration. It must
+# match the lane's standard cells in the lane's own power run on the workload, plus its
+# register files at the specification's 0.6 mW, within 1%.
+LANE_POWER_REPORT ?= $(POWER_DIR)/rxlane_workload/report.json
+LANE_POWER_DEF ?= build/rxlane/final.def
+LANE_POWER = scripts/power_lane_macro --lane-def $(LANE_POWER_DEF) --lane-netlist $(POWER_LANE_NETLIST)
+
+.PHONY: lane-power test-lane-power
+lane-power:
+	$(call project_check,lane_power,$(LANE_POWER) --config $(TOP_POWER_CONFIG) --lane-report $(LANE_POWER_REPORT))
+
+test-lane-power:
+	env LANE_POWER_CASE_DIR=$(CHECK_BAD_DIR)/lane_power LANE_POWER_CONFIG=$(TOP_POWER_CONFIG) \
+	  LANE_POWER_REPORT=$(LANE_POWER_REPORT) LANE_POWER_DEF=$(LANE_POWER_DEF) \
+	  LANE_POWER_NETLIST=$(POWER_LANE_NETLIST) tests/cases/lane_power/run
 
 # CHECKS OF THE CHECKS
 # Each script is run once on an input that it must reject, made in a scratch folder from
