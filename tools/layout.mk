@@ -61,8 +61,8 @@ define overflow_metric
 	@tail -2 $(1)/reports/3_place.tsv
 endef
 
-.PHONY: FORCE floorplan-rxlane pdn-rxlane place-rxlane cts-rxlane route-rxlane gds-rxlane views-rxlane \
-  floorplan-rxfab pdn-rxfab place-rxfab cts-rxfab route-rxfab gds-rxfab pictures routed-pictures \
+.PHONY: FORCE floorplan-rxlane pdn-rxlane place-rxlane cts-rxlane route-rxlane eco-rxlane gds-rxlane views-rxlane \
+  floorplan-rxfab pdn-rxfab place-rxfab cts-rxfab route-rxfab eco-rxfab gds-rxfab pictures routed-pictures \
   check-floorplan test-check-floorplan views
 
 # LANE
@@ -97,12 +97,21 @@ $(LANE_DIR)/5_route.sha: $(LANE_DIR)/4_cts.sha $(LANE_SETTINGS) flow/common/read
 $(LANE_DIR)/5_route.odb: $(LANE_DIR)/5_route.sha $(LANE_DIR)/4_cts.odb
 	$(call run_stage,$(LANE_DIR),flow/rxlane/route.tcl,$(LANE_DIR)/4_cts.odb,,$(LANE_SDC))
 
-$(LANE_DIR)/6_final.sha: $(LANE_DIR)/5_route.sha $(LANE_SETTINGS) flow/common/read_stage.tcl flow/common/clock_tree.tcl \
+$(LANE_DIR)/5_eco.sha: $(LANE_DIR)/5_route.sha $(LANE_SDC_FILES) $(LANE_SETTINGS) flow/common/read_stage.tcl \
+  flow/common/place_reports.tcl flow/common/eco_reports.tcl flow/common/eco_stage.tcl flow/rxlane/eco.tcl FORCE
+	$(content_stamp)
+$(LANE_DIR)/5_eco.odb: $(LANE_DIR)/5_eco.sha $(LANE_DIR)/5_route.odb
+	$(call run_stage,$(LANE_DIR),flow/rxlane/eco.tcl,$(LANE_DIR)/5_route.odb,,$(LANE_SDC))
+
+$(LANE_DIR)/6_final.sha: $(LANE_DIR)/5_eco.sha $(LANE_SETTINGS) flow/common/read_stage.tcl flow/common/clock_tree.tcl \
   flow/common/final_stage.tcl flow/rxlane/final.tcl FORCE
 	$(content_stamp)
-$(LANE_DIR)/final.odb: $(LANE_DIR)/6_final.sha $(LANE_DIR)/5_route.odb
-	$(call run_stage,$(LANE_DIR),flow/rxlane/final.tcl,$(LANE_DIR)/5_route.odb,,$(LANE_SDC))
-$(LANE_DIR)/final.def $(LANE_DIR)/final.v $(LANE_DIR)/final.spef: $(LANE_DIR)/final.odb
+$(LANE_DIR)/final.odb: $(LANE_DIR)/6_final.sha $(LANE_DIR)/5_eco.odb
+	$(call run_stage,$(LANE_DIR),flow/rxlane/final.tcl,$(LANE_DIR)/5_eco.odb,,$(LANE_SDC))
+# The final stage writes its DEF, netlist and SPEF beside the database. Their empty recipe
+# has make look at them again once the database is rebuilt, so that the GDS follows in the
+# same call.
+$(LANE_DIR)/final.def $(LANE_DIR)/final.v $(LANE_DIR)/final.spef: $(LANE_DIR)/final.odb ; @:
 
 # Timing views of the routed lane, one session a corner
 VIEW_CORNER_slow = SS
@@ -116,6 +125,7 @@ floorplan-rxlane: $(LANE_DIR)/1_floorplan.odb
 pdn-rxlane: $(LANE_DIR)/2_pdn.odb
 place-rxlane: $(LANE_DIR)/3_place.odb
 cts-rxlane: $(LANE_DIR)/4_cts.odb
+eco-rxlane: $(LANE_DIR)/5_eco.odb
 route-rxlane: $(LANE_DIR)/final.odb
 gds-rxlane: $(LANE_DIR)/final.gds
 views-rxlane: $(LANE_DIR)/rxlane.lef $(LANE_DIR)/rxlane_slow.lib $(LANE_DIR)/rxlane_typical.lib \
@@ -156,17 +166,24 @@ $(TOP_DIR)/5_route.sha: $(TOP_DIR)/4_cts.sha $(TOP_SETTINGS) flow/common/read_st
 $(TOP_DIR)/5_route.odb: $(TOP_DIR)/5_route.sha $(TOP_DIR)/4_cts.odb
 	$(call run_stage,$(TOP_DIR),flow/rxfab/route.tcl,$(TOP_DIR)/4_cts.odb,,$(TOP_SDC),,$(LANE_DIR)/rxlane_slow.lib)
 
-$(TOP_DIR)/6_final.sha: $(TOP_DIR)/5_route.sha $(TOP_SETTINGS) flow/common/read_stage.tcl flow/common/clock_tree.tcl \
+$(TOP_DIR)/5_eco.sha: $(TOP_DIR)/5_route.sha $(TOP_SDC_FILES) $(TOP_SETTINGS) flow/common/read_stage.tcl \
+  flow/common/place_reports.tcl flow/common/eco_reports.tcl flow/common/eco_stage.tcl flow/rxfab/eco.tcl FORCE
+	$(content_stamp)
+$(TOP_DIR)/5_eco.odb: $(TOP_DIR)/5_eco.sha $(TOP_DIR)/5_route.odb
+	$(call run_stage,$(TOP_DIR),flow/rxfab/eco.tcl,$(TOP_DIR)/5_route.odb,,$(TOP_SDC),,$(LANE_DIR)/rxlane_slow.lib)
+
+$(TOP_DIR)/6_final.sha: $(TOP_DIR)/5_eco.sha $(TOP_SETTINGS) flow/common/read_stage.tcl flow/common/clock_tree.tcl \
   flow/common/final_stage.tcl flow/rxfab/final.tcl FORCE
 	$(content_stamp)
-$(TOP_DIR)/final.odb: $(TOP_DIR)/6_final.sha $(TOP_DIR)/5_route.odb
-	$(call run_stage,$(TOP_DIR),flow/rxfab/final.tcl,$(TOP_DIR)/5_route.odb,,$(TOP_SDC),,$(LANE_DIR)/rxlane_slow.lib)
-$(TOP_DIR)/final.def $(TOP_DIR)/final.v $(TOP_DIR)/final.spef: $(TOP_DIR)/final.odb
+$(TOP_DIR)/final.odb: $(TOP_DIR)/6_final.sha $(TOP_DIR)/5_eco.odb
+	$(call run_stage,$(TOP_DIR),flow/rxfab/final.tcl,$(TOP_DIR)/5_eco.odb,,$(TOP_SDC),,$(LANE_DIR)/rxlane_slow.lib)
+$(TOP_DIR)/final.def $(TOP_DIR)/final.v $(TOP_DIR)/final.spef: $(TOP_DIR)/final.odb ; @:
 
 floorplan-rxfab: $(TOP_DIR)/1_floorplan.odb
 pdn-rxfab: $(TOP_DIR)/2_pdn.odb
 place-rxfab: $(TOP_DIR)/3_place.odb
 cts-rxfab: $(TOP_DIR)/4_cts.odb
+eco-rxfab: $(TOP_DIR)/5_eco.odb
 route-rxfab: $(TOP_DIR)/final.odb
 gds-rxfab: $(TOP_DIR)/final.gds
 
