@@ -193,10 +193,14 @@ POWER_LANE_SPEF ?= build/rxlane/final.spef
 POWER_LANE_LIB ?= build/rxlane/rxlane_typical.lib
 POWER_SESSION ?= sta -no_splash -exit
 POWER_SESSION_THREADS ?= 2
+# the sign-off configurations' port defaults
+POWER_PORT_DRIVER ?= BUFx2_ASAP7_75t_R
+POWER_PORT_LOAD_FF ?= 4
 POWER_ROUTED_RUNS = workload idle partial
 POWER_ROUTED = env PLATFORM_DIR=$(PLATFORM_DIR) scripts/power_routed --top-netlist $(POWER_TOP_NETLIST) \
   --top-spef $(POWER_TOP_SPEF) --lane-netlist $(POWER_LANE_NETLIST) --lane-spef $(POWER_LANE_SPEF) \
-  --lane-lib $(POWER_LANE_LIB) --session "$(POWER_SESSION)" --threads $(POWER_SESSION_THREADS)
+  --lane-lib $(POWER_LANE_LIB) --port-driver $(POWER_PORT_DRIVER) --port-load-ff $(POWER_PORT_LOAD_FF) \
+  --session "$(POWER_SESSION)" --threads $(POWER_SESSION_THREADS)
 
 .PRECIOUS: $(POWER_ACTIVITY_DIR)/%.pins.saif
 $(POWER_ACTIVITY_DIR)/%.pins.saif: $(POWER_ACTIVITY_DIR)/%.saif $(POWER_TOP_NETLIST) $(POWER_LANE_NETLIST)
@@ -212,4 +216,5 @@ test-power-routed: $(POWER_ACTIVITY_DIR)/workload.pins.saif
 	env PLATFORM_DIR=$(PLATFORM_DIR) POWER_CASE_DIR=$(POWER_ROUTED_DIR)/cases POWER_ACTIVITY_DIR=$(POWER_ACTIVITY_DIR) \
 	  POWER_TOP_NETLIST=$(POWER_TOP_NETLIST) POWER_TOP_SPEF=$(POWER_TOP_SPEF) \
 	  POWER_LANE_NETLIST=$(POWER_LANE_NETLIST) POWER_LANE_SPEF=$(POWER_LANE_SPEF) POWER_LANE_LIB=$(POWER_LANE_LIB) \
-	  POWER_SESSION="$(POWER_SESSION)" tests/cases/power_routed/run
+	  POWER_PORT_DRIVER=$(POWER_PORT_DRIVER) POWER_PORT_LOAD_FF=$(POWER_PORT_LOAD_FF) POWER_SESSION="$(POWER_SESSION)" \
+	  tests/cases/power_routed/run

@@ -10,7 +10,12 @@ foreach lib [concat [kit_lib_files TT] $MACRO_LIB_FILES $::env(POWER_BLOCK_LIBS)
 read_verilog $::env(POWER_NETLIST)
 link_design $::env(POWER_LEVEL)
 read_spef $::env(POWER_SPEF)
-set_cmd_units -time ns
+set_cmd_units -time ns -capacitance pF
+
+# PORTS
+# Every port is driven and loaded as sign-off's port defaults give.
+set_driving_cell -lib_cell $::env(POWER_PORT_DRIVER) [all_inputs]
+set_load [expr {$::env(POWER_PORT_LOAD_FF) / 1000.0}] [all_outputs]
 
 # ACTIVITY AND POWER
 # One instance of the level at a time, with its clocks at the periods that the bench run
