@@ -4,12 +4,14 @@ IR map of both levels at the register files' measured duty
 The static drop of the lane and the top was mapped with ``make ir-map`` (and ``make
 ir-map-pictures`` for the pictures below) on the routed layouts that sign-off's power runs
 had read: the lane DEF ``ed3b34117fc0`` (built 2026-12-20 23:00) and the top DEF
-``f0220daac263`` (built 2026-12-21 00:50), with the lane LEF and the top's bump list of the
-same builds, and scripts/ir_map of commit 531f344. Standard cells draw the instance power of sign-off's power check of each level
-on the workload run at TT. Every register file draws the specification's 0.6 mW at full
-access times its enable duty, which the routed power run (runs/power_2.rst) measured in the
-workload run. The register file figures rest on the kit's typical-only stand-in view and
-are estimates.
+``f0220daac263`` (built 2026-12-21 00:50), with the top's bump list of the same build, the
+lane LEF as written 2026-12-21 04:10, and scripts/ir_map of commit 531f344. Standard cells
+draw the instance power of sign-off's power check of each level on the workload run at TT.
+Every register file draws the specification's 0.6 mW at full access times its enable duty,
+which the routed power run (runs/power_2.rst) measured in the workload run. The register
+file figures rest on the kit's typical-only stand-in view and are estimates.
+
+At duty 1.0 the map repeats the earlier map of these layouts to within 0.002 mV.
 
 Duty of the register files
 --------------------------
