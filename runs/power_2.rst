@@ -82,8 +82,9 @@ top, partial                2.050 mW          2.025 mW
 ==========================  ================  ==========
 
 Run times on 2 threads: ``make power-routed`` took 598 s from an empty folder, of which the
-simulations and the conversion took about 110 s and the six sessions the rest (about 200 s
-for the eight lanes of a run and 80 s for the top). ``make test-power-routed`` took 100 s.
+simulations and the conversion took 124 s and the six sessions the rest (about 200 s for the
+eight lanes of a run and 70 s for the top). With the activity kept, the sessions alone took
+478 s. ``make test-power-routed`` took 100 s.
 
 Checks of the check
 -------------------
