@@ -8,6 +8,18 @@ package sram_activity_pkg;
 
 endpackage
 
+// A bench can make one macro return a stuck bit on every read. The macro is named by its
+// lane and macro number, which each model takes from its own instance path, so that the
+// same setting works in the RTL and in netlists whatever their hierarchy looks like.
+package sram_fault_pkg;
+
+  int   lane      = -1;                 // lane of the faulty macro, -1 for none
+  int   macro     = 0;
+  int   bit_index = 0;
+  logic value     = 1'b0;
+
+endpackage
+
 module fakeregfile_32x46 (
   output logic [45:0] rdata_out,
   input  logic [4:0]  raddr_in,
@@ -30,6 +42,26 @@ module fakeregfile_32x46 (
   always @(posedge wclk)
     if (wen_in === 1'b1)
       sram_activity_pkg::enabled_edges++;
+
+  // FAULT SELECTION
+  int lane_number  = -1;
+  int macro_number = -1;
+
+  initial begin
+    string path;
+    path = $sformatf("%m");
+    for (int i = 0; i + 8 < path.len(); i++) begin
+      if (path.substr(i, i + 6) == "u_lane_")
+        lane_number = int'(path.getc(i + 7)) - int'("0");
+      if (path.substr(i, i + 7) == "u_macro_")
+        macro_number = int'(path.getc(i + 8)) - int'("0");
+    end
+  end
+
+  function automatic bit stuck_here();
+    return sram_fault_pkg::lane >= 0 && sram_fault_pkg::lane == lane_number &&
+           sram_fault_pkg::macro == macro_number;
+  endfunction
 
   // A read edge that comes within this window after a write edge to the same entry, or a
   // write edge within it after a read, returns X on the written bits. The macro has no
@@ -115,6 +147,9 @@ module fakeregfile_32x46 (
           end else begin
             rdata_out[j] <= mem[raddr_in][j];
           end
+        end
+        if (stuck_here()) begin
+          rdata_out[sram_fault_pkg::bit_index] <= sram_fault_pkg::value;
         end
         read_recent = 1'b1;
         read_addr   = raddr_in;

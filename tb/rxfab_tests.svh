@@ -903,7 +903,9 @@ endtask
 
 // MEMORY BIST
 // mbist_mode is held from before the core reset ends. BIST starts straight after presetn,
-// while every lane is off, and runs twice. Then, with mbist_mode low, all eight lanes run
+// while every lane is off, and runs five times: twice clean, then with a stuck read data bit
+// on one macro of lane 0 and then on one of lane 5, each of which the fail map must name
+// alone, and clean again. Then, with mbist_mode low, all eight lanes run
 // DisplayPort UHBR lines with both ports off: no lane is read, each FIFO fills, and every
 // write into a full FIFO counts as a header error, which takes HDR_ERRORS to saturation.
 // Last, a core reset must flush the full FIFOs.
@@ -913,7 +915,7 @@ localparam int MARCH_OPERATIONS = 10 * 32 * 2;
 // give or take one status transfer and one read.
 localparam real BIST_TIMING_SLACK_NS = 60.0;
 
-task automatic run_bist(int run);
+task automatic run_bist(int run, logic [23:0] failures = '0);
   logic [31:0] data;
   realtime     deadline;
   realtime     running_seen;
@@ -929,15 +931,33 @@ task automatic run_bist(int run);
   done_seen = $realtime;
 
   check(running_seen != 0.0, $sformatf("BIST run %0d: RUNNING never seen", run));
-  check(data[2:0] == 3'b011, $sformatf("BIST run %0d: BIST_STATUS %h, expected DONE and PASS", run, data));
+  if (failures == '0)
+    check(data[2:0] == 3'b011, $sformatf("BIST run %0d: BIST_STATUS %h, expected DONE and PASS", run, data));
+  else
+    check(data[2:0] == 3'b001, $sformatf("BIST run %0d: BIST_STATUS %h, expected DONE without PASS", run, data));
+  $display("BIST run %0d: BIST_STATUS %h", run, data);
   $display("BIST run %0d: RUNNING to DONE seen %0.1f ns apart, %0d operations take %0.1f ns", run,
            done_seen - running_seen, MARCH_OPERATIONS, MARCH_OPERATIONS * core_period_ns);
   check(running_seen == 0.0 || done_seen - running_seen >= MARCH_OPERATIONS * core_period_ns - BIST_TIMING_SLACK_NS,
         $sformatf("BIST run %0d: DONE %0.1f ns after RUNNING, shorter than %0d operations", run,
                   done_seen - running_seen, MARCH_OPERATIONS));
   apb_read(BIST_FAILMAP_ADDRESS, data);
-  check(data == 32'b0, $sformatf("BIST run %0d: BIST_FAILMAP %h", run, data));
+  $display("BIST run %0d: BIST_FAILMAP %h", run, data);
+  check(data == {8'b0, failures}, $sformatf("BIST run %0d: BIST_FAILMAP %h, expected %h", run, data, failures));
 endtask
+
+// One macro returns a stuck bit on every read until the next call. Bit 3i + m of the fail
+// map names macro m of lane i. A lane below 0 removes the fault.
+function automatic logic [23:0] stick_read_bit(int lane, int macro, int bit_index, logic value);
+  sram_fault_pkg::lane      = lane;
+  sram_fault_pkg::macro     = macro;
+  sram_fault_pkg::bit_index = bit_index;
+  sram_fault_pkg::value     = value;
+  if (lane < 0)
+    return '0;
+  $display("read data bit %0d of lane %0d macro %0d stuck at %b", bit_index, lane, macro, value);
+  return 24'(1) << (3 * lane + macro);
+endfunction
 
 task automatic test_bist();
   logic [31:0]  data;
@@ -946,8 +966,9 @@ task automatic test_bist();
   int           none [4] = '{0, 0, 0, 0};
   lane_status_t lane;
   realtime      released;
+  logic [23:0]  failures;
 
-  watchdog_ns = 12000.0;
+  watchdog_ns = 16000.0;
   mbist_mode = 1'b1;
   #0.01;
   core_rst_n = 1'b0;
@@ -983,6 +1004,18 @@ task automatic test_bist();
 
   apb_write(CTRL_ADDRESS, 32'h2);
   run_bist(2);
+
+  // STUCK READ BITS
+  // Two passes with one faulty macro each, then a clean pass, whose start must clear the map.
+  failures = stick_read_bit(0, 1, 17, 1'b0);
+  apb_write(CTRL_ADDRESS, 32'h2);
+  run_bist(3, failures);
+  failures = stick_read_bit(5, 2, 40, 1'b1);
+  apb_write(CTRL_ADDRESS, 32'h2);
+  run_bist(4, failures);
+  failures = stick_read_bit(-1, 0, 0, 1'b0);
+  apb_write(CTRL_ADDRESS, 32'h2);
+  run_bist(5);
 
   // A start with mbist_mode low is ignored
   core_rst_n = 1'b0;
