@@ -166,7 +166,7 @@ task automatic test_partial();
   real     from_ns;
   real     to_ns;
 
-  watchdog_ns = 9000.0;
+  watchdog_ns = 24000.0;
   set_recovered_clocks(8'hFF, 4.0);
   power_on_reset();
   bring_up_port(0, MODE_USB32, PROTO_USB32, 0, 14, 40, none, 30);
@@ -189,6 +189,92 @@ task automatic test_partial();
     check_fill(p, p == 0 ? 30 : 8);
   end
   expect_lanes_clean(8'h81);
+
+  partial_skip_requests();
+endtask
+
+// SKIP REQUESTS THAT CANNOT BE APPLIED
+// Port 0 stays a USB 3.2 port on lane 0, now with its recovered clock 10000 ppm slow so that
+// it asks for an add about every 100 entries, and runs two short marker periods, below the
+// specification's 40 entries, which it sets for lanes that bond after a flush. A port of one
+// lane bonds with no other lane, and the rules checked here hold for any period.
+//
+// At 16 entries a request can never be late: its marker M + 2 is written only after markers
+// M and M + 1, and the three span 33 entries, more than the FIFO holds. Every request must
+// therefore be applied, with no header error. At 11 entries and a target of 30 the FIFO
+// holds three markers when a request arrives, so requests come after their marker and each
+// counts as a header error.
+//
+// Port 1 becomes a USB4 port over lanes 7 and 6 whose PROTO is DisplayPort UHBR, which the
+// lane mux rules out, with recovered clocks 3000 ppm slow so that the port asks for adds, a
+// marker period of 10 entries and a target of 30, at which a lane that took the requests
+// would find them late. The lanes must ignore every request, so their words stay paired and
+// carry no SKP adjustment, which the lane checkers of a DisplayPort line reject, and no
+// request counts as a header error. The FIFOs drain by one entry in about 330 and cannot run
+// empty within the run.
+task automatic restart_port_zero(int period, int target);
+  int none [4] = '{0, 0, 0, 0};
+  set_resync(0, 1);
+  apb_write(lane_address(0, 0), {24'b0, 5'(target), PROTO_USB32, 1'b0});
+  wait_port_state(0, WAIT, 2000.0);
+  #100;
+  ports[0].quiet = 1;
+  tx[0] = null;
+  bring_up_port(0, MODE_USB32, PROTO_USB32, 0, 14, period, none, target);
+  wait_port_state(0, TRACK, 3000.0);
+  set_resync(0, 0);
+  snapshot_lanes(8'h01);
+endtask
+
+task automatic partial_skip_requests();
+  int           none [4] = '{0, 0, 0, 0};
+  port_status_t at_start [2];
+  lane_status_t lane;
+  longint       adds;
+
+  set_recovered_clocks(8'h01, 4.0 / (1.0 - 10000.0e-6));
+  restart_port_zero(16, 30);
+  set_resync(1, 1);
+  apb_write(port_config_address(1), {8'b0, 8'd255, 8'd14, 5'b0, 1'b1, MODE_OFF});
+  wait_port_state(1, OFF, 2000.0);
+  ports[1].quiet = 1;
+  apb_write(lane_address(7, 0), {24'b0, 5'd8, PROTO_USB32, 1'b0});
+  tx[7] = null;
+  set_recovered_clocks(8'hC0, 4.0 / (1.0 - 3000.0e-6));
+  bring_up_port(1, MODE_USB4, PROTO_DP128, 1, 14, 10, none, 30);
+  wait_port_state(1, TRACK, 3000.0);
+  set_resync(1, 0);
+  snapshot_lanes(8'hC0);
+  read_port_status(0, at_start[0]);
+  read_port_status(1, at_start[1]);
+  #3000;
+
+  adds = ports[0].slot[0].adds;
+  $display("port 0, marker period 16: %0d SKP units added", adds);
+  check(adds >= 1, "port 0, marker period 16: no SKP unit added");
+  check(ports[0].slot[0].drops <= 1, "port 0, marker period 16: SKP units dropped against the clock offset");
+  expect_lanes_clean(8'h01);
+  expect_port(0, TRACK, 4'h1, at_start[0].realigns);
+
+  // Lane 0 at 11 entries a period while port 1 goes on
+  restart_port_zero(11, 30);
+  read_port_status(0, at_start[0]);
+  #3000;
+  read_lane_status(0, lane);
+  $display("port 0, marker period 11: %0d SKP units added, HDR_ERRORS %0d", ports[0].slot[0].adds,
+           lane.header_errors);
+  check(lane.lock && lane.up && lane.header_errors > lane_snapshot[0].header_errors &&
+        lane.code_errors == lane_snapshot[0].code_errors && lane.lock_losses == lane_snapshot[0].lock_losses,
+        $sformatf("lane 0, marker period 11: LOCK %b UP %b HDR_ERRORS %0d CODE_ERRORS %0d LOCK_LOSSES %0d, expected late requests counted",
+                  lane.lock, lane.up, lane.header_errors, lane.code_errors, lane.lock_losses));
+  expect_port(0, TRACK, 4'h1, at_start[0].realigns);
+
+  for (int k = 0; k < 2; k++)
+    check(ports[1].slot[k].adds == 0 && ports[1].slot[k].drops == 0,
+          $sformatf("port 1 slot %0d: SKP adjustment on a DisplayPort lane", k));
+  check(fewest_entries(1) >= 400, $sformatf("port 1 delivered %0d entries over DisplayPort lanes", fewest_entries(1)));
+  expect_lanes_clean(8'hC0);
+  expect_port(1, TRACK, 4'hC, at_start[1].realigns, 0, at_start[1].overflows);
 endtask
 
 // SKP ADD AND DROP
@@ -966,6 +1052,7 @@ task automatic test_bist();
   int           none [4] = '{0, 0, 0, 0};
   lane_status_t lane;
   realtime      released;
+  realtime      deadline;
   logic [23:0]  failures;
 
   watchdog_ns = 16000.0;
@@ -1089,4 +1176,28 @@ task automatic test_bist();
           $sformatf("lane %0d %0.1f ns after core reset: HDR_ERRORS %0d", i, $realtime - released, lane.header_errors));
   end
   $display("lane status read %0.1f ns after the core reset", $realtime - released);
+
+  // LANE OFF WITH ITS CLOCK STOPPED
+  // Lane 2 is switched off and on while its recovered clock is stopped. The flush that lane
+  // off starts needs the recovered side's acknowledge, so the lane must not show UP before
+  // its clock runs again, and must be up within the lock time after that.
+  rx_running[2] = 0;
+  #100;
+  apb_write(lane_address(2, 0), {24'b0, 5'd8, PROTO_DP128, 1'b0});
+  wait_configuration_taken(1000.0);
+  #100;
+  apb_write(lane_address(2, 0), {24'b0, 5'd8, PROTO_DP128, 1'b1});
+  wait_configuration_taken(1000.0);
+  #200;
+  read_lane_status(2, lane);
+  check(!lane.up, $sformatf("lane 2 after lane off and on with its recovered clock stopped: LOCK %b UP %b",
+                            lane.lock, lane.up));
+  rx_running[2]   = 1;
+  lane_started[2] = $realtime;
+  deadline = $realtime + 2.0 * marker_period_ns(2) + LOCK_ALLOWANCE_NS;
+  do
+    read_lane_status(2, lane);
+  while (!(lane.lock && lane.up) && $realtime < deadline);
+  check(lane.lock && lane.up, $sformatf("lane 2 %0.1f ns after its recovered clock restarted: LOCK %b UP %b",
+                                        $realtime - lane_started[2], lane.lock, lane.up));
 endtask
