@@ -195,6 +195,7 @@ module rxfab_cfg_cdc #(
   logic                    status_start;
   logic [STATUS_WIDTH-1:0] status_held_q;
   logic                    status_acknowledge_q;
+  logic                    core_clk_n;
   logic                    status_held_clk;
 
   assign status_source_reset_n = core_reset_n && apb_reset_core_n;
@@ -210,8 +211,13 @@ module rxfab_cfg_cdc #(
     end
   end
 
+  // As the configuration word, the status word is taken on the falling edge inside the cycle
+  // of status_start, half a core cycle before the request rises and with half a cycle of hold
+  // against its sources.
+  assign core_clk_n = ~core_clk;
+
   clk_gate u_status_held_gate (
-    .clk     (core_clk),
+    .clk     (core_clk_n),
     .en      (status_start),
     .test_en (scan_en),
     .gclk    (status_held_clk)
