@@ -1,9 +1,13 @@
 Integration notes
 =================
 
-The receive fabric is one hard block, ``rxfab``, with the eight lane partitions placed inside
-it. It sits along the PHY edge of the die, with the PHY's receive lanes under it and the
-protocol adapters and the APB fabric above it.
+The receive fabric is one hard block, ``rxfab`` (370.44 x 110.70 um), with the eight lane
+partitions ``rxlane`` (40.50 x 81.00 um, instances ``u_lane_0`` to ``u_lane_7``) placed
+inside it. It sits along the PHY edge of the die, with the PHY's receive lanes under it and
+the protocol adapters and the APB fabric above it. This note lists the views we hand over
+and the rules that chip integration must keep. Ports and registers are described in the
+interface note (Receive fabric interface), behaviour in the specification (Receive fabric
+specification).
 
 Clocks
 ------
@@ -18,55 +22,266 @@ Clocks
    * - ``core_clk``
      - core PLL
      - 1.0625 GHz
-     - balanced into the lanes by the top's tree; skew between the lanes' core trees under
-       30 ps
+     - balanced into the lanes by the top's tree, with the skew between the lanes' core
+       trees under 30 ps
    * - ``rx_clk_0`` to ``rx_clk_7``
      - PHY recovered clock of each lane
      - 40.5 to 500 MHz
-     - asynchronous to everything else; enters at the south pin under its lane
+     - asynchronous to every other clock; enters at the south pin under its lane
    * - ``pclk``
      - APB fabric
      - 200 MHz
-     - asynchronous
+     - asynchronous to every other clock
 
-Every clock must run while its reset is asserted for the reset to act, because all flops but
-the reset synchronisers have synchronous resets. The recovered clocks must keep running in
-electrical idle until the lane has closed its root gates. In scan shift every clock port is
-driven at 100 MHz.
+In scan shift every clock port is driven at 100 MHz.
+
+The port budgets of the SDC count from the mean arrival of the clock at the registers
+behind the port, not from the clock pin. The PHY data of a lane is therefore timed against
+its recovered clock as it arrives at the lane's registers, well after the pin. In the top's
+Liberty views of the first hand-off build (commit b94d34b), ``phy_rxdata_i`` must be stable
+from 12 ps after the rising edge of ``rx_clk_i`` at the pins until 110 to 266 ps after it at
+SS (79 to 159 ps at FF), depending on the slews. The PHY interface must be timed with these
+views, or with the netlist, SPEF and SDC, so that this shift is seen.
 
 Resets
 ------
 
 ``core_rst_n``, ``presetn`` and ``rx_rst_n_0`` to ``rx_rst_n_7`` are independent and active
-low. Each may assert at any time, asynchronously. Each must be held for at least 8 cycles of
-its own clock, and the clock must run during that time. What each reset does alone is in the
-specification (section Resets). No order of release is required.
+low. Each may assert at any time, asynchronously, and is released through a synchroniser in
+every domain that uses it. No order of release is required. What each reset does alone is
+given in the specification (section Resets).
 
-Mode entry and exit
--------------------
+A reset acts only while its clock runs, because every flop but the reset synchronisers has
+a synchronous reset. The root clock gates stay open for at least 4 cycles after a reset
+asserts. The specification gives no minimum reset width. The shortest resets in the bench
+are 50 ns of ``core_rst_n`` (53 core cycles) and 100 ns of ``presetn`` (20 ``pclk``
+cycles), and no run has tried a shorter one.
+
+Modes
+-----
+
+``mbist_mode``, ``scan_mode`` and the configuration may change only while ``core_rst_n`` is
+asserted. ``scan_en`` and ``scan_mode`` are static in functional operation and must be tied
+to 0 there.
 
 - Functional modes and idle are selected by registers (``PORTn_CFG``, ``LANEi_CFG``). After a
   configuration write, poll ``CTRL.CFG_BUSY`` until it reads 0 before relying on the change.
-- Memory BIST: assert ``core_rst_n``, set ``mbist_mode`` to 1, release ``core_rst_n``, write
-  ``CTRL.BIST_START`` and poll ``BIST_STATUS.DONE``. A run takes about 700 core cycles. Leave
-  BIST the same way, with ``core_rst_n`` asserted while ``mbist_mode`` falls.
-- Scan: ``scan_mode`` and ``scan_en`` at 1, every clock at 100 MHz, 16 chains from
-  ``scan_in`` to ``scan_out``. ``scan_mode`` bypasses the reset synchronisers and holds the
-  clock gates open through their test enables. The chains invert, because the kit's scan
-  flop has only an inverted output.
+- Scan: ``scan_mode`` at 1 throughout, ``scan_en`` at 1 to shift and 0 to capture, and every
+  clock at 100 MHz in shift. There are 16 chains from ``scan_in[i]`` to ``scan_out[i]``.
+  ``scan_mode`` passes the raw resets around the reset synchronisers, so that the tester
+  drives them, and ``scan_en`` holds every clock gate open through its test enable. A chain
+  may come out inverted, because the kit's scan flops have only an inverted output.
+- Memory BIST: see below.
 
-Pins and placement
-------------------
+Memory BIST
+~~~~~~~~~~~
 
-- South edge: ``rx_clk_i``, ``rx_rst_n_i``, ``phy_rxdata_i`` and ``phy_rxelecidle_i``, under
-  lane i. Lanes 0 to 3 (port 0) are on the west half and lanes 4 to 7 (port 1) on the east.
-- North edge: ``ad0_*`` over port 0's lanes and ``ad1_*`` over port 1's, with APB, core clock
-  and reset, and test pins in the centre.
-- Signals route up to M7. M8 and M9 carry power and are reserved over the block.
+The sequencer at the top tests the 24 register file macros (three in each lane) in
+parallel with March C- over 32 addresses, first with a solid background and then with a
+checkerboard. It runs on ``core_clk``, and in ``mbist`` the write clock of every macro is
+``core_clk`` too.
 
-Power
------
+Entry and run:
 
-The block has one supply pair, ``VDD`` and ``VSS``, fed by bumps at a 50 um pitch, VDD and VSS
-alternating, over the whole block. The IR drop allowance of 3% at 1.25 times peak power is
-shared between the top (1.8%) and the lanes (0.6%), because their drops add.
+1. Assert ``core_rst_n`` and set ``mbist_mode`` to 1.
+2. Release ``core_rst_n`` with ``core_clk`` running. Until the first status transfer after
+   the release, a write to ``CTRL`` ends with PSLVERR, so repeat the write below until it is
+   accepted.
+3. Write ``CTRL.BIST_START`` (``CTRL`` = 0x2). Optionally set ``IRQ_ENABLE`` bit 2 first to
+   get ``apb_irq`` at the end.
+4. Poll ``BIST_STATUS`` until ``DONE`` is 1 and ``RUNNING`` is 0, or wait for ``apb_irq``
+   and clear ``IRQ_STATUS`` bit 2.
+
+A new ``BIST_START`` repeats the run and clears the fail map. A start while ``mbist_mode``
+is 0 is ignored. To leave BIST, assert ``core_rst_n``, set ``mbist_mode`` to 0 and release
+the reset. ``BIST_STATUS`` and ``BIST_FAILMAP`` then read 0.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Register
+     - Address
+     - Bits
+   * - ``BIST_STATUS``
+     - 0x030
+     - 0 ``DONE``, 1 ``PASS``, 2 ``RUNNING``
+   * - ``BIST_FAILMAP``
+     - 0x034
+     - 23:0, bit 3i + m set when macro ``u_lane_i/u_ram/u_macro_m`` read a wrong word
+
+``PASS`` is 1 when the fail map is zero. A set bit names one macro, whose sticky compare
+bit in the lane's collar saw at least one mismatch. The map does not give the address or
+the data bit.
+
+By the RTL's count the sequencer holds ``RUNNING`` for 649 core cycles: one cycle that
+clears the collars, 640 operations (10 per address and background, over 32 addresses and
+two backgrounds) and 8 cycles that drain the last compares. That is 611 ns at 1.0625 GHz.
+The bench run ``bist`` (seed 1, commit 93811f0) logs ``RUNNING to DONE seen 630.0 ns
+apart`` for both of its runs, that is 669 core cycles as seen over APB, because the status
+crosses into ``pclk`` and is polled.
+
+Pins
+----
+
+All signal pins are on M3, on the north and south edges of both levels.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Edge
+     - Pins
+   * - ``rxfab``
+     - south
+     - ``rx_clk_i``, ``rx_rst_n_i``, ``phy_rxdata_i`` and ``phy_rxelecidle_i`` under lane i
+       (lanes 0 to 3, port 0, on the west half and lanes 4 to 7, port 1, on the east)
+   * - ``rxfab``
+     - north
+     - ``ad0_*`` over port 0's lanes (x 43 to 92 um), ``ad1_*`` over port 1's (x 277 to
+       331 um), and the APB, ``core_clk``, ``core_rst_n``, ``pclk``, ``presetn``, scan and
+       ``mbist_mode`` pins in the middle 60 um (x 155.2 to 215.2 um)
+   * - ``rxlane``
+     - south
+     - ``rx_clk``, ``rx_rst_n``, ``phy_rxdata``, ``phy_rxelecidle``
+   * - ``rxlane``
+     - north
+     - every other pin, with the bonding flags and commands in the middle 6 um
+
+Routing layers
+--------------
+
+- At the top, signals route on M2 to M7. M7 straps join the lanes' M6 supply pins, and M8
+  and M9 carry only the supply mesh, so both are blocked for chip wiring over the block.
+- Inside a lane, rails are on M1 and M2, straps on M5 and M6, and signals on M2 to M6.
+- The LEF of each level obstructs every layer it uses over its whole outline (M1 to M9 for
+  the top, M1 to M6 for the lane).
+
+Power and bumps
+---------------
+
+The block has one supply pair, ``VDD`` and ``VSS``. The M8 and M9 mesh (1.6 um straps at a
+25 um pitch) is fed by bumps on a 50 um grid centred on the die, VDD and VSS alternating in
+a checkerboard. Each bump's 16 um pad lands on the M9 strap of its own net, 1.8 um west of
+the bump site for VDD and 1.8 um east for VSS. The power grid stage writes the landing
+points (``bumps.tsv``), and sign-off feeds the drop analysis there. For the 370.44 x 110.70
+um die of the first hand-off build they are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Row (y)
+     - VDD landings (x)
+     - VSS landings (x)
+   * - 30.35 um
+     - 33.42, 133.42, 233.42, 333.42 um
+     - 87.02, 187.02, 287.02 um
+   * - 80.35 um
+     - 83.42, 183.42, 283.42 um
+     - 37.02, 137.02, 237.02, 337.02 um
+
+The bump pattern moves with the die and must be kept as it is: the static drop limit of
+3% per rail at 1.25 times peak power (2.4% at the workload's power) is split into 1.8% for
+the top (bumps to the lanes' pins) and 0.6% for the lane, because the two drops add. The
+top's LEF gives ``VDD`` and ``VSS`` only as the ends of the M7, M8 and M9 straps at the
+block's edge, not as whole straps, so the landings above are the reference for bump
+placement.
+
+Hand-off views
+--------------
+
+``make views`` builds the views of both levels from the final stage's outputs into
+``handoff/rxlane`` and ``handoff/rxfab`` of the layout build folder, and ``make
+check-views`` reads each of them back. The views are never committed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - Files
+     - Made by
+   * - GDS
+     - ``rxfab.gds``, ``rxlane.gds``
+     - KLayout merge of the final DEF with the kit's cells; the top's holds the lane's
+       layout as the cell ``rxlane``
+   * - netlist
+     - ``LEVEL.v``, and ``LEVEL_power.v`` with ``VDD`` and ``VSS``
+     - final stage (``write_verilog``, with ``-include_pwr_gnd`` for the second)
+   * - SPEF
+     - ``LEVEL.spef``
+     - final stage, extracted with the kit's ``rcx_patterns.rules``
+   * - SDC
+     - ``LEVEL_func.sdc``, ``LEVEL_shift.sdc``, ``LEVEL_mbist.sdc``
+     - ``write_sdc`` after the mode's SDC is read in openroad on the final DEF and SPEF
+       at SS
+   * - LEF
+     - ``LEVEL.lef``
+     - ``write_abstract_lef -bloat_occupied_layers`` in the SS view session
+   * - Liberty
+     - ``LEVEL_slow.lib``, ``LEVEL_typical.lib``, ``LEVEL_fast.lib`` (SS, TT, FF)
+     - ``write_timing_model``, one session a corner
+
+Notes on the views:
+
+- The kit's extraction rules hold one model (``DensityModel 0``), so there is one SPEF for
+  each level, and it serves SS, TT and FF alike.
+- The committed SDC sources ``common.sdc`` and the sign-off helper, which sets each port's
+  budget against a reference pin picked from the layout's clock tree. The hand-off SDC is
+  that result written out as plain commands, with the reference pins named, so it sources
+  nothing. It is written from openroad, as sign-off reads it, because the router's copy of
+  the helper counts only edge-triggered registers: at the top a recovered clock then finds
+  no register (its only top-level sinks are lockup latches), and the top's final stage
+  hold report shows the PHY data to the lanes 256 to 270 ps short of hold, which sign-off
+  does not see.
+- Each Liberty view comes from a session that loads only its own corner, with the lanes'
+  view of the same corner, so the fast view holds no slow delay. The SDC is read without
+  its driving cells (``SDC_NO_DRIVERS=1``), since a driving cell on a clock port would be
+  counted into every arc. The views are written from the layout's own constraints (the
+  functional mode with ``scan_en`` and ``scan_mode`` free), so they hold the functional
+  clocking. The router warns that the model leaves out exceptions with ``-through`` or
+  ``-to``, so it may be tighter than the block.
+- The register file is the kit's stand-in, with a typical view only and no layout. Its
+  typical view is used at every corner (with the lane SDC's derate on its cells), and its
+  cell is empty in both GDS files.
+
+Checks of the views
+-------------------
+
+``scripts/check_views`` reads every view back and fails when one is missing or unreadable.
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - Check
+   * - all
+     - each of the 11 files of a level is there and not empty
+   * - netlist
+     - the module parses and its ports are all declared; in the netlist with supplies
+       ``VDD`` and ``VSS`` are inout ports, every instance connects both, and every instance
+       of the plain netlist is there; the plain netlist links in sta with the kit's
+       Liberty (and the lane's view at the top), with only fill, decap and tap cells unbound
+   * - SPEF
+     - read in sta on the linked netlist; every driver with loads is annotated
+   * - SDC
+     - each mode read in sta on the netlist and SPEF with no warning and at least one
+       clock, and setup and hold paths found; func, shift and mbist at SS, func at TT and FF
+   * - Liberty
+     - each corner's view read in sta as the only cell of a wrapper with the level's ports,
+       clocks from the SDC, and setup and hold paths found; its pins equal the netlist's
+       ports
+   * - LEF
+     - read by openroad after the kit's LEFs; a block of positive size, every signal pin
+       with a shape, ``VDD`` and ``VSS`` with shapes, and pins equal to the netlist's ports
+   * - GDS
+     - opened in KLayout; one top cell of the LEF's size, own shapes on every metal and via
+       cells on every cut layer up to the level's top metal, no empty cell but the register
+       file; at the top, the cell ``rxlane`` has the lane LEF's size and shapes on M1 to
+       M6, and is placed eight times inside the die without overlap
+
+``make test-check-views`` runs the check on a copy of a built folder with a Liberty file
+and a SPEF cut in half, a GDS cut to 4 KB and an SDC missing, and passes only when each of
+them is reported.
+
+On the first hand-off build (commit b94d34b) the check gave 88 passed and 0 failed, and the
+bad-input case failed 12 checks as it must. Sizes, times and the slacks that the check
+printed are in the run record (Hand-off views, first build).
