@@ -5,9 +5,10 @@ We built the hand-off views of both levels with ``make views LAYOUT_BUILD=build/
 NUM_CORES=2`` and read them back with ``make check-views``, with the view rules, stage
 scripts and checks of commit b94d34b. The layouts are copies of the default build taken on
 21 December (lane final stage 20 December 23:00, top final stage 21 December 00:50), whose
-stage stamps matched the flow files of commit 93811f0. They predate the ECO stage, so that
-build was run with make's ``-o`` on every stage stamp and on ``5_eco.odb``. No layout stage
-ran.
+stage stamps matched the flow files of commit 93811f0. A stamp hashes its inputs' paths as
+well, and these name the build folder, so we wrote the copied stamps again from the same
+content and kept their times. The layouts predate the ECO stage, so the build was run with
+make's ``-o`` on every stage stamp and on ``5_eco.odb``. No layout stage ran.
 
 Results
 -------
