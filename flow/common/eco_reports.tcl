@@ -28,7 +28,9 @@ proc scene_slacks {label} {
           dict set failing $kind $pin 1
         }
       }
-      # Nothing within 50 ps: the worst path stands for its kind.
+      # With nothing of a kind within 50 ps, the worst path stands for its own kind, and
+      # free endpoints beyond the window read as over 50 ps.
+      set over_free none
       if {[llength $worst] > 0} {
         set pin [get_full_name [get_property [lindex $worst 0] endpoint]]
         set slack [get_property [lindex $worst 0] slack]
@@ -38,8 +40,9 @@ proc scene_slacks {label} {
         } elseif {$held_worst eq "" && [held_pin $pin]} {
           set held_worst $slack
         }
+        set over_free >50
       }
-      set free_worst [expr {$free_worst eq "" ? "none" : [format %.1f $free_worst]}]
+      set free_worst [expr {$free_worst eq "" ? $over_free : [format %.1f $free_worst]}]
       set held_worst [expr {$held_worst eq "" ? "none" : [format %.1f $held_worst]}]
       set free_failing [dict size [dict get $failing free]]
       set held_failing [dict size [dict get $failing held]]

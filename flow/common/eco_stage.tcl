@@ -48,7 +48,7 @@ set mend 0
 dict for {key checks} $before_slacks {
   foreach check {setup hold} {
     set slack [lindex [dict get $checks $check] 0]
-    if {$slack ne "none" && $slack < ($check eq "hold" ? $ECO_HOLD_MARGIN : 0)} {
+    if {[string is double -strict $slack] && $slack < ($check eq "hold" ? $ECO_HOLD_MARGIN : 0)} {
       set mend 1
     }
   }
