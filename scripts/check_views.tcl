@@ -28,6 +28,21 @@ proc warnings {text} {
   lsearch -all -inline -regexp [split $text "\n"] {^(Warning|Error)}
 }
 
+# {group slack} of the worst endpoint of each path group, from report_checks -format end
+proc group_slacks {text} {
+  set slacks {}
+  set group ""
+  foreach line [split $text "\n"] {
+    if {[regexp {^(min|max)_delay/\S+ group (\S+)} $line -> side name]} {
+      set group $side/$name
+    } elseif {$group ne "" && ![dict exists $slacks $group]
+              && [regexp {(-?\d+\.\d+) \((MET|VIOLATED)\)$} [string trim $line] -> slack]} {
+      dict set slacks $group $slack
+    }
+  }
+  return $slacks
+}
+
 proc path_count {side} {
   set text [captured [list report_checks -path_delay $side -group_path_count 1 -format end]]
   regexp -all -line {\((MET|VIOLATED)\)$} $text
@@ -112,6 +127,29 @@ if {[catch {
     set hold [path_count min]
     result [expr {$setup > 0 && $hold > 0}] paths/$tag "$setup setup and $hold hold path groups"
     puts "worst/$tag: [string trim [captured {report_worst_slack -max}]], [string trim [captured {report_worst_slack -min}]]"
+
+    # The SDC session reported each group's worst endpoint from the committed SDC at SS, in
+    # openroad. The resolved SDC must give the same slacks here.
+    if {$corner eq "SS"} {
+      set source_file [open $::env(HANDOFF)/reports/${level}_$mode.rpt]
+      set source [group_slacks [read $source_file]]
+      close $source_file
+      set resolved [group_slacks [captured {report_checks -path_delay min_max -group_path_count 1 -format end}]]
+      set largest 0.0
+      set unmatched {}
+      dict for {group slack} $source {
+        if {![dict exists $resolved $group]} {
+          lappend unmatched $group
+        } else {
+          set largest [expr {max($largest, abs($slack - [dict get $resolved $group]))}]
+        }
+      }
+      set unmatched [concat $unmatched [lmap group [dict keys $resolved] {
+        expr {[dict exists $source $group] ? [continue] : $group}
+      }]]
+      result [expr {[dict size $source] > 0 && ![llength $unmatched] && $largest <= 0.01}] resolved/$tag \
+        "[dict size $source] path groups against the committed SDC, largest difference [format %.2f $largest] ps [lrange $unmatched 0 2]"
+    }
   } else {
     # TIMING VIEW AS A CELL
     # A wrapper of the level's ports holds one instance of the view. The SDC's clocks are
