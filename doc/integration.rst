@@ -210,9 +210,10 @@ check-views`` reads each of them back. The views are never committed.
      - ``LEVEL.spef``
      - final stage, extracted with the kit's ``rcx_patterns.rules``
    * - SDC
-     - ``LEVEL_func.sdc``, ``LEVEL_shift.sdc``, ``LEVEL_mbist.sdc``
+     - ``LEVEL_func.sdc``, ``LEVEL_shift.sdc``, ``LEVEL_mbist.sdc``, and
+       ``reports/LEVEL_MODE.rpt`` with the worst endpoint of each path group
      - ``write_sdc`` after the mode's SDC is read in openroad on the final DEF and SPEF
-       at SS
+       at SS; the report comes from the same session
    * - LEF
      - ``LEVEL.lef``
      - ``write_abstract_lef -bloat_occupied_layers`` in the SS view session
@@ -264,7 +265,9 @@ Checks of the views
      - read in sta on the linked netlist; every driver with loads is annotated
    * - SDC
      - each mode read in sta on the netlist and SPEF with no warning and at least one
-       clock, and setup and hold paths found; func, shift and mbist at SS, func at TT and FF
+       clock, and setup and hold paths found; func, shift and mbist at SS, func at TT and
+       FF; at SS, the worst slack of every path group within 0.01 ps of the committed SDC's
+       in the SDC session's report
    * - Liberty
      - each corner's view read in sta as the only cell of a wrapper with the level's ports,
        clocks from the SDC, and setup and hold paths found; its pins equal the netlist's
@@ -279,9 +282,10 @@ Checks of the views
        M6, and is placed eight times inside the die without overlap
 
 ``make test-check-views`` runs the check on a copy of a built folder with a Liberty file
-and a SPEF cut in half, a GDS cut to 4 KB and an SDC missing, and passes only when each of
-them is reported.
+and a SPEF cut in half, a GDS cut to 4 KB, an SDC missing and another without its
+reference pins, and passes only when each of them is reported and the untouched SDC of
+another mode still passes.
 
-On the first hand-off build (commit b94d34b) the check gave 88 passed and 0 failed, and the
-bad-input case failed 12 checks as it must. Sizes, times and the slacks that the check
+On the first hand-off build the check of commit 2e393cb gave 94 passed and 0 failed, and
+the bad-input case failed 16 checks as it must. Sizes, times and the slacks that the check
 printed are in the run record (Hand-off views, first build).

@@ -2,8 +2,8 @@ Hand-off views, first build
 ===========================
 
 We built the hand-off views of both levels with ``make views LAYOUT_BUILD=build/views_dev
-NUM_CORES=2`` and read them back with ``make check-views``, with the view rules, stage
-scripts and checks of commit b94d34b. The layouts are copies of the default build taken on
+NUM_CORES=2`` and read them back with ``make check-views``, with the view rules and stage
+scripts of commit b94d34b and the checks of commit 2e393cb. The layouts are copies of the default build taken on
 21 December (lane final stage 20 December 23:00, top final stage 21 December 00:50), whose
 stage stamps matched the flow files of commit 93811f0. A stamp hashes its inputs' paths as
 well, and these name the build folder, so we wrote the copied stamps again from the same
@@ -52,8 +52,12 @@ top SDC, func, shift and mbist         2.5 to 3 min   openroad, one session a mo
      - 123,210 B, 127,529 B, 144,034 B
      - 438,951 B, 436,052 B, 438,951 B
 
-``make check-views`` ended with ``check_views: 88 passed, 0 failed`` in 5 min 4 s, with
-the same lines as a first check of the same views before the rules were committed.
+``make check-views`` of commit b94d34b ended with ``check_views: 88 passed, 0 failed`` in
+5 min 4 s, with the same lines as a first check of the same views before the rules were
+committed. Commit 2e393cb adds the comparison of each resolved SDC at SS with the committed
+SDC's report, and ended with ``check_views: 94 passed, 0 failed`` in 4 min 28 s. Every
+path group's worst slack (5 at the lane, 21 at the top, setup and hold) was the same to
+0.00 ps in all three modes.
 The worst slacks that the check printed, from the hand-off SDC in sta on the netlist and
 SPEF, are a read-back figure and not a sign-off:
 
@@ -73,11 +77,20 @@ Some lines of the check::
     PASS power_netlist/rxfab: supply ports {'VDD': 'inout', 'VSS': 'inout'}, 66711 instances, 0 without VDD and VSS
     PASS spef/rxfab/SS/func: 0 loaded drivers without parasitics, 8 open outputs
     PASS pins_lef/rxfab: 746 pins in rxfab_ports.txt and rxfab_lef_pins.txt
+    PASS resolved/rxfab/SS/shift: 21 path groups against the committed SDC, largest difference 0.00 ps
 
-``make test-check-views`` ran the check on a copy of the folder with ``rxfab_fast.lib`` and
-``rxlane.spef`` cut in half, ``rxlane.gds`` cut to 4 KB and ``rxfab_mbist.sdc`` removed. It
-ended with ``check_views: 72 passed, 12 failed`` in 4 min 11 s, each bad view among the
-failures, and the case passed.
+``make test-check-views`` of commit b94d34b ran the check on a copy of the folder with
+``rxfab_fast.lib`` and ``rxlane.spef`` cut in half, ``rxlane.gds`` cut to 4 KB and
+``rxfab_mbist.sdc`` removed. It ended with ``check_views: 72 passed, 12 failed`` in 4 min
+11 s, each bad view among the failures, and the case passed. In commit 2e393cb the case cuts
+``rxfab.spef`` instead and strips the reference pins from ``rxlane_func.sdc``; it ended
+with ``check_views: 74 passed, 16 failed`` in 4 min 20 s, with the stripped SDC 226.13 ps
+off the committed one and the lane's untouched shift SDC passing::
+
+    FAIL resolved/rxlane/SS/func: 5 path groups against the committed SDC, largest difference 226.13 ps
+    FAIL files/rxfab: missing or empty: rxfab_mbist.sdc
+    check_views: 74 passed, 16 failed
+    check_views case: failed as it must
 
 Hold at the PHY pins
 --------------------
