@@ -10,3 +10,5 @@ rxfab_route_2,rxfab,route (fill, gds),110.2,0.0,-270.3,0,0,42007.9
 rxfab_route_3,rxfab,route (fill, gds),46.3,0.0,-270.2,0,0,41007.7
 rxlane_route_3,rxlane,route (fill, gds),-1.6,-1.6,12.9,0,0,3280.5
 rxfab_route_4,rxfab,route (fill, gds),79.8,0.0,10.4,0,0,41007.7
+rxlane_eco_1,rxlane,eco (final, gds),-1.4,-1.4,12.4,,0,3280.5
+rxfab_eco_1,rxfab,eco (final, gds),20.4,0.0,14.8,,0,41007.7
