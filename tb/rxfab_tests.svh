@@ -211,7 +211,8 @@ endtask
 // would find them late. The lanes must ignore every request, so their words stay paired and
 // carry no SKP adjustment, which the lane checkers of a DisplayPort line reject, and no
 // request counts as a header error. The FIFOs drain by one entry in about 330 and cannot run
-// empty within the run.
+// empty within the run. Port 1 then runs USB4 on lanes 4 and 5, where every request is
+// applied, and both lanes must keep adding at the same SKP blocks.
 task automatic restart_port_zero(int period, int target);
   int none [4] = '{0, 0, 0, 0};
   set_resync(0, 1);
@@ -256,10 +257,33 @@ task automatic partial_skip_requests();
   expect_lanes_clean(8'h01);
   expect_port(0, TRACK, 4'h1, at_start[0].realigns);
 
-  // Lane 0 at 11 entries a period while port 1 goes on
+  for (int k = 0; k < 2; k++)
+    check(ports[1].slot[k].adds == 0 && ports[1].slot[k].drops == 0,
+          $sformatf("port 1 slot %0d: SKP adjustment on a DisplayPort lane", k));
+  check(fewest_entries(1) >= 200, $sformatf("port 1 delivered %0d entries over DisplayPort lanes", fewest_entries(1)));
+  expect_lanes_clean(8'hC0);
+  expect_port(1, TRACK, 4'hC, at_start[1].realigns, 0, at_start[1].overflows);
+
+  // Port 1 back to USB4 lanes, now 4 and 5 at their full rate and 10000 ppm slow, where
+  // every request must be applied by both lanes at the same SKP block, while port 0 runs
+  // lane 0 at 11 entries a period.
+  set_resync(1, 1);
+  apb_write(port_config_address(1), {8'b0, 8'd255, 8'd7, 5'b0, 1'b0, MODE_OFF});
+  wait_port_state(1, OFF, 2000.0);
+  ports[1].quiet = 1;
+  apb_write(lane_address(6, 0), {24'b0, 5'd8, PROTO_DP128, 1'b0});
+  apb_write(lane_address(7, 0), {24'b0, 5'd8, PROTO_DP128, 1'b0});
+  tx[6] = null;
+  tx[7] = null;
+  set_recovered_clocks(8'h30, 2.0 / (1.0 - 10000.0e-6));
+  bring_up_port(1, MODE_USB4, PROTO_USB4, 0, 7, 40, none);
   restart_port_zero(11, 30);
+  wait_port_state(1, TRACK, 3000.0);
+  set_resync(1, 0);
+  snapshot_lanes(8'h30);
   read_port_status(0, at_start[0]);
-  #3000;
+  read_port_status(1, at_start[1]);
+  #3500;
   read_lane_status(0, lane);
   $display("port 0, marker period 11: %0d SKP units added, HDR_ERRORS %0d", ports[0].slot[0].adds,
            lane.header_errors);
@@ -269,12 +293,10 @@ task automatic partial_skip_requests();
                   lane.lock, lane.up, lane.header_errors, lane.code_errors, lane.lock_losses));
   expect_port(0, TRACK, 4'h1, at_start[0].realigns);
 
-  for (int k = 0; k < 2; k++)
-    check(ports[1].slot[k].adds == 0 && ports[1].slot[k].drops == 0,
-          $sformatf("port 1 slot %0d: SKP adjustment on a DisplayPort lane", k));
-  check(fewest_entries(1) >= 400, $sformatf("port 1 delivered %0d entries over DisplayPort lanes", fewest_entries(1)));
-  expect_lanes_clean(8'hC0);
-  expect_port(1, TRACK, 4'hC, at_start[1].realigns, 0, at_start[1].overflows);
+  $display("port 1, lanes 4 and 5: %0d SKP units added by both", ports[1].paired_adjustments());
+  check(ports[1].paired_adjustments() >= 2, "port 1: fewer than two SKP adds made by lanes 4 and 5 together");
+  expect_lanes_clean(8'h30);
+  expect_port(1, TRACK, 4'h3, at_start[1].realigns);
 endtask
 
 // SKP ADD AND DROP
