@@ -124,3 +124,74 @@ proc source_register {net} {
   }
   return ""
 }
+
+# HOLD CELLS BY CAPTURE CLOCK
+# Each hold cell (hold* from repair, *_hold_delay* from the flow's own chains) is counted
+# under the clocks of the registers that its output reaches through logic: "pclk",
+# "core_clk", "core_clk+pclk", and "block" or "port" where a hard block's pin or an output
+# port is reached.
+proc hold_sink_classes {net domains {depth 0}} {
+  global hold_sink_memo
+  if {$net eq "NULL" || $depth > 60} {
+    return {}
+  }
+  set key [$net getName]
+  if {[info exists hold_sink_memo($key)]} {
+    return $hold_sink_memo($key)
+  }
+  set hold_sink_memo($key) {}
+  set classes {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    set master [$inst getMaster]
+    if {[$master isBlock]} {
+      lappend classes block
+    } elseif {[is_register_master $master]} {
+      if {[[$iterm getMTerm] getName] ne "CLK"} {
+        set root [clock_root [[$inst findITerm CLK] getNet] $domains]
+        lappend classes [expr {$root eq "" ? "unclocked" : $root}]
+      }
+    } elseif {![regexp {^(TAP|FILL|DECAP)} [$master getName]]} {
+      foreach output [$inst getITerms] {
+        if {[$output isOutputSignal]} {
+          lappend classes {*}[hold_sink_classes [$output getNet] $domains [expr {$depth + 1}]]
+        }
+      }
+    }
+  }
+  foreach bterm [$net getBTerms] {
+    if {[$bterm getIoType] eq "OUTPUT"} {
+      lappend classes port
+    }
+  }
+  set classes [lsort -unique $classes]
+  set hold_sink_memo($key) $classes
+  return $classes
+}
+
+proc hold_cell_report {domains} {
+  set counts [dict create]
+  set total 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![string match hold* [$inst getName]] && ![string match *_hold_delay* [$inst getName]]} {
+      continue
+    }
+    incr total
+    set output [$inst findITerm Y]
+    set classes [hold_sink_classes [$output getNet] $domains]
+    set rx [lsearch -all -inline -glob $classes rx_clk*]
+    set classes [lsearch -all -inline -not -glob $classes rx_clk*]
+    if {[llength $rx] > 0} {
+      lappend classes rx_clk
+    }
+    set key [expr {[llength $classes] == 0 ? "none" : [join $classes +]}]
+    dict incr counts $key
+  }
+  metric hold_cells $total
+  foreach key [lsort [dict keys $counts]] {
+    metric hold_cells:$key [dict get $counts $key]
+  }
+}

@@ -62,7 +62,6 @@ set CTS_BUFFERS {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12_ASAP7_75t_R}
 set MACRO_CLOCK_BUFFER BUFx4_ASAP7_75t_R
 set CTS_MAX_SKEW 25             ;# under the 30 ps that sign-off allows at port registers
 set CTS_MAX_SLEW 60             ;# clock pin slew limit of the kit
-set HOLD_MARGIN 20              ;# the flow repairs at SS; this covers the fast corner at the macro pins
 
 # ROUTING
 # Each flavour fills its own implant.

@@ -58,6 +58,15 @@ foreach inst [$block getInsts] {
 }
 set own [lsort -real -index 1 $own]
 
+# Falling-edge flops (the held configuration word) join the chains after the shares are
+# cut, so that each clock's group in a chain holds a rising-edge flop to end on.
+set falling_own [lmap item $own {expr {[falls_on_clock [lindex $item 0] $SCAN_DOMAINS] ? $item : [continue]}}]
+set own [lmap item $own {expr {[falls_on_clock [lindex $item 0] $SCAN_DOMAINS] ? [continue] : $item}}]
+
+proc chain_end_flop {inst domain} {
+  expr {![falls_on_clock $inst $::SCAN_DOMAINS] && ![synchroniser_first_stage $inst $domain $::SCAN_DOMAINS]}
+}
+
 # CHAIN LENGTHS
 # Chain 8p + j threads segment j of the four lanes of port p. The top's own flops even
 # out the chain lengths, taken from west to east in chain order.
@@ -75,6 +84,61 @@ set taken 0
 set scan_lockups {}
 set summary [open $::env(RESULTS_DIR)/rxfab_scan.tsv w]
 puts $summary "chain\tlanes\tlane_flops\town_flops\tlockups"
+
+# SHARES
+# Own flops: a share of the west-to-east order for each chain.
+set shares {}
+for {set k 0} {$k < $SCAN_CHAINS} {incr k} {
+  if {$k == $SCAN_CHAINS - 1} {
+    set count [expr {[llength $own] - $taken}]
+  } else {
+    set count [expr {$wanted_sum > 0 ? round([lindex $wanted $k] / $wanted_sum * [llength $own]) : 0}]
+    set count [expr {min($count, [llength $own] - $taken)}]
+  }
+  set share [lrange $own $taken [expr {$taken + $count - 1}]]
+  incr taken $count
+  lappend shares $share
+}
+
+# A clock's flops in a share that has none to end its group on (synchronisers' first
+# stages alone) go with the falling-edge flops.
+for {set k 0} {$k < $SCAN_CHAINS} {incr k} {
+  set share [lindex $shares $k]
+  foreach share_domain [lsort -unique [lmap item $share {lindex $item 3}]] {
+    set group [lmap item $share {expr {[lindex $item 3] eq $share_domain ? $item : [continue]}}]
+    set ends [lmap item $group {expr {[chain_end_flop [lindex $item 0] $share_domain] ? $item : [continue]}}]
+    if {[llength $ends] == 0} {
+      lappend falling_own {*}$group
+      set share [lmap item $share {expr {[lindex $item 3] eq $share_domain ? [continue] : $item}}]
+    }
+  }
+  lset shares $k $share
+}
+set falling_own [lsort -real -index 1 $falling_own]
+
+# Each clock's set-aside flops are dealt, west to east, in even blocks to the chains whose
+# share of that clock can end a group.
+foreach domain [lsort -unique [lmap item $falling_own {lindex $item 3}]] {
+  set chains {}
+  for {set k 0} {$k < $SCAN_CHAINS} {incr k} {
+    set ends [lmap item [lindex $shares $k] {
+      expr {[lindex $item 3] eq $domain && [chain_end_flop [lindex $item 0] $domain] ? [lindex $item 1] : [continue]}
+    }]
+    if {[llength $ends] > 0} {
+      lappend chains [list $k [expr {[tcl::mathop::+ {*}$ends] / [llength $ends]}]]
+    }
+  }
+  if {[llength $chains] == 0} {
+    error "scan: no chain can end a $domain group"
+  }
+  set chains [lsort -real -index 1 $chains]
+  set flops [lmap item $falling_own {expr {[lindex $item 3] eq $domain ? $item : [continue]}}]
+  set block_size [expr {int(ceil(double([llength $flops]) / [llength $chains]))}]
+  for {set n 0} {$n < [llength $flops]} {incr n} {
+    set k [lindex $chains [expr {$n / $block_size}] 0]
+    lset shares $k [concat [lindex $shares $k] [list [lindex $flops $n]]]
+  }
+}
 
 for {set k 0} {$k < $SCAN_CHAINS} {incr k} {
   set port [expr {$k / $segments}]
@@ -94,15 +158,7 @@ for {set k 0} {$k < $SCAN_CHAINS} {incr k} {
     lappend elements [list block [lindex $item 0] $segment $domain]
   }
 
-  # Own flops: a share of the west-to-east order, grouped by clock.
-  if {$k == $SCAN_CHAINS - 1} {
-    set count [expr {[llength $own] - $taken}]
-  } else {
-    set count [expr {$wanted_sum > 0 ? round([lindex $wanted $k] / $wanted_sum * [llength $own]) : 0}]
-    set count [expr {min($count, [llength $own] - $taken)}]
-  }
-  set share [lrange $own $taken [expr {$taken + $count - 1}]]
-  incr taken $count
+  set share [lindex $shares $k]
   set by_domain [dict create]
   foreach item $share {
     dict lappend by_domain [lindex $item 3] [lrange $item 0 2]

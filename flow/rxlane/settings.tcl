@@ -50,3 +50,5 @@ set SCAN_DOMAINS {rx_clk core_clk}
 
 # CLOCK TREE AND ROUTING
 set REPAIR_MODES {mbist}
+set HOLD_CORNERS {SS FF}          ;# slow view first; hold binds at FF
+set HOLD_MARGIN 0               ;# ps; the ECO stage repairs on extracted wires, with the lane's margin for flat timing

@@ -167,4 +167,15 @@ if {!$scan_shift} {
     # The lockup latch holds its value for half a shift cycle, so the link has no hold relation outside shift.
     set_false_path -hold -from $latches -to [get_clocks $target]
   }
+
+  # SCAN LINKS ON PCLK
+  set apb_scan_inputs {}
+  foreach register [all_registers -clock pclk] {
+    lappend apb_scan_inputs {*}[get_pins -quiet [get_full_name $register]/SI]
+  }
+  if {[llength $apb_scan_inputs] > 0} {
+    # A pclk flop's scan input is read only in shift, where every clock carries 8 ps of hold uncertainty and the link is timed in full, so it has no hold relation with pclk's 150 ps outside shift. The equivalence checks, with scan_en held at 0, prove that no function reads a scan input.
+    set_false_path -hold -from [get_clocks pclk] -to $apb_scan_inputs
+    lappend ::mode_bounds [list -hold -from [get_clocks pclk] -to $apb_scan_inputs]
+  }
 }

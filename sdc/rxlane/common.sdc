@@ -170,7 +170,7 @@ if {$memory_test} {
   # BIST write commands are static outside memory test, because the collar's clock gate is closed. In memory test the port takes them on the falling edge of core_clk, so half a core period less its setup uncertainty bounds them here too.
   set_max_delay -ignore_clock_latency 442 -from [get_clocks core_clk] -to $write_port
   # The layout takes this bound off while it repairs the memory test mode on its own.
-  set ::mode_bounds [list [list -from [get_clocks core_clk] -to $write_port]]
+  set ::mode_bounds [list [list -setup -from [get_clocks core_clk] -to $write_port]]
   # Static BIST write commands have no hold relation with the rx_clk write port.
   set_false_path -hold -from [get_clocks core_clk] -to $write_port
 }
