@@ -217,9 +217,11 @@ module rxfab
   assign apb_cfg_words = {apb_lane_marker, apb_lane_target, apb_lane_proto, apb_lane_enable, apb_port_timeout, apb_port_cadence, apb_port_flip, apb_port_mode};
 
   rxfab_cfg_cdc #(
-    .CFG_WIDTH    (CFG_WIDTH),
-    .CFG_RESET    (CFG_RESET),
-    .STATUS_WIDTH (STATUS_WIDTH)
+    .CFG_WIDTH         (CFG_WIDTH),
+    .CFG_RESET         (CFG_RESET),
+    .STATUS_WIDTH      (STATUS_WIDTH),
+    .STATUS_LANE_LSB   (97),            // st_lock, st_idle and st_up in core_status_words
+    .STATUS_LANE_WIDTH (24)
   ) u_cfg_cdc (
     .pclk             (pclk),
     .apb_reset_n      (apb_reset_n),

@@ -2,7 +2,9 @@
 module rxfab_cfg_cdc #(
   parameter int                   CFG_WIDTH    = 358,
   parameter logic [CFG_WIDTH-1:0] CFG_RESET    = '0,
-  parameter int                   STATUS_WIDTH = 313
+  parameter int                   STATUS_WIDTH = 313,
+  parameter int                   STATUS_LANE_LSB   = 97,   // lane status bits, taken on the rising edge
+  parameter int                   STATUS_LANE_WIDTH = 24
 ) (
   // PCLK SIDE
   input  logic                    pclk,
@@ -197,6 +199,7 @@ module rxfab_cfg_cdc #(
   logic                    status_acknowledge_q;
   logic                    core_clk_n;
   logic                    status_held_clk;
+  logic                    status_lane_clk;
 
   assign status_source_reset_n = core_reset_n && apb_reset_core_n;
   assign status_start          = status_source_reset_n && !status_request_q && !status_acknowledge_sync;
@@ -213,7 +216,9 @@ module rxfab_cfg_cdc #(
 
   // As the configuration word, the status word is taken on the falling edge inside the cycle
   // of status_start, half a core cycle before the request rises and with half a cycle of hold
-  // against its sources.
+  // against its sources. The lanes' own status bits come out of the lanes too late for half a
+  // cycle, so they are taken on the rising edge at the end of that cycle. All sources change
+  // on rising edges only, so both edges take the same word.
   assign core_clk_n = ~core_clk;
 
   clk_gate u_status_held_gate (
@@ -223,8 +228,23 @@ module rxfab_cfg_cdc #(
     .gclk    (status_held_clk)
   );
 
-  always_ff @(posedge status_held_clk) begin
-    status_held_q <= status_core;
+  clk_gate u_status_lane_gate (
+    .clk     (core_clk),
+    .en      (status_start),
+    .test_en (scan_en),
+    .gclk    (status_lane_clk)
+  );
+
+  for (genvar b = 0; b < STATUS_WIDTH; b++) begin : g_status_held
+    if (b >= STATUS_LANE_LSB && b < STATUS_LANE_LSB + STATUS_LANE_WIDTH) begin : g_lane_bit
+      always_ff @(posedge status_lane_clk) begin
+        status_held_q[b] <= status_core[b];
+      end
+    end else begin : g_core_bit
+      always_ff @(posedge status_held_clk) begin
+        status_held_q[b] <= status_core[b];
+      end
+    end
   end
 
   cdc_sync #(
