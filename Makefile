@@ -13,9 +13,10 @@ include checks.mk
 place: place-rxlane place-rxfab pictures
 
 # CONTINUOUS INTEGRATION
-# The lane is the main partition: CI takes it through placement, proves the placed netlist
-# against the RTL and holds it to the floorplan. The top is judged from its synthesized
-# netlist, with the lane as a black box.
+# CI runs the bench, coverage and mutants of both levels. The lane is the main partition:
+# CI takes it through placement, proves the placed netlist against the RTL and holds it to
+# the floorplan. The top is judged from its synthesized netlist, with the lane as a black
+# box.
 CI_DIR := build/ci
 SIGNOFF_CORES ?= 8
 
@@ -24,11 +25,19 @@ check-floorplan-rxlane: $(LANE_DIR)/3_place.odb
 	cd $(CURDIR) && env FLOW_DIR=flow PLATFORM_DIR=$(PLATFORM_DIR) LEVEL=rxlane \
 	  DEF_FILE=$(LANE_DIR)/3_place.def $(OPENROAD) scripts/check_floorplan
 
+# The two levels' bench, coverage and mutant runs go side by side, to keep CI near 20 minutes.
+CI_BENCH_CHECKS = lock,design,bench,coverage,mutants
+CI_BENCH_CORES ?= 7
+.PHONY: ci-bench-rxfab ci-bench-rxlane
+ci-bench-rxfab:
+	signoff run signoff/rxfab.toml --only $(CI_BENCH_CHECKS) -j $(CI_BENCH_CORES) --out $(CI_DIR)/rxfab
+ci-bench-rxlane:
+	signoff run signoff/rxlane.toml --only $(CI_BENCH_CHECKS) -j $(CI_BENCH_CORES) --out $(CI_DIR)/rxlane
+
 ci:
 	scripts/run_checks $(CI_DIR) \
 	  "lock=signoff lock" \
-	  "rxfab-bench=signoff run signoff/rxfab.toml --only lock,design,bench,mutants -j $(SIGNOFF_CORES) --out $(CI_DIR)/rxfab" \
-	  "rxlane-bench=signoff run signoff/rxlane.toml --only lock,design,bench -j $(SIGNOFF_CORES) --out $(CI_DIR)/rxlane" \
+	  "bench=$(MAKE) -j 2 --output-sync ci-bench-rxfab ci-bench-rxlane" \
 	  "rxlane-place=$(MAKE) place-rxlane" \
 	  "rxlane-equivalence=$(MAKE) equiv-rxlane-place" \
 	  "rxlane-early=signoff run signoff/rxlane.toml --early $(LANE_DIR)/3_place.def -j $(SIGNOFF_CORES) --out $(CI_DIR)/rxlane-early" \
@@ -37,14 +46,16 @@ ci:
 	  "floorplan-check-bad-input=$(MAKE) test-check-floorplan"
 
 # SIGN-OFF
-# Every level from the committed files to GDS, then the sign-off of the lane, of the top, and
-# the project's own checks. It runs outside CI.
+# Every level from the committed files to GDS through the ECO stage, the hand-off views and
+# their check, the release sign-off of the lane and of the top, and the project's own
+# checks. It runs outside CI.
 .PHONY: signoff
 signoff:
 	scripts/run_checks build/signoff-all \
 	  "rxlane-layout=$(MAKE) gds-rxlane views-rxlane" \
 	  "rxfab-layout=$(MAKE) gds-rxfab views" \
-	  "rxlane-signoff=signoff run signoff/rxlane.toml -j $(SIGNOFF_CORES)" \
-	  "rxfab-signoff=signoff run signoff/rxfab.toml -j $(SIGNOFF_CORES)" \
+	  "views-check=$(MAKE) check-views" \
+	  "rxlane-signoff=signoff run signoff/rxlane.toml --release --record -j $(SIGNOFF_CORES)" \
+	  "rxfab-signoff=signoff run signoff/rxfab.toml --release --record -j $(SIGNOFF_CORES)" \
 	  "power-runs=$(MAKE) -j 2 power-runs" \
 	  "project-checks=$(MAKE) project-checks"
