@@ -256,6 +256,10 @@ outside the sign-off), before the sign-off runs confirmed the single-lane mutant
 Not run or not checked
 ----------------------
 
+- Commit 5c6b447 (lane status bits of the held status word on the rising edge) changed the
+  top's RTL at the end of this round. Only the bench checks ran on it: the lane's, which
+  started a minute after it, and the top's again (``top_5c6b447``, 24 of 24 items, 36.2 s).
+  Coverage, mutants and gate-level simulation were not run again on it.
 - The top's gate-level simulation was not run for lack of time. The lane's, which puts
   the lane netlist in all eight places, passed.
 - In the four-state simulator only ``partial`` and ``bist`` were run, on a copy of the RTL of
