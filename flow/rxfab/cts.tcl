@@ -30,7 +30,10 @@ estimate_parasitics -placement
 # The tree builder balances a lane pin coarsely: the lanes' registers came 10 to 40 ps
 # ahead of the top's. Each round tries every balance buffer in front of the lane's core_clk
 # pin and keeps the one that brings the lane's registers (the pin's arrival plus the view's
-# register latency) nearest the mean of the top's own registers, while one does.
+# register latency) nearest the mean of the top's own registers. One buffer moves a lane by
+# about 33 ps, so a lane may end up to LANE_BALANCE_LATE_LIMIT late: far fewer paths run
+# from the top into a lane than out of it, so a late lane costs fewer hold cells than an
+# early one.
 proc lane_clock_error {pin} {
   expr {[clock_pin_latency $pin core_clk] + $::lane_inside - $::top_mean}
 }
@@ -70,7 +73,7 @@ dict for {index inst} $lane_insts {
         set best [list $cell $trial]
       }
     }
-    if {abs([lindex $best 1]) >= abs($error)} {
+    if {[lindex $best 1] > $LANE_BALANCE_LATE_LIMIT} {
       estimate_parasitics -placement
       break
     }

@@ -61,6 +61,7 @@ set HOLD_MARGIN 0               ;# ps; the ECO stage repairs on extracted wires
 set APB_INPUT_PORTS {apb_psel apb_penable apb_pwrite apb_paddr* apb_pwdata* apb_pstrb* apb_pprot*}
 set APB_DELAY_CELL HB4xp67_ASAP7_75t_R
 set LANE_BALANCE_TOLERANCE 5.0  ;# ps, lane registers' mean latency against the top's
+set LANE_BALANCE_LATE_LIMIT 20.0 ;# ps
 set LANE_BALANCE_BUFFERS {BUFx2_ASAP7_75t_R BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12_ASAP7_75t_R}
 set REPAIR_MODES {shift}        ;# scan links, at the shift clocks' hold uncertainty
 # pclk's hold uncertainty of 150 ps pads every pclk path, so hold repair may use the
