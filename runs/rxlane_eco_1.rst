@@ -99,3 +99,12 @@ Open points
   flat timing of both levels were not run on this layout.
 - The routed lane of 22:26 predates a change to the route stage that acts only at the
   top, so it was used as it was and was not routed again.
+
+Later change
+------------
+
+``make flat-timing`` on the layouts of 05:13 and 06:30 read hold inside the lanes within
+0.3 ps of the lane alone (flat minus alone -0.27 to +0.28 ps over 18,712 ends at FF), not
+the 4 to 6 ps assumed above. The lane's ECO margin is now 3 ps, for sign-off's own
+extraction, and the lane's tree and route stages repair SS and FF together
+(runs/rxfab_hold_1.rst).
