@@ -408,6 +408,14 @@ a copy in held words, loaded under a four-phase request and acknowledge. A trans
 after every configuration write and after the release of either side's reset, so the core
 side always reloads the full configuration. The words are copied at the start of a transfer
 and held until its end. A write during a transfer starts another one after it.
+
+Each configuration register, or byte of one under ``PSTRB``, has its own clock gate opened by
+its write or by reset, so that no register keeps its value through a mux from its own output.
+The held configuration word is taken on the falling edge of ``pclk`` inside the cycle that
+starts a transfer, and the held status word on the falling edge of ``core_clk``, except its
+24 lane status bits, which come out of the lanes too late for half a cycle and are taken on
+the rising edge. The sources change on rising edges only, so both edges take the same word,
+and each copy has half a cycle of hold against ``pclk``'s 150 ps of hold uncertainty.
 ``CTRL.CFG_BUSY`` reads 1 from a write until the core side has acknowledged the transfer
 that carries it.
 
@@ -558,7 +566,9 @@ lanes' pins) and the lane 0.6% (its pins to its cells). For IR, each macro count
 full access, scaled by its enable duty in the workload.
 
 - At the top, a lane draws its standard cells' power from its own workload run plus its three
-  macros at 0.6 mW each. We take the duty as 1, which bounds the drop from above.
+  macros at 0.6 mW each. Sign-off's drop check takes the duty as 1, which bounds the drop
+  from above. The project's IR map also runs at the duty measured in the workload (0.223,
+  runs/ir_map_2.rst) and gives both figures.
 - Each bump has a 16 um pad on M9, which lands on the M9 strap of its own net. The drop
   analysis feeds the strap at points along the pad.
 - The kit's stand-in view of the register file draws its clock pins' energy on every edge,
