@@ -81,3 +81,9 @@ Not run
 - The DRT-1231 retry and the delay cells for RSZ-0064. Neither was needed in these runs.
 - The committed 5 ps hold margin with something to mend at the top. The only repair at the
   top was the 20 ps probe above.
+
+Later change
+------------
+
+The top's ECO margin is now 3 ps, and the tree and route stages repair with none
+(runs/rxfab_hold_1.rst). The layouts of 06:30 and after left the stage nothing to mend.
