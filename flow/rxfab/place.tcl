@@ -196,6 +196,10 @@ read_sdc $::env(SDC_FILE)
 
 # PINS AND PLACEMENT
 source $::env(FLOW_DIR)/rxfab/pins.tcl
+# The placer's timing-driven repair buffered the bonding loop (a delay cell on a lane's
+# bond_hold), so the loop's nets are kept from it, as from every later repair.
+set loop_nets [bond_loop_nets $lane_insts]
+set_dont_touch $loop_nets
 global_placement -timing_driven -routability_driven -density $PLACE_DENSITY
 
 # PORT BUFFERS
@@ -224,6 +228,7 @@ puts "place: $port_buffers input buffers"
 estimate_parasitics -placement
 buffer_ports -outputs -buffer_cell $PORT_BUFFER_CELL
 repair_design
+unset_dont_touch $loop_nets
 detailed_placement
 optimize_mirroring
 check_placement -verbose
