@@ -55,7 +55,15 @@ signoff:
 	  "rxlane-layout=$(MAKE) gds-rxlane views-rxlane" \
 	  "rxfab-layout=$(MAKE) gds-rxfab views" \
 	  "views-check=$(MAKE) check-views" \
-	  "rxlane-signoff=signoff run signoff/rxlane.toml --release --record -j $(SIGNOFF_CORES)" \
-	  "rxfab-signoff=signoff run signoff/rxfab.toml --release --record -j $(SIGNOFF_CORES)" \
+	  "rxlane-signoff=signoff run signoff/rxlane.toml --release -j $(SIGNOFF_CORES)" \
+	  "rxfab-signoff=signoff run signoff/rxfab.toml --release -j $(SIGNOFF_CORES)" \
 	  "power-runs=$(MAKE) -j 2 power-runs" \
 	  "project-checks=$(MAKE) project-checks"
+
+# RECORD
+# The release's record check compares the main figures with runs/signoff.csv, which only a
+# whole run of its own may write. After a change that moves them, run this and commit the file.
+.PHONY: signoff-record
+signoff-record:
+	signoff run signoff/rxlane.toml --record -j $(SIGNOFF_CORES)
+	signoff run signoff/rxfab.toml --record -j $(SIGNOFF_CORES)
