@@ -113,3 +113,22 @@ Not covered
   new ones.
 - The new summed-drop limit was seen to fail on a lane map claiming 16 mV inside the lane
   (``make test-ir-map``, 28.3 mV or 4.05% on VDD). It has not failed on a real layout.
+
+Release layouts
+---------------
+
+``make ir-map`` and ``make ir-map-pictures`` were run again on the layouts of commit
+9bdd668 (built from empty in a fresh clone, with the instance power of sign-off's record
+runs of runs/signoff_3.rst and the duty of the routed power run on those layouts, 0.2229).
+The four pictures in runs/ are now those of this run.
+
+=====  ========================  ========================  ================  =================
+Rail   Lane, worst               Top, worst                Both levels at    At duty 1.0 and
+                                                           1.25 times        1.25 times
+=====  ========================  ========================  ================  =================
+VDD    1.468 mV, 0.210%          7.440 mV, 1.063%          7.612 mV, 1.087%  10.062 mV, 1.437%
+VSS    1.487 mV, 0.212%          7.669 mV, 1.096%          8.680 mV, 1.240%  11.805 mV, 1.686%
+=====  ========================  ========================  ================  =================
+
+The lane counts 2.634 mW (4.033 mW at duty 1.0) and the top 26.52 mW (37.71 mW). The
+worst lanes are u_lane_7 (VDD) and u_lane_2 (VSS), as before.
