@@ -132,4 +132,4 @@ partial, bound        30.05%          30.33%
 
 The bound now lies above 30%, so ``make power-ratios`` judges only the idle run and prints
 the bound, and the partial run is judged by the measured figure of ``make power-routed``
-(commit after 7e59aee).
+(commit 61fab09).
