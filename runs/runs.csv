@@ -3,12 +3,16 @@ rxlane_place_1,rxlane,floorplan (stopped),,,,,,3280.5
 rxlane_place_2,rxlane,place,-169.9,-315.0,-10.0,0,,3280.5
 rxlane_place_3,rxlane,place,-168.7,-313.0,-10.0,0,,3280.5
 rxfab_place_1,rxfab,place,-192.4,-2158.8,-122.9,0,,42007.9
-rxlane_route_1,rxlane,route (fill, gds),15.0,0.0,16.2,0,0,3280.5
-rxlane_route_2,rxlane,route (fill, gds),-1.2,-1.2,23.7,0,0,3280.5
-rxfab_route_1,rxfab,route (fill, gds),55.6,0.0,-276.4,0,0,42007.9
-rxfab_route_2,rxfab,route (fill, gds),110.2,0.0,-270.3,0,0,42007.9
-rxfab_route_3,rxfab,route (fill, gds),46.3,0.0,-270.2,0,0,41007.7
-rxlane_route_3,rxlane,route (fill, gds),-1.6,-1.6,12.9,0,0,3280.5
-rxfab_route_4,rxfab,route (fill, gds),79.8,0.0,10.4,0,0,41007.7
-rxlane_eco_1,rxlane,eco (final, gds),-1.4,-1.4,12.4,,0,3280.5
-rxfab_eco_1,rxfab,eco (final, gds),20.4,0.0,14.8,,0,41007.7
+rxlane_route_1,rxlane,route (fill; gds),15.0,0.0,16.2,0,0,3280.5
+rxlane_route_2,rxlane,route (fill; gds),-1.2,-1.2,23.7,0,0,3280.5
+rxfab_route_1,rxfab,route (fill; gds),55.6,0.0,-276.4,0,0,42007.9
+rxfab_route_2,rxfab,route (fill; gds),110.2,0.0,-270.3,0,0,42007.9
+rxfab_route_3,rxfab,route (fill; gds),46.3,0.0,-270.2,0,0,41007.7
+rxlane_route_3,rxlane,route (fill; gds),-1.6,-1.6,12.9,0,0,3280.5
+rxfab_route_4,rxfab,route (fill; gds),79.8,0.0,10.4,0,0,41007.7
+rxlane_eco_1,rxlane,eco (final; gds),-1.4,-1.4,12.4,,0,3280.5
+rxfab_eco_1,rxfab,eco (final; gds),20.4,0.0,14.8,,0,41007.7
+rxlane_route_4,rxlane,route and ECO (final; gds),10.1,0.0,8.2,0,0,3280.5
+rxfab_route_5,rxfab,route and ECO (final; gds),72.1,0.0,9.1,0,0,40607.6
+rxlane_signoff_3,rxlane,sign-off (whole; record),27.7,0.0,7.9,,0,3280.5
+rxfab_signoff_2,rxfab,sign-off (whole; record),76.1,0.0,10.0,,0,40607.6
