@@ -61,30 +61,46 @@ Hold margin
 Results
 -------
 
-Hold cells by the clocks that they reach, from the final stage's report:
+Hold cells by the clocks that they reach, from the final stage's report. The last column is
+the layout of commit 9bdd668, which the release build repeats to the cell:
 
-=========================  ===================  ==================
-Reached                    route 4 (00:50)      layout of 06:30
-=========================  ===================  ==================
-pclk only                  5,349                1,061
-core_clk only              2,828                532
-pclk and core_clk          1,023                0
-ports (with pclk)          497                  337
-lane pins                  94                   1
-recovered clocks           4                    5
-none                       1                    35
-total                      9,796                1,971
-=========================  ===================  ==================
+=========================  ===================  ==================  ==================
+Reached                    route 4 (00:50)      layout of 06:30     commit 9bdd668
+=========================  ===================  ==================  ==================
+pclk only                  5,349                1,061               916
+core_clk only              2,828                532                 484
+pclk and core_clk          1,023                0                   0
+ports (with pclk)          497                  337                 237
+lane pins                  94                   1                   4
+recovered clocks           4                    5                   4
+none                       1                    35                  38
+total                      9,796                1,971               1,683
+=========================  ===================  ==================  ==================
 
-Of the 1,061 pclk cells, 189 are the APB input chains, 191 sit on the shared write data
-nets ahead of the lane marker registers, 126 pad the read data register (paths from the
-configuration registers through the read mux) and 67 the interrupt's last-status copy.
-At core_clk, 191 pad the reset select of the configuration copy and 94 the drift windows.
-These paths are true same-edge paths, and they stay.
+On commit 9bdd668, the pclk cells are mostly the APB input chains (183 cells, most of them
+on the 32 write data inputs ahead of their one register each), 140 on the shared write
+data nets ahead of the lane marker registers, 124 at the read data register (paths from
+the configuration registers through the read mux) and 81 at the interrupt's last-status
+copy. At core_clk, 90 pad the reset select of the configuration copy and 82 the drift
+windows. These are true same-edge paths, and they stay.
 
-The bonding loop carries no hold buffer (``make flat-timing``). The ECO stage found
-nothing to mend on the layout of 06:30: setup +62.1 ps at SS and hold +9.7 ps at FF in
-every mode.
+Flat timing (``make flat-timing``) on that layout, against route 4:
+
+=========================================  ===================  ==================
+Figure                                     route 4              commit 9bdd668
+=========================================  ===================  ==================
+core_clk mean at SS, top's registers       411.4 ps             336.6 ps
+core_clk mean at SS, lanes' registers      369.7 ps             336.1 to 361.0 ps
+Hold buffers on the bonding loop           0                    0
+Loop, worst setup at SS / hold at FF       +310.4 / +83.7 ps    +280.6 / +70.1 ps
+Hold at FF: lane / top / across the edge   +0.7 / +7.8 /        +8.2 / +9.1 /
+                                           +14.8 ps             +23.8 ps
+=========================================  ===================  ==================
+
+Between 06:30 and commit 9bdd668 the placer's timing-driven repair was found to have put a
+delay cell on a lane's ``bond_hold`` (flat timing named it), and the loop's nets are now
+kept from that repair too. The ECO stage found nothing to mend on commit 9bdd668: setup
++72.1 ps at SS and hold +9.1 ps at FF in every mode.
 
 Not done
 --------
