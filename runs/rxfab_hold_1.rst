@@ -93,7 +93,7 @@ core_clk mean at SS, top's registers       411.4 ps             336.6 ps
 core_clk mean at SS, lanes' registers      369.7 ps             336.1 to 361.0 ps
 Hold buffers on the bonding loop           0                    0
 Loop, worst setup at SS / hold at FF       +310.4 / +83.7 ps    +280.6 / +70.1 ps
-Hold at FF: lane / top / across the edge   +0.7 / +7.8 /        +8.2 / +9.1 /
+Hold at FF: lane / top / across the edge   +0.7 / +10.4 /       +8.2 / +9.1 /
                                            +14.8 ps             +23.8 ps
 =========================================  ===================  ==================
 
