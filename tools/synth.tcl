@@ -67,8 +67,14 @@ set_design_rules -same_polarity
 
 # HIERARCHY
 # The reset synchroniser is built on its own, so that its scan bypass does not merge with the reset logic behind it.
-# The netlist is written flat all the same.
-set_keep_hierarchy rst_sync
+# The netlist is written flat all the same. SYNTH_KEEP names other modules, or none for a design without them.
+set keep_modules {rst_sync}
+if {[info exists env(SYNTH_KEEP)]} {
+  set keep_modules $env(SYNTH_KEEP)
+}
+foreach module $keep_modules {
+  set_keep_hierarchy $module
+}
 
 # DESIGN
 set rtl_options [list -top $top]
