@@ -1,5 +1,9 @@
 .DEFAULT_GOAL := place
 
+# Patched copy of the sources for release 1.1 (see ECO SOURCE)
+ECO_SOURCE = build/eco/source
+ECO_PATCHES = $(sort $(wildcard eco/*.patch))
+
 include tools/synth.mk
 include tools/layout.mk
 include tools/views.mk
@@ -7,6 +11,7 @@ include tools/equiv.mk
 include tools/checks.mk
 include tools/scan.mk
 include tools/flat.mk
+include tools/eco.mk
 include checks.mk
 
 .PHONY: place
@@ -59,6 +64,19 @@ signoff:
 	  "rxfab-signoff=signoff run signoff/rxfab.toml --release -j $(SIGNOFF_CORES)" \
 	  "power-runs=$(MAKE) -j 2 power-runs" \
 	  "project-checks=$(MAKE) project-checks"
+
+# ECO SOURCE
+# Release 1.1 is an ECO of release 1.0's top. Its RTL and bench changes are patches in eco/,
+# applied here to a copy of the sources, so that the frozen sources still rebuild release 1.0.
+.PHONY: eco-source
+eco-source: $(ECO_SOURCE)/design.json
+$(ECO_SOURCE)/design.json: $(ECO_PATCHES) design.json $(wildcard rtl/*.sv tb/* model/*)
+	rm -rf $(ECO_SOURCE)
+	mkdir -p $(ECO_SOURCE)
+	cp -r rtl tb model $(ECO_SOURCE)/
+	for p in $(ECO_PATCHES); do patch -d $(ECO_SOURCE) -p1 -s --no-backup-if-mismatch < $$p || exit 1; done
+	sed -e 's|"rtl/|"$(ECO_SOURCE)/rtl/|; s|"model/|"$(ECO_SOURCE)/model/|; s|"tb/|"$(ECO_SOURCE)/tb/|; s|"tb"|"$(ECO_SOURCE)/tb"|' \
+	  design.json > $@
 
 # RECORD
 # The release's record check compares the main figures with runs/signoff.csv, which only a
