@@ -2,18 +2,20 @@
 # Release 1.1 is made on release 1.0's routed top. Synthesis builds the patched RTL whole,
 # for the equivalence check, and the logic that 1.1 adds on its own. The router then puts
 # that logic into 1.0's routed database (eco_1_1.tcl), repairs it in every mode with 1.0's
-# ECO stage, and fills and writes it with 1.0's final stage.
+# ECO stage, holds the new paths to 1.0's hold figure (eco_1_1_hold.tcl), and fills and
+# writes it with 1.0's final stage.
 ECO_DIR = build/eco
 ECO_SYNTH_DIR = $(ECO_DIR)/synth
 ECO_TOP_DIR = $(ECO_DIR)/rxfab
 ECO_LOGIC = eco/rxfab_1_1_logic.sv
 ECO_LOGIC_SDC = eco/rxfab_1_1_logic.sdc
 
-.PHONY: eco-synth eco-logic eco-insert eco-repair eco-final eco-gds
+.PHONY: eco-synth eco-logic eco-insert eco-repair eco-hold eco-final eco-gds
 eco-synth: $(ECO_SYNTH_DIR)/rxfab/synth.v
 eco-logic: $(ECO_SYNTH_DIR)/logic/synth.v
 eco-insert: $(ECO_TOP_DIR)/5_insert.odb
 eco-repair: $(ECO_TOP_DIR)/5_eco.odb
+eco-hold: $(ECO_TOP_DIR)/5_hold.odb
 eco-final: $(ECO_TOP_DIR)/final.odb
 eco-gds: $(ECO_TOP_DIR)/final.gds
 
@@ -44,11 +46,17 @@ $(ECO_TOP_DIR)/5_eco.sha: $(ECO_TOP_DIR)/5_insert.sha $(TOP_SDC_FILES) $(TOP_SET
 $(ECO_TOP_DIR)/5_eco.odb: $(ECO_TOP_DIR)/5_eco.sha $(ECO_TOP_DIR)/5_insert.odb
 	$(call run_stage,$(ECO_TOP_DIR),flow/rxfab/eco.tcl,$(ECO_TOP_DIR)/5_insert.odb,,$(TOP_SDC),,$(LANE_DIR)/rxlane_slow.lib)
 
-$(ECO_TOP_DIR)/6_final.sha: $(ECO_TOP_DIR)/5_eco.sha $(TOP_SETTINGS) flow/common/read_stage.tcl \
+$(ECO_TOP_DIR)/5_hold.sha: $(ECO_TOP_DIR)/5_eco.sha $(TOP_SDC_FILES) $(TOP_SETTINGS) flow/common/read_stage.tcl \
+  flow/common/place_reports.tcl flow/common/eco_reports.tcl flow/rxfab/eco_1_1_hold.tcl FORCE
+	$(content_stamp)
+$(ECO_TOP_DIR)/5_hold.odb: $(ECO_TOP_DIR)/5_hold.sha $(ECO_TOP_DIR)/5_eco.odb
+	$(call run_stage,$(ECO_TOP_DIR),flow/rxfab/eco_1_1_hold.tcl,$(ECO_TOP_DIR)/5_eco.odb,,$(TOP_SDC),,$(LANE_DIR)/rxlane_slow.lib)
+
+$(ECO_TOP_DIR)/6_final.sha: $(ECO_TOP_DIR)/5_hold.sha $(TOP_SETTINGS) flow/common/read_stage.tcl \
   flow/common/clock_tree.tcl flow/common/final_stage.tcl flow/rxfab/final.tcl FORCE
 	$(content_stamp)
-$(ECO_TOP_DIR)/final.odb: $(ECO_TOP_DIR)/6_final.sha $(ECO_TOP_DIR)/5_eco.odb
-	$(call run_stage,$(ECO_TOP_DIR),flow/rxfab/final.tcl,$(ECO_TOP_DIR)/5_eco.odb,,$(TOP_SDC),,$(LANE_DIR)/rxlane_slow.lib)
+$(ECO_TOP_DIR)/final.odb: $(ECO_TOP_DIR)/6_final.sha $(ECO_TOP_DIR)/5_hold.odb
+	$(call run_stage,$(ECO_TOP_DIR),flow/rxfab/final.tcl,$(ECO_TOP_DIR)/5_hold.odb,,$(TOP_SDC),,$(LANE_DIR)/rxlane_slow.lib)
 $(ECO_TOP_DIR)/final.def $(ECO_TOP_DIR)/final.v $(ECO_TOP_DIR)/final.spef: $(ECO_TOP_DIR)/final.odb ; @:
 
 # GDS
