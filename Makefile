@@ -52,18 +52,23 @@ ci:
 
 # SIGN-OFF
 # Every level from the committed files to GDS through the ECO stage, the hand-off views and
-# their check, the release sign-off of the lane and of the top, and the project's own
-# checks. It runs outside CI.
+# their check, then release 1.1's ECO on the routed top. The release sign-off of the lane, of
+# release 1.0's top and of release 1.1's, and the project's own checks on both tops. It runs
+# outside CI.
 .PHONY: signoff
 signoff:
 	scripts/run_checks build/signoff-all \
 	  "rxlane-layout=$(MAKE) gds-rxlane views-rxlane" \
 	  "rxfab-layout=$(MAKE) gds-rxfab views" \
 	  "views-check=$(MAKE) check-views" \
+	  "rxfab-eco-layout=$(MAKE) eco-synth eco-gds" \
 	  "rxlane-signoff=signoff run signoff/rxlane.toml --release -j $(SIGNOFF_CORES)" \
 	  "rxfab-signoff=signoff run signoff/rxfab.toml --release -j $(SIGNOFF_CORES)" \
+	  "rxfab-eco-signoff=signoff run signoff/rxfab_eco.toml --release -j $(SIGNOFF_CORES)" \
 	  "power-runs=$(MAKE) -j 2 power-runs" \
-	  "project-checks=$(MAKE) project-checks"
+	  "project-checks=$(MAKE) project-checks" \
+	  "eco-power-runs=$(MAKE) power-runs-eco" \
+	  "eco-project-checks=$(MAKE) project-checks-eco"
 
 # ECO SOURCE
 # Release 1.1 is an ECO of release 1.0's top. Its RTL and bench changes are patches in eco/,
@@ -78,6 +83,15 @@ $(ECO_SOURCE)/design.json: $(ECO_PATCHES) design.json $(wildcard rtl/*.sv tb/* m
 	sed -e 's|"rtl/|"$(ECO_SOURCE)/rtl/|; s|"model/|"$(ECO_SOURCE)/model/|; s|"tb/|"$(ECO_SOURCE)/tb/|; s|"tb"|"$(ECO_SOURCE)/tb"|' \
 	  design.json > $@
 
+# Picture of release 1.1's top, with the cells that the ECO added marked: the added logic
+# in red, the repair's buffers and delay cells in yellow.
+ECO_REGISTERS = u_cfg_cdc.status_event_q$$_SDFF_PP0_ u_cfg_cdc.status_held_q\[313\]$$_DFF_P_ \
+  u_cfg_cdc.status_words\[313\]$$_DFF_P_ u_regs.irq_status_q\[3\]$$_SDFF_PP0_ u_regs.irq_enable_q\[3\]$$_SDFF_PP0_
+runs/rxfab_eco_routed.png: build/rxfab/final.def build/eco/rxfab/final.def scripts/eco_picture
+	scripts/eco_picture --start build/rxfab/final.def --eco build/eco/rxfab/final.def \
+	  $(foreach lef,$(filter-out %tech_1x_201209.lef,$(GDS_LEF_rxfab)),--lef $(lef)) \
+	  --logic eco_1_1_ --registers $(foreach name,$(ECO_REGISTERS),'$(name)') --out $@
+
 # RECORD
 # The release's record check compares the main figures with runs/signoff.csv, which only a
 # whole run of its own may write. After a change that moves them, run this and commit the file.
@@ -85,3 +99,4 @@ $(ECO_SOURCE)/design.json: $(ECO_PATCHES) design.json $(wildcard rtl/*.sv tb/* m
 signoff-record:
 	signoff run signoff/rxlane.toml --record -j $(SIGNOFF_CORES)
 	signoff run signoff/rxfab.toml --record -j $(SIGNOFF_CORES)
+	signoff run signoff/rxfab_eco.toml --record -j $(SIGNOFF_CORES)

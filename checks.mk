@@ -218,3 +218,29 @@ test-power-routed: $(POWER_ACTIVITY_DIR)/workload.pins.saif
 	  POWER_LANE_NETLIST=$(POWER_LANE_NETLIST) POWER_LANE_SPEF=$(POWER_LANE_SPEF) POWER_LANE_LIB=$(POWER_LANE_LIB) \
 	  POWER_PORT_DRIVER=$(POWER_PORT_DRIVER) POWER_PORT_LOAD_FF=$(POWER_PORT_LOAD_FF) POWER_SESSION="$(POWER_SESSION)" \
 	  tests/cases/power_routed/run
+
+# RELEASE 1.1
+# The same checks on the ECO's top, with the patched sources, in folders of their own, and
+# the four-state check on the ECO's netlist as well as on the patched RTL. The lane is that of
+# release 1.0. The drop map takes the top's instance power from the ECO's own sign-off run.
+ECO_CHECK_SETTINGS = CHECKS_DIR=build/checks_eco CHECK_TOP_NETLIST=build/eco/rxfab/final.v \
+  IR_DIR=build/ir_map_eco IR_TOP_DEF=build/eco/rxfab/final.def \
+  IR_TOP_POWER=build/signoff/rxfab_eco/power/instances.tsv \
+  POWER_DIR=build/power_eco TOP_POWER_CONFIG=signoff/rxfab_eco.toml \
+  TOP_POWER_INPUTS="build/eco/rxfab/final.def signoff/rxfab_eco.toml $(ECO_SOURCE)/design.json" \
+  POWER_ROUTED_DIR=build/power_routed_eco POWER_ACTIVITY_DIR=build/power_routed_eco/activity \
+  POWER_TOP_NETLIST=build/eco/rxfab/final.v POWER_TOP_SPEF=build/eco/rxfab/final.spef \
+  POWER_SIM_SOURCE_DIR=$(ECO_SOURCE) \
+  FOUR_STATE_DIR=build/checks_eco/four_state \
+  FOUR_STATE_NETLIST_DIR=build/checks_eco/four_state_netlist FOUR_STATE_TOP_NETLIST=build/eco/rxfab/final.v \
+  SCAN_SHIFT_DIR=build/scan_shift_eco SCAN_TOP_NETLIST=build/eco/rxfab/final.v \
+  SCAN_TOP_TABLE=build/eco/rxfab/rxfab_scan.tsv \
+  FLAT_DIR=build/flat_eco FLAT_TOP_DIR=build/eco/rxfab
+
+.PHONY: power-runs-eco project-checks-eco
+power-runs-eco: $(ECO_SOURCE)/design.json
+	$(MAKE) -j 2 power-runs $(ECO_CHECK_SETTINGS)
+
+project-checks-eco: $(ECO_SOURCE)/design.json
+	$(MAKE) project-checks four-state-netlist $(ECO_CHECK_SETTINGS) \
+	  FOUR_STATE_RTL="$$(python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $<)"

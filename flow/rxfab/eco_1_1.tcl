@@ -244,6 +244,23 @@ dict for {name item} $new_flops {
 }
 global_connect
 
+# Endpoints of the new paths, for the hold stage that follows the repair
+set endpoints {}
+foreach inst $new_insts {
+  if {[is_scan_flop [[$inst getMaster] getName]]} {
+    lappend endpoints "[$inst getName]/D" "[$inst getName]/SI"
+  }
+}
+foreach {iterm net} $takeovers {
+  lappend endpoints "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+}
+dict for {name item} $new_flops {
+  lappend endpoints "[[[start_iterm [lindex $item 1] SI] getInst] getName]/SI"
+}
+set file [open $::env(RESULTS_DIR)/eco_1_1_endpoints.txt w]
+puts $file [join $endpoints \n]
+close $file
+
 # Every start cell is kept from resizing and removal in the repair that follows, so that
 # none grows out of its place.
 foreach inst [$block getInsts] {
