@@ -1,8 +1,9 @@
 Receive fabric interface
 ========================
 
-This note gives what is seen at the ports and registers of ``rxfab`` and at the pins of the
-lane partition ``rxlane``. Behaviour behind them is in the specification (doc/specification.rst).
+This note gives what is seen at the ports and registers of ``rxfab`` release 1.1 and at the
+pins of the lane partition ``rxlane``. Behaviour behind them is in the Receive fabric
+specification. Release 1.0 differs in three registers, listed at the end.
 
 Top-level ports
 ---------------
@@ -160,7 +161,7 @@ answers PSLVERR while core clock logic is in reset (see Races below).
      - ID
      - RO
      - pclk
-     - 31:0 0x4C43_5801
+     - 31:0 0x4C43_5802
    * - 0x004
      - CTRL
      - RW
@@ -171,12 +172,12 @@ answers PSLVERR while core clock logic is in reset (see Races below).
      - IRQ_STATUS
      - W1C
      - pclk
-     - 0 port 0 realigned, 1 port 1 realigned, 2 BIST done
+     - 0 port 0 realigned, 1 port 1 realigned, 2 BIST done, 3 lane lock lost (each 0)
    * - 0x00C
      - IRQ_ENABLE
      - RW
      - pclk
-     - 2:0 (0)
+     - 3:0 enable of the ``IRQ_STATUS`` bit of the same number (0)
    * - 0x010, 0x014
      - PORT0_CFG, PORT1_CFG
      - RW
@@ -222,11 +223,26 @@ answers PSLVERR while core clock logic is in reset (see Races below).
 
 Status fields show the core side's values as of the last status transfer, a few ``pclk``
 cycles old. Configuration takes effect in the core side when the transfer completes
-(``CFG_BUSY`` back to 0). An interrupt bit is set when a status transfer shows a changed
-``REALIGNS`` count of the port (a ``CLEAR`` that zeroes a count sets it too), or ``DONE``
-rising, but not on the first transfer after either reset. The core side acts on no command
-in the first transfer after either reset, so a reset never issues a stray ``CLEAR`` or
-``BIST_START``.
+(``CFG_BUSY`` back to 0). The core side acts on no command in the first transfer after
+either reset, so a reset never issues a stray ``CLEAR`` or ``BIST_START``.
+
+Interrupts
+~~~~~~~~~~
+
+The ``IRQ_STATUS`` bits are set by status transfers:
+
+- bit 0 or 1 when the transfer shows a changed ``REALIGNS`` count of port 0 or 1 (a
+  ``CLEAR`` that zeroes a count sets it too);
+- bit 2 when the transfer shows ``DONE`` rising;
+- bit 3 when any lane lost lock after the previous transfer took its status.
+
+Bit 3 follows lock-loss events, not the ``LOCK_LOSSES`` counts. The transfer that sets it is
+the one whose status first shows the loss in the lane's count, and it is set in the same way
+when that count is held at 255 or has been zeroed by ``CLEAR``. A ``CLEAR`` alone never sets
+it.
+
+The first transfer after either reset sets no bit, so a lock loss that it carries is not
+reported. A bit stays set until a write of 1 to it clears it.
 
 Lane partition pins
 -------------------
@@ -324,3 +340,34 @@ Where two requests can meet on one address or resource, the outcome is as follow
      - each side resets; the FIFO flush completes after both releases
    * - ``BIST_START`` while a BIST run is under way
      - ignored
+   * - write of 1 to an ``IRQ_STATUS`` bit in the cycle in which a status transfer sets that
+       bit
+     - the bit stays set
+   * - lock loss of a lane in the core cycle in which a status transfer takes its status
+     - the next transfer carries the loss and sets ``IRQ_STATUS`` bit 3
+   * - APB read of a register in the access right after a write to it
+     - the read returns the written bytes of the writable fields (``IRQ_ENABLE`` bits 3:0
+       among them)
+
+Release 1.0
+-----------
+
+Release 1.0 has the same ports, lanes and registers except for these fields:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Register
+     - Release 1.0
+     - Release 1.1
+   * - ID
+     - 0x4C43_5801
+     - 0x4C43_5802
+   * - IRQ_STATUS
+     - bits 2:0 only (bit 3 reads 0 and ignores writes)
+     - bits 3:0
+   * - IRQ_ENABLE
+     - bits 2:0 only (bit 3 reads 0 and ignores writes)
+     - bits 3:0
+
+Software tells the releases apart by ``ID``.

@@ -17,8 +17,9 @@ The design has two levels:
   one bonding controller, drift window, lane mux and output register set per port, the APB4
   register file and the memory BIST sequencer.
 
-Ports and registers are listed in the interface description (doc/interface.rst). Clocks,
-pins and mode entry are in the integration notes.
+Ports and registers are listed in the Receive fabric interface. Clocks, pins and mode entry
+are in the integration notes. This specification describes release 1.1, which adds a lane
+lock-loss interrupt to release 1.0 (see Releases).
 
 Clocks and modes
 ----------------
@@ -420,8 +421,9 @@ and each copy has half a cycle of hold against ``pclk``'s 150 ps of hold uncerta
 that carries it.
 
 Status runs the other way under its own request and acknowledge, repeated without pause, so
-the ``pclk`` side always reloads the full status. Counters are 8 bits, saturate, and clear on
-``core_rst_n`` and on the ``CTRL.CLEAR`` command.
+the ``pclk`` side always reloads the full status. The held status word is 314 bits wide (313
+in release 1.0), and its top bit, 313, is the lock-loss flag described under Interrupts.
+Counters are 8 bits, saturate, and clear on ``core_rst_n`` and on the ``CTRL.CLEAR`` command.
 
 Commands (``CTRL.CLEAR``, ``CTRL.BIST_START``) travel in the configuration words as toggle
 bits. The core side acts on a toggle change, except on the first transfer after its own reset,
@@ -430,6 +432,39 @@ where it only records the toggles.
 While core clock logic is in reset, an APB access to a register that it backs (every status
 register and ``CTRL``) ends with PSLVERR and changes nothing. That holds from the assertion of
 ``core_rst_n`` until the first status transfer after its release has completed.
+
+Interrupts
+~~~~~~~~~~
+
+The interrupt logic is in the register file on ``pclk``. Bits 0 to 2 of ``IRQ_STATUS`` come
+from comparing each status transfer with the one before it (each port's ``REALIGNS`` count
+and ``DONE``). Bit 3 takes lane lock losses as events of their own. A rule on changed
+``LOCK_LOSSES`` counts would fire on every ``CLEAR``, because the transfer that shows a count
+zeroed by the handler's ``CLEAR`` arrives after the handler has cleared the bit, and it would
+miss every loss of a lane whose count has saturated at 255.
+
+The lock-loss events are collected on the core side and carried by the status transfer:
+
+- A flag on ``core_clk`` in the status source of the crossing (``status_event_q``), reset by
+  the synchronised core reset, is set by the ``st_lock_loss`` pulse of any lane.
+- It is cleared in the cycle in which a status transfer takes the status word
+  (``status_start``). A loss in that same cycle leaves it set for the next transfer.
+- The flag is bit 313 of the held status word. It is taken on the falling edge of
+  ``core_clk`` like the other top-level bits, crosses in the same four-phase handshake, and
+  reaches the register file as ``lane_lock_lost``.
+
+Each loaded status transfer makes an event on bit 3 when ``lane_lock_lost`` is set, except
+the first transfer after either reset, which makes no event on any bit. ``presetn`` stops
+the status transfers but does not reset the flag, so the losses gathered since the last
+transfer before it arrive with that first transfer and are dropped.
+
+The four ``IRQ_STATUS`` bits are ``pclk`` registers reset by ``presetn``. When an event and a
+write-one-to-clear of the same bit fall in one cycle, the event wins, and a read of
+``IRQ_STATUS`` returns the value after that cycle's edge. ``IRQ_ENABLE`` bits 3:0 sit behind
+one clock gate, opened by a write to the register with the strobe of byte 0 and while the
+register file is in reset. A write is committed in the cycle after its access phase, and a
+read in the next access takes the written bits from the pending commit, all four of them for
+``IRQ_ENABLE``. ``apb_irq`` is registered from the OR of the enabled status bits.
 
 Memory BIST
 ~~~~~~~~~~~
@@ -629,3 +664,34 @@ Verification Flow Using Buffer Chain Method", section II (Methods, Problems and 
 No chain ends on a synchroniser's first stage. ``scan_en`` and ``scan_mode`` are buffered as
 trees with at most 12 loads a buffer and one branch per lane, following the buffering of long
 test-control nets in the same section.
+
+Releases
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Release
+     - Content
+     - ``ID``
+   * - 1.0 (commit 7e59aee)
+     - the design as signed off, with interrupt bits 2:0 and a 313-bit status word
+     - 0x4C43_5801
+   * - 1.1
+     - adds the lane lock-loss interrupt (``IRQ_STATUS`` and ``IRQ_ENABLE`` bit 3) and the
+       status word's bit 313
+     - 0x4C43_5802
+
+Nothing else changes at the ports, in the lanes or in the other registers.
+
+Release 1.1 is made as a functional ECO of release 1.0's routed top. The lanes, the
+floorplan, the pins and every placed cell of 1.0 stay as they are. The new logic is
+synthesized on its own, placed in free sites and routed incrementally. The RTL of 1.0 stays
+in the source tree as it was signed off, and the change is kept as a patch that the build
+applies to a copy of it (``make eco-source``), so that make still rebuilds release 1.0.
+
+The five new registers (the event flag, bit 313 of the held word and of its ``pclk`` copy,
+``IRQ_STATUS[3]`` and ``IRQ_ENABLE[3]``) are scan flops. Each joins the clock leaf of the 1.0
+register beside which the RTL puts it, and goes into that register's chain just ahead of it.
+The link into the new flop is the neighbour's old link, and the link out of it has no skew,
+so the chains keep their order of clocks and edges. The ECO's run record gives its figures.
