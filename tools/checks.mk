@@ -3,26 +3,29 @@
 # so the design starts unknown, and every lane stays off.
 FOUR_STATE_DIR ?= build/checks/four_state
 FOUR_STATE_THREADS ?= 2
+FOUR_STATE_SECONDS ?= 600
 FOUR_STATE_RTL ?= $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' design.json)
 FOUR_STATE_CELLS ?= $(addprefix $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_, \
   SEQ_RVT_TT_220101.v AO_RVT_TT_201020.v INVBUF_RVT_TT_201020.v)
 FOUR_STATE_BENCH = model/fakeregfile_32x46.sv tests/four_state/rxfab_four_state_tb.sv
 
-# run: folder, RTL files. Leaves Poppy's exit in status and the verdict in verdict.
+# run: folder, design files, cell models, Poppy options. Leaves Poppy's exit in status and the
+# verdict in verdict. A run stopped by the timeout exits 124.
 define four_state_run
 	mkdir -p $(1)
 	printf '%s\n' $(2) $(FOUR_STATE_BENCH) > $(1)/files.f
-	printf -- '-v %s\n' $(FOUR_STATE_CELLS) >> $(1)/files.f
-	poppy sim -f $(1)/files.f --timescale 1ns/1ps --top rxfab_four_state_tb --threads $(FOUR_STATE_THREADS) \
-	  > $(1)/run.log 2>&1; status=$$?; \
+	printf -- '-v %s\n' $(3) >> $(1)/files.f
+	start=$$(date +%s); \
+	  timeout $(FOUR_STATE_SECONDS) poppy sim -f $(1)/files.f --timescale 1ns/1ps $(4) --top rxfab_four_state_tb \
+	  --threads $(FOUR_STATE_THREADS) > $(1)/run.log 2>&1; status=$$?; \
 	  grep -h '^FOUR-STATE\|FOUR-STATE ERROR\|^FIGURE\|alone at' $(1)/run.log | head -30; \
 	  verdict=$$(grep -h -o '^FOUR-STATE \(PASS\|FAIL\)' $(1)/run.log | tail -1); \
-	  echo "poppy exit $$status, $${verdict:-no verdict}, $(1)/run.log";
+	  echo "poppy exit $$status after $$(( $$(date +%s) - start )) s, $${verdict:-no verdict}, $(1)/run.log";
 endef
 
 .PHONY: four-state test-four-state
 four-state: $(FOUR_STATE_RTL) $(FOUR_STATE_BENCH)
-	@$(call four_state_run,$(FOUR_STATE_DIR),$(FOUR_STATE_RTL)) \
+	@$(call four_state_run,$(FOUR_STATE_DIR),$(FOUR_STATE_RTL),$(FOUR_STATE_CELLS)) \
 	  [ $$status -eq 0 ] && [ "$$verdict" = "FOUR-STATE PASS" ]
 
 # CHECK OF THE CHECK
@@ -37,8 +40,80 @@ test-four-state: $(FOUR_STATE_RTL) $(FOUR_STATE_BENCH)
 	perl -0pi -e 's/!core_reset_n \|\| (cmd_clear\) begin\s*core_lane_lock_losses)/$$1/' \
 	  $(FOUR_STATE_MUTANT_DIR)/rtl/rxfab.sv
 	! diff rtl/rxfab.sv $(FOUR_STATE_MUTANT_DIR)/rtl/rxfab.sv > /dev/null
-	@$(call four_state_run,$(FOUR_STATE_MUTANT_DIR),$(FOUR_STATE_MUTANT_RTL)) \
+	@$(call four_state_run,$(FOUR_STATE_MUTANT_DIR),$(FOUR_STATE_MUTANT_RTL),$(FOUR_STATE_CELLS)) \
 	  if [ "$$verdict" = "FOUR-STATE FAIL" ]; then echo "reset removal found"; else echo "reset removal not found"; exit 1; fi
+
+# FOUR-STATE RUN ON THE NETLISTS
+# The same bench on a routed top and the routed lane, with -nospecify. The file list is built
+# as for the power activity runs, with scripts/power_cells for the cells that the kit's models
+# lack. Both netlists are copied into inputs/ first, so that a layout run that rewrites them
+# cannot change what was simulated. They are not prerequisites, to avoid starting a layout
+# run from this check, and a missing netlist fails at its copy.
+FOUR_STATE_NETLIST_DIR ?= build/checks/four_state_netlist
+FOUR_STATE_TOP_NETLIST ?= build/rxfab/final.v
+FOUR_STATE_LANE_NETLIST ?= build/rxlane/final.v
+FOUR_STATE_NETLIST_CELLS ?= $(wildcard $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_*.v)
+
+# inputs: folder
+define four_state_netlist_inputs
+	rm -rf $(1)
+	mkdir -p $(1)/inputs
+	cp $(FOUR_STATE_TOP_NETLIST) $(1)/inputs/rxfab.v
+	cp $(FOUR_STATE_LANE_NETLIST) $(1)/inputs/rxlane.v
+endef
+
+# shims: folder. The checksums cover every file in inputs/.
+define four_state_netlist_shims
+	scripts/power_cells --netlist $(1)/inputs/rxfab.v --netlist $(1)/inputs/rxlane.v \
+	  $(foreach file,$(FOUR_STATE_NETLIST_CELLS),--cells $(file)) --out $(1)/inputs/cells.v
+	cd $(1)/inputs && sha256sum * > ../inputs.sha256
+endef
+
+four_state_netlist_run = $(call four_state_run,$(1),$(addprefix $(1)/inputs/,rxfab.v rxlane.v cells.v), \
+  $(FOUR_STATE_NETLIST_CELLS),-nospecify)
+
+.PHONY: four-state-netlist test-four-state-netlist
+four-state-netlist: $(FOUR_STATE_BENCH)
+	$(call four_state_netlist_inputs,$(FOUR_STATE_NETLIST_DIR))
+	$(call four_state_netlist_shims,$(FOUR_STATE_NETLIST_DIR))
+	@$(call four_state_netlist_run,$(FOUR_STATE_NETLIST_DIR)) \
+	  [ $$status -eq 0 ] && [ "$$verdict" = "FOUR-STATE PASS" ]
+
+# CHECK OF THE CHECK
+# Each case ties the D pin of one register in a copy of the top netlist to its own QN, so the
+# register keeps its unknown start value through every reset. A case passes only on
+# FOUR-STATE FAIL with its own error, because a failure elsewhere would not show that the edit
+# was seen. The apb_irq register shows at its output. IRQ_ENABLE[2] shows only in a register
+# read, since the cleared IRQ_STATUS hides it from apb_irq.
+FOUR_STATE_NETLIST_MUTANT_DIR = $(FOUR_STATE_NETLIST_DIR)_mutant
+four_state_register_irq = u_regs\.irq\$$_SDFF_PP0_
+four_state_error_irq = apb_irq x
+four_state_register_irq_enable = u_regs\.irq_enable_q\[2\]\$$_SDFF_PP0_
+four_state_error_irq_enable = IRQ_ENABLE reads
+
+# cut: register name as a Perl pattern
+four_state_netlist_cut = s{(\\$(1) \s*\(.*?\);)}{my $$cell = $$1; \
+  my ($$out) = $$cell =~ /\.QN\(([^()]+)\)/; $$cell =~ s/\.D\([^()]+\)/.D($$out)/ if $$out; $$cell}se
+
+# case: name. The copy must differ from the netlist in exactly one line.
+define four_state_netlist_case
+	$(call four_state_netlist_inputs,$(FOUR_STATE_NETLIST_MUTANT_DIR)/$(1))
+	mv $(FOUR_STATE_NETLIST_MUTANT_DIR)/$(1)/inputs/rxfab.v $(FOUR_STATE_NETLIST_MUTANT_DIR)/$(1)/rxfab_unbroken.v
+	perl -0pe '$(call four_state_netlist_cut,$(four_state_register_$(1)))' \
+	  $(FOUR_STATE_NETLIST_MUTANT_DIR)/$(1)/rxfab_unbroken.v > $(FOUR_STATE_NETLIST_MUTANT_DIR)/$(1)/inputs/rxfab.v
+	diff $(FOUR_STATE_NETLIST_MUTANT_DIR)/$(1)/rxfab_unbroken.v $(FOUR_STATE_NETLIST_MUTANT_DIR)/$(1)/inputs/rxfab.v \
+	  | tee $(FOUR_STATE_NETLIST_MUTANT_DIR)/$(1)/cut.diff; [ $$(grep -c '^[<>]' $(FOUR_STATE_NETLIST_MUTANT_DIR)/$(1)/cut.diff) -eq 2 ]
+	$(call four_state_netlist_shims,$(FOUR_STATE_NETLIST_MUTANT_DIR)/$(1))
+	@$(call four_state_netlist_run,$(FOUR_STATE_NETLIST_MUTANT_DIR)/$(1)) \
+	  if [ "$$verdict" = "FOUR-STATE FAIL" ] \
+	    && grep -q 'FOUR-STATE ERROR.*$(four_state_error_$(1))' $(FOUR_STATE_NETLIST_MUTANT_DIR)/$(1)/run.log; \
+	  then echo "$(1): reset removal found"; else echo "$(1): reset removal not found"; exit 1; fi
+endef
+
+test-four-state-netlist: $(FOUR_STATE_BENCH)
+	rm -rf $(FOUR_STATE_NETLIST_MUTANT_DIR)
+	$(call four_state_netlist_case,irq)
+	$(call four_state_netlist_case,irq_enable)
 
 # POWER ACTIVITY
 # Poppy runs the bench on the routed netlists twice for each power run: once to find the

@@ -3,13 +3,31 @@ module rxfab_four_state_tb;
   timeprecision 1ps;
 
   // REGISTER MAP
-  localparam logic [11:0] ID_ADDRESS          = 12'h000;
-  localparam logic [11:0] CTRL_ADDRESS        = 12'h004;
-  localparam logic [11:0] IRQ_STATUS_ADDRESS  = 12'h008;
-  localparam logic [11:0] BIST_STATUS_ADDRESS = 12'h030;
+  localparam logic [11:0] ID_ADDRESS           = 12'h000;
+  localparam logic [11:0] CTRL_ADDRESS         = 12'h004;
+  localparam logic [11:0] IRQ_STATUS_ADDRESS   = 12'h008;
+  localparam logic [11:0] IRQ_ENABLE_ADDRESS   = 12'h00C;
+  localparam logic [11:0] BIST_STATUS_ADDRESS  = 12'h030;
+  localparam logic [11:0] BIST_FAILMAP_ADDRESS = 12'h034;
+
+  function automatic logic [11:0] port_config_address(int p);
+    return 12'h010 + 12'(4 * p);
+  endfunction
 
   function automatic logic [11:0] port_status_address(int p);
     return 12'h020 + 12'(4 * p);
+  endfunction
+
+  function automatic logic [11:0] port_drift_address(int p);
+    return 12'h028 + 12'(4 * p);
+  endfunction
+
+  function automatic logic [11:0] lane_config_address(int i);
+    return 12'h100 + 12'(16 * i);
+  endfunction
+
+  function automatic logic [11:0] lane_marker_address(int i);
+    return 12'h104 + 12'(16 * i);
   endfunction
 
   function automatic logic [11:0] lane_status_address(int i);
@@ -178,11 +196,19 @@ module rxfab_four_state_tb;
     read_known(ID_ADDRESS, "ID");
     read_known(CTRL_ADDRESS, "CTRL");
     read_known(IRQ_STATUS_ADDRESS, "IRQ_STATUS");
+    read_known(IRQ_ENABLE_ADDRESS, "IRQ_ENABLE");
     read_known(BIST_STATUS_ADDRESS, "BIST_STATUS");
-    for (int p = 0; p < 2; p++)
+    read_known(BIST_FAILMAP_ADDRESS, "BIST_FAILMAP");
+    for (int p = 0; p < 2; p++) begin
+      read_known(port_config_address(p), $sformatf("PORT%0d_CFG", p));
       read_known(port_status_address(p), $sformatf("PORT%0d_STATUS", p));
-    for (int i = 0; i < 8; i++)
+      read_known(port_drift_address(p), $sformatf("PORT%0d_DRIFT", p));
+    end
+    for (int i = 0; i < 8; i++) begin
+      read_known(lane_config_address(i), $sformatf("LANE%0d_CFG", i));
+      read_known(lane_marker_address(i), $sformatf("LANE%0d_MARKER", i));
       read_known(lane_status_address(i), $sformatf("LANE%0d_STATUS", i));
+    end
   endtask
 
   // SEQUENCE
