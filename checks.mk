@@ -20,10 +20,10 @@ endef
 
 .PHONY: gating-share vt-share power-runs power-ratios project-checks \
   test-gating-share test-vt-share test-power-ratios test-project-checks
-project-checks: gating-share vt-share power-ratios power-routed lane-power four-state scan-shift ir-map \
-  flat-timing
+project-checks: gating-share vt-share power-ratios power-routed lane-power four-state four-state-netlist \
+  scan-shift ir-map flat-timing
 test-project-checks: test-gating-share test-vt-share test-power-ratios test-power-routed test-lane-power \
-  test-four-state test-scan-shift test-ir-map test-flat-timing
+  test-four-state test-four-state-netlist test-scan-shift test-ir-map test-flat-timing
 
 # CLOCK GATING AND VT MIX
 gating-share:
@@ -242,5 +242,5 @@ power-runs-eco: $(ECO_SOURCE)/design.json
 	$(MAKE) -j 2 power-runs $(ECO_CHECK_SETTINGS)
 
 project-checks-eco: $(ECO_SOURCE)/design.json
-	$(MAKE) project-checks four-state-netlist $(ECO_CHECK_SETTINGS) \
+	$(MAKE) project-checks $(ECO_CHECK_SETTINGS) \
 	  FOUR_STATE_RTL="$$(python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $<)"
