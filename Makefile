@@ -30,19 +30,22 @@ check-floorplan-rxlane: $(LANE_DIR)/3_place.odb
 	cd $(CURDIR) && env FLOW_DIR=flow PLATFORM_DIR=$(PLATFORM_DIR) LEVEL=rxlane \
 	  DEF_FILE=$(LANE_DIR)/3_place.def $(OPENROAD) scripts/check_floorplan
 
-# The two levels' bench, coverage and mutant runs go side by side, to keep CI near 20 minutes.
+# The bench, coverage and mutant runs of both levels and of release 1.1's patched top go side
+# by side, to keep CI near 20 minutes.
 CI_BENCH_CHECKS = lock,design,bench,coverage,mutants
-CI_BENCH_CORES ?= 7
-.PHONY: ci-bench-rxfab ci-bench-rxlane
+CI_BENCH_CORES ?= 5
+.PHONY: ci-bench-rxfab ci-bench-rxlane ci-bench-rxfab-eco
 ci-bench-rxfab:
 	signoff run signoff/rxfab.toml --only $(CI_BENCH_CHECKS) -j $(CI_BENCH_CORES) --out $(CI_DIR)/rxfab
 ci-bench-rxlane:
 	signoff run signoff/rxlane.toml --only $(CI_BENCH_CHECKS) -j $(CI_BENCH_CORES) --out $(CI_DIR)/rxlane
+ci-bench-rxfab-eco: $(ECO_SOURCE)/design.json
+	signoff run signoff/rxfab_eco.toml --only $(CI_BENCH_CHECKS) -j $(CI_BENCH_CORES) --out $(CI_DIR)/rxfab_eco
 
 ci:
 	scripts/run_checks $(CI_DIR) \
 	  "lock=signoff lock" \
-	  "bench=$(MAKE) -j 2 --output-sync ci-bench-rxfab ci-bench-rxlane" \
+	  "bench=$(MAKE) -j 3 --output-sync ci-bench-rxfab ci-bench-rxlane ci-bench-rxfab-eco" \
 	  "rxlane-place=$(MAKE) place-rxlane" \
 	  "rxlane-equivalence=$(MAKE) equiv-rxlane-place" \
 	  "rxlane-early=signoff run signoff/rxlane.toml --early $(LANE_DIR)/3_place.def -j $(SIGNOFF_CORES) --out $(CI_DIR)/rxlane-early" \
@@ -75,13 +78,12 @@ signoff:
 # applied here to a copy of the sources, so that the frozen sources still rebuild release 1.0.
 .PHONY: eco-source
 eco-source: $(ECO_SOURCE)/design.json
-$(ECO_SOURCE)/design.json: $(ECO_PATCHES) design.json $(wildcard rtl/*.sv tb/* model/*)
+$(ECO_SOURCE)/design.json: $(ECO_PATCHES) design.json scripts/eco_design_json $(wildcard rtl/*.sv tb/* model/*)
 	rm -rf $(ECO_SOURCE)
 	mkdir -p $(ECO_SOURCE)
 	cp -r rtl tb model $(ECO_SOURCE)/
 	for p in $(ECO_PATCHES); do patch -d $(ECO_SOURCE) -p1 -s --no-backup-if-mismatch < $$p || exit 1; done
-	sed -e 's|"rtl/|"$(ECO_SOURCE)/rtl/|; s|"model/|"$(ECO_SOURCE)/model/|; s|"tb/|"$(ECO_SOURCE)/tb/|; s|"tb"|"$(ECO_SOURCE)/tb"|' \
-	  design.json > $@
+	scripts/eco_design_json design.json $(ECO_SOURCE) --out $@
 
 # Picture of release 1.1's top, with the cells that the ECO added marked: the added logic
 # in red, the repair's buffers and delay cells in yellow.
