@@ -131,3 +131,72 @@ the bench runs of commit 7286ef3 and later, as run by the sign-off bench check.
      - reset run checking that valid drops; four-state run from unknown state
      - closed: run ``resets`` asserts core_rst_n just after the first word of a block and
        checks that both ports' valid falls within 4 cycles; the four-state check passes
+
+Release 1.1
+-----------
+
+The lane lock-loss interrupt of release 1.1 was reviewed against the requirements and the
+released specification before it was built. Its findings E1 to E6 follow the same rule: a
+finding stays open until its test or run exists and passes. The status gives the runs named
+in the record of the release 1.1 ECO.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 20 7
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - E1
+     - A rule on changed ``LOCK_LOSSES`` counts fires on ``CLEAR``, because the transfer
+       that shows a count zeroed arrives after the handler's clear, and it stays blind once a
+       count saturates at 255.
+     - high
+     - Lock losses are events: a flag in the status source, set by any lane's loss and
+       cleared by the transfer that takes it, travels as bit 313 of the status word.
+     - bench: ``CLEAR`` between losses, and a lane past 255 losses
+     - open
+   * - E2
+     - With every new register on the status copy's gate, ``IRQ_STATUS[3]`` and
+       ``IRQ_ENABLE[3]`` stay unreset while ``presetn`` keeps that gate closed (``irq``
+       unknown), and writes outside a transfer's one cycle are lost.
+     - high
+     - ``IRQ_STATUS[3]`` is a ``pclk`` register like bits 0 to 2, ``IRQ_ENABLE[3]`` sits on
+       the enable register's gate, which opens in reset.
+     - four-state check on the ECO's netlist; sign-off's equivalence and RTL checks of the
+       ECO's netlist
+     - open
+   * - E3
+     - Resizing a start cell for its new loads can force detailed placement to move it,
+       which sign-off's frozen check counts even when the stage's own report does not.
+     - high
+     - Start cells are kept from resizing and removal in the ECO, locked through every
+       legalization, and the insertion stage stops if one has moved.
+     - sign-off's frozen placement item and ``cells_moved``
+     - open
+   * - E4
+     - Goals on figures that sign-off does not measure (the patch's own cell count, the
+       gating share, the scan shift) fail the goals check for ever.
+     - medium
+     - The ECO configuration's goals use measured figures only: ``cells_moved``,
+       ``cells_added`` against a typed-in bound, slack and throughput. The gating share, scan
+       shift, four-state check and drop are the project's own checks on the ECO top.
+     - goals check of the ECO configuration's whole run
+     - open
+   * - E5
+     - The bench is at the sign-off maximum of 12 runs, so a 13th run fails the design check
+       at both releases.
+     - medium
+     - The lock-loss sequence goes into an existing run.
+     - design check of both top configurations
+     - open
+   * - E6
+     - Each domain's reset alone, in mid-traffic and with an APB access in the first cycle
+       after it, has not been run with bit 3 armed.
+     - medium
+     - None needed in the design; the reset run arms bit 3 before each reset.
+     - bench run ``resets`` with bit 3 set and enabled before each reset
+     - open
