@@ -170,8 +170,8 @@ for none of them did we find a stimulus at the ports that tells it apart from th
      - skip marker count reset to 1
      - caught by ``partial``
      - at a marker period of 16 entries and a target of 30 the mutant finds requests late
-       when the FIFO holds two unread markers, and counts header errors (6 in our Poppy
-       run of a copy of the RTL with this change); the design may count none
+       when the FIFO holds two unread markers, and counts header errors (6 in our run of
+       a copy of the RTL with this change in the simulator); the design may count none
    * - top 103 (control)
      - ``usb_mode`` of lane 6 stuck at 1 for USB4
      - caught by ``partial``
@@ -249,7 +249,7 @@ Why the remaining survivors look like the design at every port:
   recovered side's copy of the same enable and idle levels, so the gates open and close in
   the same cycles.
 
-For lane 100 and top 103, 105 and 108 we also saw a Poppy run of the new test fail on a
+For lane 100 and top 103, 105 and 108 we also saw the new test fail in the simulator on a
 copy of the committed RTL with the same change made in every lane (in ``build/bench3/dev``,
 outside the sign-off), before the sign-off runs confirmed the single-lane mutants.
 

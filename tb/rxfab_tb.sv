@@ -169,11 +169,53 @@ module rxfab_tb;
   longint          core_cycles = 0;
   bit              checking = 0;
 
+  // A lane in raw mode sends the 8b/10b words queued for it, and D21.5 while the queue is
+  // empty, in place of its transmitter's line. D21.5 has the same code group in either
+  // running disparity.
+  localparam logic [39:0] RAW_FILLER = {4{10'b01_0101_0101}};
+
+  bit          raw_line [8] = '{default: 1'b0};
+  logic [39:0] raw_words [8][$];
+  bit          raw_disparity [8] = '{default: 1'b0};
+
   for (genvar i = 0; i < 8; i++) begin : line_drive
     initial phy_rxdata[i] = '0;
     always @(negedge rx_clk[i])
-      phy_rxdata[i] <= (tx[i] == null) ? 40'b0 : tx[i].next_word();
+      if (raw_line[i])
+        phy_rxdata[i] <= (raw_words[i].size() > 0) ? raw_words[i].pop_front() : RAW_FILLER;
+      else
+        phy_rxdata[i] <= (tx[i] == null) ? 40'b0 : tx[i].next_word();
   end
+
+  function automatic logic [39:0] raw_word(int i, bit comma, bit invalid);
+    logic [39:0] word;
+    bit          disparity;
+    disparity = raw_disparity[i];
+    for (int s = 0; s < 4; s++)
+      word[10*s +: 10] = invalid ? 10'h3FF : encode_8b10b((comma && s == 0) ? 9'h1BC : 9'h0B5, disparity);
+    raw_disparity[i] = invalid ? 1'b1 : disparity;
+    return word;
+  endfunction
+
+  // One lock loss on a raw line: K28.5 at the start of two entries three words apart locks
+  // the lane, and the next word carries four invalid code groups, four code errors at once.
+  // Words without a comma follow until the lane is back in SEARCH, because a comma that
+  // reaches the aligner before that is not taken and the next pattern would not lock. Three
+  // are enough in this design, and two more are kept as margin. Invalid groups leave the
+  // running disparity positive, as the decoder takes it from the received sub-blocks.
+  localparam int RAW_SETTLE_WORDS = 5;
+
+  function automatic void queue_lock_losses(int i, int count);
+    repeat (count) begin
+      raw_words[i].push_back(raw_word(i, 1, 0));
+      repeat (2)
+        raw_words[i].push_back(raw_word(i, 0, 0));
+      raw_words[i].push_back(raw_word(i, 1, 0));
+      raw_words[i].push_back(raw_word(i, 0, 1));
+      repeat (RAW_SETTLE_WORDS)
+        raw_words[i].push_back(raw_word(i, 0, 0));
+    end
+  endfunction
 
   // Outputs are taken at the falling edge, half a cycle after the register that drives them.
   always @(negedge core_clk) begin

@@ -1016,7 +1016,8 @@ endtask
 // alone, and clean again. Then, with mbist_mode low, all eight lanes run
 // DisplayPort UHBR lines with both ports off: no lane is read, each FIFO fills, and every
 // write into a full FIFO counts as a header error, which takes HDR_ERRORS to saturation.
-// Last, a core reset must flush the full FIFOs.
+// A core reset must then flush the full FIFOs. Last, every lane runs a raw 8b/10b line that
+// makes it lose lock a known number of times.
 localparam int MARCH_OPERATIONS = 10 * 32 * 2;
 
 // The status reads that see RUNNING and DONE first lag the run by the same status path,
@@ -1222,4 +1223,52 @@ task automatic test_bist();
   while (!(lane.lock && lane.up) && $realtime < deadline);
   check(lane.lock && lane.up, $sformatf("lane 2 %0.1f ns after its recovered clock restarted: LOCK %b UP %b",
                                         $realtime - lane_started[2], lane.lock, lane.up));
+
+  lock_loss_counts();
+endtask
+
+// LOCK LOSS COUNTS
+// Every lane goes over to 8b/10b on a raw line and loses lock 8 + i times, so that every
+// count has bit 3 set and no two lanes read the same.
+task automatic wait_raw_lines(real limit_ns);
+  realtime deadline;
+  bit      draining;
+  deadline = $realtime + limit_ns;
+  do begin
+    #20;
+    draining = 0;
+    foreach (raw_words[i])
+      draining |= raw_words[i].size() > 0;
+  end while (draining && $realtime < deadline);
+  check(!draining, "raw lines still sending");
+endtask
+
+task automatic lock_loss_counts();
+  lane_status_t lane;
+
+  for (int i = 0; i < 8; i++)
+    apb_write(lane_address(i, 0), {24'b0, 5'd8, PROTO_DP128, 1'b0});
+  wait_configuration_taken(1000.0);
+  #100;
+  for (int i = 0; i < 8; i++) begin
+    tx[i]       = null;
+    raw_line[i] = 1;
+    apb_write(lane_address(i, 0), {24'b0, 5'd8, PROTO_DP8B10B, 1'b1});
+  end
+  wait_configuration_taken(1000.0);
+  #100;
+
+  for (int i = 0; i < 8; i++) begin
+    read_lane_status(i, lane_snapshot[i]);
+    queue_lock_losses(i, 8 + i);
+  end
+  wait_raw_lines(2000.0);
+  #150;
+  for (int i = 0; i < 8; i++) begin
+    read_lane_status(i, lane);
+    $display("lane %0d: LOCK_LOSSES %0d after %0d lock losses on its raw line", i, lane.lock_losses, 8 + i);
+    check(lane.lock_losses == lane_snapshot[i].lock_losses + 8 + i,
+          $sformatf("lane %0d LOCK_LOSSES %0d after %0d lock losses, expected %0d", i, lane.lock_losses, 8 + i,
+                    lane_snapshot[i].lock_losses + 8 + i));
+  end
 endtask
