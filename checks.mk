@@ -136,8 +136,10 @@ LANE_POWER = scripts/power_lane_macro --lane-def $(LANE_POWER_DEF) --lane-netlis
 lane-power:
 	$(call project_check,lane_power,$(LANE_POWER) --config $(TOP_POWER_CONFIG) --lane-report $(LANE_POWER_REPORT))
 
+# The cases edit the file that types the figure, which the top's configurations include.
+LANE_POWER_TYPED_CONFIG = signoff/rxfab_top.toml
 test-lane-power:
-	env LANE_POWER_CASE_DIR=$(CHECK_BAD_DIR)/lane_power LANE_POWER_CONFIG=$(TOP_POWER_CONFIG) \
+	env LANE_POWER_CASE_DIR=$(CHECK_BAD_DIR)/lane_power LANE_POWER_CONFIG=$(LANE_POWER_TYPED_CONFIG) \
 	  LANE_POWER_REPORT=$(LANE_POWER_REPORT) LANE_POWER_DEF=$(LANE_POWER_DEF) \
 	  LANE_POWER_NETLIST=$(POWER_LANE_NETLIST) tests/cases/lane_power/run
 
