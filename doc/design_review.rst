@@ -138,7 +138,9 @@ Release 1.1
 The lane lock-loss interrupt of release 1.1 was reviewed against the requirements and the
 released specification before it was built. Its findings E1 to E6 follow the same rule: a
 finding stays open until its test or run exists and passes. The status gives the runs named
-in the record of the release 1.1 ECO.
+in the record of the release 1.1 ECO: the whole sign-off of ``signoff/rxfab_eco.toml`` on the
+sources and layout of commit 10cd608 (``SIGNOFF PASS``, 31 passed), and the project's own
+checks on the ECO top.
 
 .. list-table::
    :header-rows: 1
@@ -158,7 +160,8 @@ in the record of the release 1.1 ECO.
      - Lock losses are events: a flag in the status source, set by any lane's loss and
        cleared by the transfer that takes it, travels as bit 313 of the status word.
      - bench: ``CLEAR`` between losses, and a lane past 255 losses
-     - open
+     - closed: run ``bist`` takes lanes 3 and 4 to 255, sets bit 3 with one more loss of
+       lane 4, and finds it clear after ``CLEAR`` zeroes the counts
    * - E2
      - With every new register on the status copy's gate, ``IRQ_STATUS[3]`` and
        ``IRQ_ENABLE[3]`` stay unreset while ``presetn`` keeps that gate closed (``irq``
@@ -168,7 +171,8 @@ in the record of the release 1.1 ECO.
        the enable register's gate, which opens in reset.
      - four-state check on the ECO's netlist; sign-off's equivalence and RTL checks of the
        ECO's netlist
-     - open
+     - closed: ``make four-state-netlist`` on the ECO's netlist passes (no control output
+       unknown after reset, every readable register read); ``equiv`` and ``rtl`` pass
    * - E3
      - Resizing a start cell for its new loads can force detailed placement to move it,
        which sign-off's frozen check counts even when the stage's own report does not.
@@ -176,7 +180,7 @@ in the record of the release 1.1 ECO.
      - Start cells are kept from resizing and removal in the ECO, locked through every
        legalization, and the insertion stage stops if one has moved.
      - sign-off's frozen placement item and ``cells_moved``
-     - open
+     - closed: ``frozen`` passes with ``cells_moved`` 0 and ``cells_resized`` 0
    * - E4
      - Goals on figures that sign-off does not measure (the patch's own cell count, the
        gating share, the scan shift) fail the goals check for ever.
@@ -185,18 +189,18 @@ in the record of the release 1.1 ECO.
        ``cells_added`` against a typed-in bound, slack and throughput. The gating share, scan
        shift, four-state check and drop are the project's own checks on the ECO top.
      - goals check of the ECO configuration's whole run
-     - open
+     - closed: ``goals`` passes, 7 of 7
    * - E5
      - The bench is at the sign-off maximum of 12 runs, so a 13th run fails the design check
        at both releases.
      - medium
      - The lock-loss sequence goes into an existing run.
      - design check of both top configurations
-     - open
+     - closed: ``design`` passes for ``rxfab.toml`` and ``rxfab_eco.toml``, 12 runs each
    * - E6
      - Each domain's reset alone, in mid-traffic and with an APB access in the first cycle
        after it, has not been run with bit 3 armed.
      - medium
      - None needed in the design; the reset run arms bit 3 before each reset.
      - bench run ``resets`` with bit 3 set and enabled before each reset
-     - open
+     - closed: run ``resets`` passes on the patched RTL and on the ECO's netlist
