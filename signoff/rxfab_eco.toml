@@ -13,6 +13,10 @@ synth = "build/eco/synth/rxfab/synth.v"
 def = "build/eco/rxfab/final.def"
 gds = "build/eco/rxfab/final.gds"
 
+# The ECO keeps every placed cell, pin and edge of release 1.0. Left out, because the ECO
+# must change them: netlist and logic (the new function), clock_tree (five new sinks on 1.0
+# leaves) and base_layers (new cells, and fill placed again around them). The 1.0 database
+# is compared through its DEF, which sign-off's own session can read.
 [frozen]
 start = "build/rxfab/final.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement"]
