@@ -1,6 +1,6 @@
 diff -ruN a/tb/rxfab_tb.sv b/tb/rxfab_tb.sv
---- a/tb/rxfab_tb.sv	2026-12-21 17:14:26.564387523 +0000
-+++ b/tb/rxfab_tb.sv	2026-12-21 17:15:27.002955741 +0000
+--- a/tb/rxfab_tb.sv	2026-12-21 19:00:30.931621123 +0000
++++ b/tb/rxfab_tb.sv	2026-12-21 19:00:30.918713371 +0000
 @@ -13,7 +13,8 @@
    localparam logic [11:0] IRQ_ENABLE_ADDRESS  = 12'h00C;
    localparam logic [11:0] BIST_STATUS_ADDRESS = 12'h030;
@@ -34,8 +34,8 @@ diff -ruN a/tb/rxfab_tb.sv b/tb/rxfab_tb.sv
    // SEARCH finds the first marker after the lane starts and VERIFY needs the next one, so a
    // lane locks within two marker periods. The allowance covers what the specification does
 diff -ruN a/tb/rxfab_tests.svh b/tb/rxfab_tests.svh
---- a/tb/rxfab_tests.svh	2026-12-21 17:14:26.564537314 +0000
-+++ b/tb/rxfab_tests.svh	2026-12-21 17:15:27.003101044 +0000
+--- a/tb/rxfab_tests.svh	2026-12-21 19:00:30.931745135 +0000
++++ b/tb/rxfab_tests.svh	2026-12-21 19:00:30.919276305 +0000
 @@ -643,9 +643,11 @@
  // Each reset alone in mid-traffic, with an APB access in the first pclk cycle after it ends,
  // and each of core_rst_n and presetn after an odd and after an even number of configuration
@@ -176,7 +176,7 @@ diff -ruN a/tb/rxfab_tests.svh b/tb/rxfab_tests.svh
  endtask
  
  // LOCK LOSS COUNTS
-@@ -1272,3 +1309,189 @@
+@@ -1272,3 +1309,194 @@
                      lane_snapshot[i].lock_losses + 8 + i));
    end
  endtask
@@ -280,7 +280,9 @@ diff -ruN a/tb/rxfab_tests.svh b/tb/rxfab_tests.svh
 +  expect_irq(0, "after a write of 1 to bit 3");
 +  expect_lock_lost(0, "after a write of 1 to bit 3");
 +
-+  // Lanes 3 and 4 lose lock until their counts saturate, with a race of clears meanwhile
++  // Lanes 3 and 4 lose lock until their counts saturate, with a race of clears meanwhile.
++  // The other lanes' recovered clocks stop until presetn, which only saves simulation time.
++  stop_recovered_clocks(8'hE7);
 +  for (int i = 3; i <= 4; i++)
 +    queue_lock_losses(i, 255);
 +  #100;
@@ -332,6 +334,9 @@ diff -ruN a/tb/rxfab_tests.svh b/tb/rxfab_tests.svh
 +  bit           slave_error;
 +  lane_status_t lane;
 +
++  foreach (rx_running[i])
++    rx_running[i] = 1;
++  #50;
 +  for (int i = 0; i < 8; i++)
 +    read_lane_status(i, lane_snapshot[i]);
 +  for (int i = 0; i < 8; i++) begin
