@@ -244,6 +244,7 @@ Not checked
   ports running, only the losses of lanes 0 and 1 in ``resets`` set it.
 - Only lanes 3 and 4 reach 255. Every lane sets bit 3 alone once.
 - No lane loses lock in the very cycle of a ``presetn`` or core reset edge.
-- We did not run gate-level simulation of the final patch, a second mutant draw (``--seed``)
-  or the four-state bench for this record. The hand-made changes ran in ``bist`` and
-  ``resets`` only.
+- A second mutant draw (``--seed``) was not run. The four-state check was not part of this
+  record; on the final patch it ran in the release run of commit 2ed0f7f, on the patched RTL
+  and on the ECO's netlist, as did sign-off's bench, coverage, mutants and gate simulation
+  (runs/release_1_1.rst). The hand-made changes ran in ``bist`` and ``resets`` only.

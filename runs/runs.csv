@@ -19,3 +19,6 @@ rxfab_signoff_2,rxfab,sign-off (whole; record),76.1,0.0,10.0,,0,40607.6
 release_1_0_rxlane,rxlane,release sign-off (make signoff),27.7,0.0,7.9,0,0,3280.5
 release_1_0_rxfab,rxfab,release sign-off (make signoff),76.1,0.0,10.0,0,0,40607.6
 rxfab_eco_2,rxfab,release 1.1 ECO (insert; repair; new-path hold; final; gds),76.3,0.0,9.9,0,0,40607.6
+release_1_1_rxlane,rxlane,release sign-off (make signoff),27.7,0.0,7.9,0,0,3280.5
+release_1_1_rxfab,rxfab,release sign-off (make signoff; release 1.0 top),76.1,0.0,10.0,0,0,40607.6
+release_1_1_rxfab_eco,rxfab,release sign-off (make signoff; release 1.1 ECO top),76.3,0.0,9.9,0,0,40607.6

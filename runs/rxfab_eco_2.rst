@@ -123,8 +123,8 @@ Sign-off and the project's checks
 The whole sign-off of ``signoff/rxfab_eco.toml`` on the sources and layout of commit
 10cd608 (``signoff run signoff/rxfab_eco.toml -j 8``, after a whole run of the lane) ended
 in ``SIGNOFF PASS rxfab_eco: 31 passed``, antenna, rebuilt and faults not applicable. It
-is not the release run: that is ``make signoff`` from a clean clone, with ``--release``, and
-has not been made. Its record check compared with the row that two record runs
+is not the release run: that is ``make signoff`` from a clean clone, with ``--release``,
+made later on commit 2ed0f7f (runs/release_1_1.rst). Its record check compared with the row that two record runs
 (``--record --only``, layout and timing checks, then bench, power and the rest) wrote into
 runs/signoff.csv on the same layout.
 
@@ -182,8 +182,8 @@ routed netlist, which is new and was run on the 1.0 top of this build.
 Not checked
 -----------
 
-- The release run of 1.1 (``make signoff`` from a clean clone, ``--release`` on the three
-  configurations).
+- The release run of 1.1 was not part of this record; it was made later on commit 2ed0f7f
+  and ended in ``SIGNOFF PASS`` for all three configurations (runs/release_1_1.rst).
 - The ECO's hold stage pads only the endpoints of new paths. The router read them about
   4 ps more optimistically than sign-off (13.3 against 9.6 ps on ``wdata_q[3]`` to
   ``IRQ_STATUS[3]``), which the stage's 13 ps target covers; no other margin was studied.
