@@ -32,14 +32,15 @@ four-state: $(FOUR_STATE_RTL) $(FOUR_STATE_BENCH)
 # A copy of the RTL whose lane lock-loss counters have lost their reset must fail. A run that
 # ends without a verdict proves nothing, so only FOUR-STATE FAIL passes this test.
 FOUR_STATE_MUTANT_DIR = $(FOUR_STATE_DIR)_mutant
-FOUR_STATE_MUTANT_RTL = $(foreach file,$(FOUR_STATE_RTL),$(FOUR_STATE_MUTANT_DIR)/$(file))
+# The copy is flat, so that a file list with paths outside rtl/ (the ECO's patched copy) works.
+FOUR_STATE_MUTANT_RTL = $(foreach file,$(FOUR_STATE_RTL),$(FOUR_STATE_MUTANT_DIR)/rtl/$(notdir $(file)))
 test-four-state: $(FOUR_STATE_RTL) $(FOUR_STATE_BENCH)
 	rm -rf $(FOUR_STATE_MUTANT_DIR)
 	mkdir -p $(FOUR_STATE_MUTANT_DIR)/rtl
 	cp $(FOUR_STATE_RTL) $(FOUR_STATE_MUTANT_DIR)/rtl/
 	perl -0pi -e 's/!core_reset_n \|\| (cmd_clear\) begin\s*core_lane_lock_losses)/$$1/' \
 	  $(FOUR_STATE_MUTANT_DIR)/rtl/rxfab.sv
-	! diff rtl/rxfab.sv $(FOUR_STATE_MUTANT_DIR)/rtl/rxfab.sv > /dev/null
+	! diff $(filter %/rxfab.sv,$(FOUR_STATE_RTL)) $(FOUR_STATE_MUTANT_DIR)/rtl/rxfab.sv > /dev/null
 	@$(call four_state_run,$(FOUR_STATE_MUTANT_DIR),$(FOUR_STATE_MUTANT_RTL),$(FOUR_STATE_CELLS)) \
 	  if [ "$$verdict" = "FOUR-STATE FAIL" ]; then echo "reset removal found"; else echo "reset removal not found"; exit 1; fi
 
