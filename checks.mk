@@ -239,10 +239,15 @@ ECO_CHECK_SETTINGS = CHECKS_DIR=build/checks_eco CHECK_TOP_NETLIST=build/eco/rxf
   SCAN_TOP_TABLE=build/eco/rxfab/rxfab_scan.tsv \
   FLAT_DIR=build/flat_eco FLAT_TOP_DIR=build/eco/rxfab
 
-.PHONY: power-runs-eco project-checks-eco
+.PHONY: power-runs-eco project-checks-eco test-project-checks-eco
 power-runs-eco: $(ECO_SOURCE)/design.json
 	$(MAKE) -j 2 power-runs $(ECO_CHECK_SETTINGS)
 
 project-checks-eco: $(ECO_SOURCE)/design.json
 	$(MAKE) project-checks $(ECO_CHECK_SETTINGS) \
+	  FOUR_STATE_RTL="$$(python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $<)"
+
+# Each own check's bad inputs, with the ECO top's settings and the patched RTL.
+test-project-checks-eco: $(ECO_SOURCE)/design.json
+	$(MAKE) test-project-checks $(ECO_CHECK_SETTINGS) \
 	  FOUR_STATE_RTL="$$(python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $<)"

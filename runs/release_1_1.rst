@@ -112,7 +112,11 @@ Not run in this release
 
 - The bad-input cases of the own checks were not part of ``make signoff``. After the run,
   ``make test-project-checks`` ran on the release build (1.0's top) in 101 s and ended with
-  exit 0, every check rejecting its bad inputs; it was not run with the ECO top's settings.
+  exit 0, every check rejecting its bad inputs. With the ECO top's settings the four-state
+  check's own test failed without a verdict: its mutant copy could not hold the patched
+  files, which lie outside rtl/. After that fix to the make rules (no flow input changed),
+  ``make test-project-checks-eco`` ran on the same build in 103 s and ended with exit 0, the
+  reset removal found in the patched RTL and both netlist cases.
 - Sign-off's drc deck ran on a sample of windows, as the command draws them.
 
 After the release run, ``.ci/run`` on a fresh clone of commit 2ed0f7f, with an empty HOME,
