@@ -55,12 +55,15 @@ FOUR_STATE_TOP_NETLIST ?= build/rxfab/final.v
 FOUR_STATE_LANE_NETLIST ?= build/rxlane/final.v
 FOUR_STATE_NETLIST_CELLS ?= $(wildcard $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_*.v)
 
-# inputs: folder
+# inputs: folder. Unused spares are taken out of the copies, since their outputs reach
+# nothing, and a spare that drives a load stays in as any cell.
 define four_state_netlist_inputs
 	rm -rf $(1)
 	mkdir -p $(1)/inputs
 	cp $(FOUR_STATE_TOP_NETLIST) $(1)/inputs/rxfab.v
 	cp $(FOUR_STATE_LANE_NETLIST) $(1)/inputs/rxlane.v
+	scripts/spare_prune $(1)/inputs/rxfab.v $(1)/inputs/rxlane.v > $(1)/spares.log || { cat $(1)/spares.log; exit 1; }
+	cat $(1)/spares.log
 endef
 
 # shims: folder. The checksums cover every file in inputs/.
@@ -115,6 +118,28 @@ test-four-state-netlist: $(FOUR_STATE_BENCH)
 	rm -rf $(FOUR_STATE_NETLIST_MUTANT_DIR)
 	$(call four_state_netlist_case,irq)
 	$(call four_state_netlist_case,irq_enable)
+
+# SPARE IN USE
+# The same run on a copy of the top whose first spare flop drives a buffer of the logic
+# (spare-use-copy). Its count of unused spares must be two less than the top's, with that
+# flop and its tie cell kept. The flop is never clocked, so what it drives stays unknown,
+# and the run may end in either verdict but must reach one.
+FOUR_STATE_SPARE_DIR = $(FOUR_STATE_NETLIST_DIR)_spare
+.PHONY: test-four-state-netlist-spare
+test-four-state-netlist-spare: spare-use-copy $(FOUR_STATE_BENCH)
+	rm -rf $(FOUR_STATE_SPARE_DIR) && mkdir -p $(FOUR_STATE_SPARE_DIR)/unchanged
+	cp $(SPARE_TOP_NETLIST) $(FOUR_STATE_SPARE_DIR)/unchanged/rxfab.v
+	cp $(FOUR_STATE_LANE_NETLIST) $(FOUR_STATE_SPARE_DIR)/unchanged/rxlane.v
+	scripts/spare_prune $(addprefix $(FOUR_STATE_SPARE_DIR)/unchanged/,rxfab.v rxlane.v) \
+	  > $(FOUR_STATE_SPARE_DIR)/unchanged/spares.log; status=$$?; cat $(FOUR_STATE_SPARE_DIR)/unchanged/spares.log; exit $$status
+	$(MAKE) --no-print-directory four-state-netlist FOUR_STATE_NETLIST_DIR=$(FOUR_STATE_SPARE_DIR)/used \
+	  FOUR_STATE_TOP_NETLIST=$(SPARE_USED_DIR)/$(notdir $(SPARE_TOP_NETLIST)) \
+	  > $(FOUR_STATE_SPARE_DIR)/used.log 2>&1; cat $(FOUR_STATE_SPARE_DIR)/used.log
+	@$(call spare_fewer,$(FOUR_STATE_SPARE_DIR)/unchanged/spares.log,$(FOUR_STATE_SPARE_DIR)/used/spares.log) \
+	  && grep -q "spare in use $(spare_used_flop), kept" $(FOUR_STATE_SPARE_DIR)/used/spares.log \
+	  && grep -q '^poppy exit .*FOUR-STATE \(PASS\|FAIL\)' $(FOUR_STATE_SPARE_DIR)/used.log \
+	  && echo "spare in use simulated as a cell: $$(grep -o 'FOUR-STATE \(PASS\|FAIL\)' $(FOUR_STATE_SPARE_DIR)/used.log | tail -1)" \
+	  || { echo "spare in use not seen by the four-state check"; exit 1; }
 
 # POWER ACTIVITY
 # Poppy runs the bench on the routed netlists twice for each power run: once to find the

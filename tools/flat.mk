@@ -131,3 +131,51 @@ test-flat-timing: $(FLAT_DIR)/summary.tsv
 	  section .core_clk between the lanes. is empty)
 	$(call flat_fails,bad_figure,scripts/flat_timing_summary $(FLAT_TEST_DIR)/bad_figure $(FLAT_SESSIONS), \
 	  no figure in .nan ps.)
+
+# INPUT TIMING
+# Every top input timed against a recovered clock, once by the router's timer and once by
+# OpenSTA, each from the final netlist and extraction with the sign-off mode constraints: func
+# and shift, setup at SS and hold at FF. In OpenSTA the constraints' helper takes its sign-off
+# branch. The worst slack of each input must agree within INPUT_LIMIT_PS.
+INPUT_DIR ?= build/input_timing
+INPUT_TOP_DIR ?= build/rxfab
+INPUT_LANE_DIR ?= build/rxlane
+INPUT_LIMIT_PS ?= 1.0
+INPUT_FLOW_REFERENCE ?= tree
+INPUT_SESSIONS ?= func_SS func_FF shift_SS shift_FF
+INPUT_TABLES = $(foreach session,$(INPUT_SESSIONS),$(INPUT_DIR)/flow_$(session).tsv $(INPUT_DIR)/signoff_$(session).tsv)
+INPUT_TIMER_flow = laypnr -threads 2 -no_splash -exit
+INPUT_TIMER_signoff = openroad -threads 2 -no_splash -exit
+INPUT_MAKE = $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST))
+
+.PHONY: input-timing input-sessions test-input-timing
+input-timing:
+	@rm -rf $(INPUT_DIR)
+	@mkdir -p $(INPUT_DIR)
+	@$(INPUT_MAKE) -j 4 input-sessions
+	scripts/input_timing_compare --limit-ps $(INPUT_LIMIT_PS) \
+	  $(foreach session,$(INPUT_SESSIONS),--pair $(session) $(INPUT_DIR)/flow_$(session).tsv $(INPUT_DIR)/signoff_$(session).tsv)
+
+input-sessions: $(INPUT_TABLES)
+
+# A table's name gives the timer, the mode and the corner.
+$(INPUT_DIR)/%.tsv:
+	@name=$*; timer=$${name%%_*}; rest=$${name#*_}; mode=$${rest%_*}; corner=$${rest#*_}; \
+	  reference=$$([ $$timer = flow ] && echo $(INPUT_FLOW_REFERENCE) || echo tree); \
+	  view=$$([ $$corner = SS ] && echo slow || echo fast); \
+	  command="$$([ $$timer = flow ] && echo '$(INPUT_TIMER_flow)' || echo '$(INPUT_TIMER_signoff)')"; \
+	  env FLOW_DIR=flow PLATFORM_DIR=$(PLATFORM_DIR) LIB_CORNER=$$corner INPUT_MODE=$$mode \
+	    INPUT_REFERENCE=$$reference LANE_LIB=$(INPUT_LANE_DIR)/rxlane_$$view.lib LANE_LEF=$(INPUT_LANE_DIR)/rxlane.lef \
+	    TOP_NETLIST=$(INPUT_TOP_DIR)/final.v TOP_SPEF=$(INPUT_TOP_DIR)/final.spef INPUT_TABLE=$@ \
+	    $$command scripts/input_timing.tcl > $(INPUT_DIR)/$*.log 2>&1 \
+	  || { tail -5 $(INPUT_DIR)/$*.log; echo "input timing: $* failed"; rm -f $@; exit 1; }; \
+	  echo "$$timer: $$(grep -h '^input timing:' $(INPUT_DIR)/$*.log)"
+
+# With the router's timer reading the constraints as before the tree, every recovered-clock
+# input starts at the ideal edge, about 400 ps from sign-off's reference. The comparison
+# must fail on that.
+test-input-timing:
+	@$(INPUT_MAKE) input-timing INPUT_DIR=$(INPUT_DIR)_ideal INPUT_SESSIONS=func_FF \
+	  INPUT_FLOW_REFERENCE=ideal > $(INPUT_DIR)_ideal.log 2>&1; status=$$?; cat $(INPUT_DIR)_ideal.log; \
+	  if [ $$status -ne 0 ] && grep -q '^INPUT TIMING FAIL' $(INPUT_DIR)_ideal.log; then echo "ideal edge found"; \
+	  else echo "ideal edge not found"; exit 1; fi

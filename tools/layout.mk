@@ -22,7 +22,7 @@ LANE_DIR = $(LAYOUT_BUILD)/rxlane
 TOP_DIR = $(LAYOUT_BUILD)/rxfab
 
 FLOW_COMMON = flow/common/settings.tcl flow/common/read_libs.tcl flow/common/scan_cells.tcl \
-  flow/common/timing_setup.tcl flow/common/netlist_query.tcl
+  flow/common/timing_setup.tcl flow/common/netlist_query.tcl flow/common/spare_cells.tcl
 LANE_SETTINGS = $(FLOW_COMMON) flow/rxlane/settings.tcl
 TOP_SETTINGS = $(FLOW_COMMON) flow/rxfab/settings.tcl
 
@@ -259,3 +259,10 @@ check-floorplan: $(LANE_DIR)/3_place.odb $(TOP_DIR)/3_place.odb
 
 test-check-floorplan:
 	cd $(CURDIR) && tests/cases/check_floorplan/run
+
+# HOLD CELLS BETWEEN THE LEVELS
+HOLD_DB ?= $(TOP_DIR)/final.odb
+.PHONY: hold-between
+hold-between:
+	cd $(CURDIR) && env FLOW_DIR=flow PLATFORM_DIR=$(PLATFORM_DIR) HOLD_DB=$(HOLD_DB) \
+	  $(LAYPNR) scripts/hold_between.tcl 2>&1 | grep '^hold cells'

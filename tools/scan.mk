@@ -74,3 +74,24 @@ define scan_bad_case
 	       then echo "bad input failed: $(1)"; \
 	       else echo "bad input not failed as expected (exit $$status): $(1)"; false; fi; }
 endef
+
+# SPARE IN USE
+# The top's run on a copy whose first spare flop drives a buffer of the logic
+# (spare-use-copy). The flop is on no chain, so the check must fail on it as on any scan
+# flop off the chains, and leave out two spares less than on the unchanged top (the flop
+# and its tie cell).
+SCAN_SPARE_DIR = $(SCAN_SHIFT_DIR)/spare
+.PHONY: test-scan-shift-spare
+test-scan-shift-spare: spare-use-copy
+	$(call scan_shift_inputs,$(SCAN_SPARE_DIR)/unchanged,$(SPARE_TOP_NETLIST):rxfab.v \
+	  $(SCAN_LANE_NETLIST):rxlane.v $(SCAN_TOP_TABLE):scan.tsv)
+	@$(call scan_shift_run,$(SCAN_SPARE_DIR)/unchanged,rxfab.v rxlane.v)
+	$(call scan_shift_inputs,$(SCAN_SPARE_DIR)/used,$(SPARE_USED_DIR)/$(notdir $(SPARE_TOP_NETLIST)):rxfab.v \
+	  $(SCAN_LANE_NETLIST):rxlane.v $(SCAN_TOP_TABLE):scan.tsv)
+	@$(call scan_shift_run,$(SCAN_SPARE_DIR)/used,rxfab.v rxlane.v)
+	@scripts/scan_shift judge $(SCAN_SPARE_DIR)/used > $(SCAN_SPARE_DIR)/report.txt; status=$$?; \
+	  cat $(SCAN_SPARE_DIR)/report.txt; \
+	  $(call spare_fewer,$(SCAN_SPARE_DIR)/unchanged/prepare.log,$(SCAN_SPARE_DIR)/report.txt) \
+	  && [ $$status -eq 1 ] && grep -q "^FAIL: rxfab: 1 scan flops on no chain: $(spare_used_flop)$$" $(SCAN_SPARE_DIR)/report.txt \
+	  && echo "spare in use judged as a scan flop off the chains" \
+	  || { echo "spare in use not seen by the scan check (exit $$status)"; exit 1; }
