@@ -19,6 +19,7 @@
     "rtl/rxlane_unpack.sv",
     "rtl/rxlane_bist.sv",
     "rtl/rxlane.sv",
+    "rtl/id_revision.sv",
     "rtl/rxfab_regs.sv",
     "rtl/rxfab_cfg_cdc.sv",
     "rtl/rxfab_bond.sv",

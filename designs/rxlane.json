@@ -48,6 +48,7 @@
   "bench": {
     "top": "rxfab_tb",
     "files": [
+      "rtl/id_revision.sv",
       "rtl/rxfab_regs.sv",
       "rtl/rxfab_cfg_cdc.sv",
       "rtl/rxfab_bond.sv",

@@ -1,9 +1,9 @@
 Receive fabric interface
 ========================
 
-This note gives what is seen at the ports and registers of ``rxfab`` release 1.1 and at the
+This note gives what is seen at the ports and registers of ``rxfab`` release 1.2 and at the
 pins of the lane partition ``rxlane``. Behaviour behind them is in the Receive fabric
-specification. Release 1.0 differs in three registers, listed at the end.
+specification. Releases 1.0 and 1.1 differ only in the registers listed at the end.
 
 Top-level ports
 ---------------
@@ -161,7 +161,7 @@ answers PSLVERR while core clock logic is in reset (see Races below).
      - ID
      - RO
      - pclk
-     - 31:0 0x4C43_5802
+     - 31:8 0x4C43_58, 7:0 REVISION (0x03)
    * - 0x004
      - CTRL
      - RW
@@ -349,10 +349,11 @@ Where two requests can meet on one address or resource, the outcome is as follow
      - the read returns the written bytes of the writable fields (``IRQ_ENABLE`` bits 3:0
        among them)
 
-Release 1.0
------------
+Earlier releases
+----------------
 
-Release 1.0 has the same ports, lanes and registers except for these fields:
+Releases 1.0 and 1.1 have the same ports and lanes. Release 1.1 has the registers of 1.2 and
+differs only in ``ID``. Release 1.0 also lacks the lock-loss interrupt:
 
 .. list-table::
    :header-rows: 1
@@ -360,14 +361,20 @@ Release 1.0 has the same ports, lanes and registers except for these fields:
    * - Register
      - Release 1.0
      - Release 1.1
+     - Release 1.2
    * - ID
      - 0x4C43_5801
      - 0x4C43_5802
+     - 0x4C43_5803
    * - IRQ_STATUS
      - bits 2:0 only (bit 3 reads 0 and ignores writes)
+     - bits 3:0
      - bits 3:0
    * - IRQ_ENABLE
      - bits 2:0 only (bit 3 reads 0 and ignores writes)
      - bits 3:0
+     - bits 3:0
 
-Software tells the releases apart by ``ID``.
+Software tells the releases apart by ``ID``. From release 1.2 on, a metal-only change can give
+``ID[7:0]`` any revision value, so software should compare ``ID[31:8]`` to identify the
+design and use ``ID[7:0]`` as the revision.

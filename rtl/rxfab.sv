@@ -73,7 +73,7 @@ module rxfab
 
 
   localparam int CFG_WIDTH    = 358;
-  localparam int STATUS_WIDTH = 313;
+  localparam int STATUS_WIDTH = 314;               // lane lock-loss event above 313 bits of status
 
   // Reset images of the held configuration words, packed as in the crossing below
   localparam logic [CFG_WIDTH-1:0] CFG_RESET = {
@@ -157,6 +157,7 @@ module rxfab
   logic [63:0]  apb_lane_hdr_errors;
   logic [63:0]  apb_lane_code_errors;
   logic [63:0]  apb_lane_lock_losses;
+  logic         apb_lane_lock_lost;
 
   rxfab_regs u_regs (
     .pclk             (pclk),
@@ -201,6 +202,7 @@ module rxfab
     .lane_hdr_errors  (apb_lane_hdr_errors),
     .lane_code_errors (apb_lane_code_errors),
     .lane_lock_losses (apb_lane_lock_losses),
+    .lane_lock_lost   (apb_lane_lock_lost),
     .scan_en          (scan_en)
   );
 
@@ -210,7 +212,8 @@ module rxfab
   logic [CFG_WIDTH-1:0]    apb_cfg_words;
   logic [CFG_WIDTH-1:0]    core_cfg_words;
   logic [STATUS_WIDTH-1:0] apb_status_words;
-  logic [STATUS_WIDTH-1:0] core_status_words;
+  logic [STATUS_WIDTH-2:0] core_status_words;
+  logic                    core_lock_loss;
   logic                    cmd_clear;
   logic                    cmd_bist_start;
 
@@ -242,6 +245,7 @@ module rxfab
     .cmd_clear        (cmd_clear),
     .cmd_bist_start   (cmd_bist_start),
     .status_core      (core_status_words),
+    .status_event     (core_lock_loss),
     .scan_en          (scan_en)
   );
 
@@ -831,6 +835,8 @@ module rxfab
     end
   end
 
+  assign core_lock_loss = |lane_st_lock_loss;
+
   // MEMORY BIST
   logic        bist_clk;
   logic        bist_gate_enable_q;
@@ -892,6 +898,7 @@ module rxfab
   };
 
   assign {
+    apb_lane_lock_lost,
     apb_lane_lock_losses,
     apb_lane_code_errors,
     apb_lane_hdr_errors,

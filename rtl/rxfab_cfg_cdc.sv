@@ -2,7 +2,7 @@
 module rxfab_cfg_cdc #(
   parameter int                   CFG_WIDTH    = 358,
   parameter logic [CFG_WIDTH-1:0] CFG_RESET    = '0,
-  parameter int                   STATUS_WIDTH = 313,
+  parameter int                   STATUS_WIDTH = 314,   // status_core and the event bit above it
   parameter int                   STATUS_LANE_LSB   = 97,   // lane status bits, taken on the rising edge
   parameter int                   STATUS_LANE_WIDTH = 24
 ) (
@@ -27,7 +27,8 @@ module rxfab_cfg_cdc #(
   output logic [CFG_WIDTH-1:0]    cfg_core,
   output logic                    cmd_clear,
   output logic                    cmd_bist_start,
-  input  logic [STATUS_WIDTH-1:0] status_core,
+  input  logic [STATUS_WIDTH-2:0] status_core,
+  input  logic                    status_event,        // for the next transfer, which carries it once
 
   // TEST
   input  logic                    scan_en
@@ -200,6 +201,8 @@ module rxfab_cfg_cdc #(
   logic                    core_clk_n;
   logic                    status_held_clk;
   logic                    status_lane_clk;
+  logic                    status_event_q;
+  logic [STATUS_WIDTH-1:0] status_source;
 
   assign status_source_reset_n = core_reset_n && apb_reset_core_n;
   assign status_start          = status_source_reset_n && !status_request_q && !status_acknowledge_sync;
@@ -213,6 +216,18 @@ module rxfab_cfg_cdc #(
       status_request_q <= 1'b0;
     end
   end
+
+  // The event flag is cleared in the cycle in which a transfer takes the word. An event in
+  // that same cycle stays set for the next transfer.
+  always_ff @(posedge core_clk) begin
+    if (!core_reset_n) begin
+      status_event_q <= 1'b0;
+    end else begin
+      status_event_q <= (status_event_q && !status_start) || status_event;
+    end
+  end
+
+  assign status_source = {status_event_q, status_core};
 
   // As the configuration word, the status word is taken on the falling edge inside the cycle
   // of status_start, half a core cycle before the request rises and with half a cycle of hold
@@ -238,11 +253,11 @@ module rxfab_cfg_cdc #(
   for (genvar b = 0; b < STATUS_WIDTH; b++) begin : g_status_held
     if (b >= STATUS_LANE_LSB && b < STATUS_LANE_LSB + STATUS_LANE_WIDTH) begin : g_lane_bit
       always_ff @(posedge status_lane_clk) begin
-        status_held_q[b] <= status_core[b];
+        status_held_q[b] <= status_source[b];
       end
     end else begin : g_core_bit
       always_ff @(posedge status_held_clk) begin
-        status_held_q[b] <= status_core[b];
+        status_held_q[b] <= status_source[b];
       end
     end
   end

@@ -52,12 +52,14 @@ module rxfab_regs
   input  logic [63:0]  lane_hdr_errors,
   input  logic [63:0]  lane_code_errors,
   input  logic [63:0]  lane_lock_losses,
+  input  logic         lane_lock_lost,   // a lane lost lock since the previous transfer
 
   // TEST
   input  logic         scan_en
 );
 
-  localparam logic [31:0] ID_VALUE = 32'h4C43_5801;
+  localparam logic [23:0] ID_DEVICE   = 24'h4C43_58;
+  localparam logic [7:0]  ID_REVISION = 8'h03;
 
   // WORD ADDRESSES
   localparam logic [9:0] ADDRESS_ID           = 10'h000;
@@ -152,14 +154,14 @@ module rxfab_regs
   logic [7:0]  port_timeout_next;
   logic [7:0]  lane_cfg_next;
   logic [31:0] lane_marker_next;
-  logic [2:0]  irq_enable_next;
+  logic [3:0]  irq_enable_next;
 
   assign port_control_next = reset_n ? wdata_q[2:0] : {1'b0, MODE_OFF};
   assign port_cadence_next = reset_n ? wdata_q[15:8] : 8'd7;
   assign port_timeout_next = reset_n ? wdata_q[23:16] : 8'd255;
   assign lane_cfg_next     = reset_n ? wdata_q[7:0] : {5'd8, PROTO_DP128, 1'b0};
   assign lane_marker_next  = reset_n ? wdata_q : MARKER_RESET;
-  assign irq_enable_next   = reset_n ? wdata_q[2:0] : 3'b000;
+  assign irq_enable_next   = reset_n ? wdata_q[3:0] : 4'b0000;
 
   // PORT CONFIGURATION
   for (genvar p = 0; p < 2; p++) begin : g_port
@@ -264,14 +266,15 @@ module rxfab_regs
 
   // INTERRUPT
   // Events come from comparing each status transfer with the one before it, except for the
-  // first transfer after either reset.
+  // first transfer after either reset. A lock loss is carried by the transfer as an event of
+  // its own, so that CLEAR and a saturated count neither set nor hide it.
   logic [15:0] realigns_last_q;
   logic        done_last_q;
-  logic [2:0]  irq_event;
-  logic [2:0]  irq_clear;
-  logic [2:0]  irq_status_q;
-  logic [2:0]  irq_status_view;
-  logic [2:0]  irq_enable_q;
+  logic [3:0]  irq_event;
+  logic [3:0]  irq_clear;
+  logic [3:0]  irq_status_q;
+  logic [3:0]  irq_status_view;
+  logic [3:0]  irq_enable_q;
   logic        status_clk;
   logic        irq_enable_clk;
 
@@ -290,11 +293,12 @@ module rxfab_regs
   assign irq_event[0] = status_loaded && !status_first && (port_realigns[7:0] != realigns_last_q[7:0]);
   assign irq_event[1] = status_loaded && !status_first && (port_realigns[15:8] != realigns_last_q[15:8]);
   assign irq_event[2] = status_loaded && !status_first && bist_done && !done_last_q;
-  assign irq_clear    = (write_irq_status && strobe_q[0]) ? wdata_q[2:0] : 3'b000;
+  assign irq_event[3] = status_loaded && !status_first && lane_lock_lost;
+  assign irq_clear    = (write_irq_status && strobe_q[0]) ? wdata_q[3:0] : 4'b0000;
 
   // An event in the same cycle as a write-one-to-clear wins. The view is the value after
   // this edge, which the read path takes for IRQ_STATUS.
-  assign irq_status_view = reset_n ? ((irq_status_q & ~irq_clear) | irq_event) : 3'b000;
+  assign irq_status_view = reset_n ? ((irq_status_q & ~irq_clear) | irq_event) : 4'b0000;
 
   always_ff @(posedge pclk) begin
     irq_status_q <= irq_status_view;
@@ -318,6 +322,18 @@ module rxfab_regs
       irq <= |(irq_status_q & irq_enable_q);
     end
   end
+
+  // REVISION
+  // The ID's revision byte is read from tie cells, so that a metal-only change of one cell
+  // changes the ID. The net is kept unbuffered and under its own name, so that such a change
+  // finds one net from each cell to the read multiplexer.
+  (* dont_touch = "true" *) logic [7:0] revision;
+
+  id_revision #(
+    .REVISION (ID_REVISION)
+  ) u_revision (
+    .revision (revision)
+  );
 
   // READ AND ERROR DECODE
   logic [9:0] address;
@@ -365,18 +381,18 @@ module rxfab_regs
     end else begin
       case (address)
         ADDRESS_ID: begin
-          read_data = ID_VALUE;
+          read_data = {ID_DEVICE, revision};
         end
         ADDRESS_CTRL: begin
           core_backed   = 1'b1;
           read_data[31] = cfg_busy_view;
         end
         ADDRESS_IRQ_STATUS: begin
-          read_data[2:0] = irq_status_view;
+          read_data[3:0] = irq_status_view;
         end
         ADDRESS_IRQ_ENABLE: begin
-          writable       = 32'h0000_0007;
-          read_data[2:0] = irq_enable_q;
+          writable       = 32'h0000_000F;
+          read_data[3:0] = irq_enable_q;
         end
         ADDRESS_PORT0_CFG, ADDRESS_PORT1_CFG: begin
           writable         = 32'h00FF_FF07;

@@ -13,7 +13,8 @@ module rxfab_tb;
   localparam logic [11:0] IRQ_ENABLE_ADDRESS  = 12'h00C;
   localparam logic [11:0] BIST_STATUS_ADDRESS = 12'h030;
   localparam logic [11:0] BIST_FAILMAP_ADDRESS = 12'h034;
-  localparam logic [31:0] ID_VALUE            = 32'h4C43_5801;
+  localparam logic [31:0] ID_VALUE            = 32'h4C43_5803;
+  localparam logic [31:0] LOCK_LOST           = 32'h0000_0008;  // IRQ_STATUS and IRQ_ENABLE bit 3
 
   localparam int OFF   = 0;
   localparam int FLUSH = 1;
@@ -161,6 +162,28 @@ module rxfab_tb;
   end
 
   always #2.5 pclk = ~pclk;
+
+  // PCLK EDGES
+  // Rising edges of pclk are counted from time zero. While irq_recording is set, apb_irq is
+  // kept as seen at the falling edge after each rising edge, and irq_recorded names the last
+  // edge kept, which a test can wait on.
+  longint  pclk_edges = 0;
+  bit      irq_recording = 0;
+  bit      irq_after_edge [longint];
+  realtime pclk_edge_ns [longint];
+  longint  irq_recorded = 0;
+
+  always @(posedge pclk) begin
+    pclk_edges++;
+    if (irq_recording)
+      pclk_edge_ns[pclk_edges] = $realtime;
+  end
+
+  always @(negedge pclk)
+    if (irq_recording) begin
+      irq_after_edge[pclk_edges] = (apb_irq === 1'b1);
+      irq_recorded               = pclk_edges;
+    end
 
   // LINE AND SCOREBOARD
   lane_transmitter tx [8];
@@ -475,6 +498,21 @@ module rxfab_tb;
     @(negedge pclk);
     apb_transfer(1'b1, CTRL_ADDRESS, 32'h0, data, slave_error);
     check(slave_error, $sformatf("write of CTRL %s was served", when));
+  endtask
+
+  // INTERRUPT
+  task automatic expect_lock_lost(bit value, string when);
+    logic [31:0] data;
+    apb_read(IRQ_STATUS_ADDRESS, data);
+    check(data[3] == value, $sformatf("IRQ_STATUS %h %s", data, when));
+  endtask
+
+  // apb_irq is registered from the status and enable registers, so it shows a write two
+  // falling edges after the write's access phase.
+  task automatic expect_irq(bit value, string when);
+    repeat (2)
+      @(negedge pclk);
+    check(apb_irq === value, $sformatf("apb_irq %b %s", apb_irq, when));
   endtask
 
   // LOCK TIME

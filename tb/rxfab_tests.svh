@@ -166,7 +166,7 @@ task automatic test_partial();
   real     from_ns;
   real     to_ns;
 
-  watchdog_ns = 24000.0;
+  watchdog_ns = 30000.0;
   set_recovered_clocks(8'hFF, 4.0);
   power_on_reset();
   bring_up_port(0, MODE_USB32, PROTO_USB32, 0, 14, 40, none, 30);
@@ -195,9 +195,11 @@ endtask
 
 // SKIP REQUESTS THAT CANNOT BE APPLIED
 // Port 0 stays a USB 3.2 port on lane 0, now with its recovered clock 10000 ppm slow so that
-// it asks for an add about every 100 entries, and runs two short marker periods, below the
-// specification's 40 entries, which it sets for lanes that bond after a flush. A port of one
-// lane bonds with no other lane, and the rules checked here hold for any period.
+// it asks for an add about every 100 entries. It first keeps the specification's marker
+// period of 40 entries and the target of 30, where every request must be applied with no
+// header error, and at least two adds are awaited. It then runs two short marker periods,
+// below the specification's 40 entries, which it sets for lanes that bond after a flush. A
+// port of one lane bonds with no other lane, and the rules checked here hold for any period.
 //
 // At 16 entries a request can never be late: its marker M + 2 is written only after markers
 // M and M + 1, and the three span 33 entries, more than the FIFO holds. Every request must
@@ -232,8 +234,24 @@ task automatic partial_skip_requests();
   port_status_t at_start [2];
   lane_status_t lane;
   longint       adds;
+  longint       drops;
+  realtime      deadline;
 
+  // Marker period of 40 entries, on the running lane
   set_recovered_clocks(8'h01, 4.0 / (1.0 - 10000.0e-6));
+  snapshot_lanes(8'h01);
+  read_port_status(0, at_start[0]);
+  adds     = ports[0].slot[0].adds;
+  drops    = ports[0].slot[0].drops;
+  deadline = $realtime + 6000.0;
+  while (ports[0].slot[0].adds < adds + 2 && $realtime < deadline)
+    #200;
+  $display("port 0, marker period 40: %0d SKP units added", ports[0].slot[0].adds - adds);
+  check(ports[0].slot[0].adds >= adds + 2, "port 0, marker period 40: fewer than two SKP units added");
+  check(ports[0].slot[0].drops == drops, "port 0, marker period 40: SKP units dropped against the clock offset");
+  expect_lanes_clean(8'h01);
+  expect_port(0, TRACK, 4'h1, at_start[0].realigns, 0, 0);
+
   restart_port_zero(16, 30);
   set_resync(1, 1);
   apb_write(port_config_address(1), {8'b0, 8'd255, 8'd14, 5'b0, 1'b1, MODE_OFF});
@@ -643,9 +661,11 @@ endtask
 // Each reset alone in mid-traffic, with an APB access in the first pclk cycle after it ends,
 // and each of core_rst_n and presetn after an odd and after an even number of configuration
 // writes. Port 0 runs DisplayPort on lanes 0 to 3 and port 1 USB4 on lanes 4 and 5. Every
-// core reset that meets traffic checks that valid falls. Then presetn falls inside a core
-// reset, after which both ports must stay OFF, and port 1 comes back flipped onto lanes 7
-// and 6. Last, BIST runs between two core resets with the lines running.
+// core reset that meets traffic checks that valid falls. The first core reset and the first
+// presetn come with IRQ_STATUS bit 3 set and enabled, the second core reset with bit 3 clear
+// and enabled. Then presetn falls inside a core reset, after which both ports must stay OFF,
+// and port 1 comes back flipped onto lanes 7 and 6. Last, BIST runs between two core resets
+// with the lines running.
 localparam logic [31:0] RESETS_PORT_1 = {8'b0, 8'd255, 8'd7, 5'b0, 1'b0, MODE_USB4};
 
 task automatic configure_resets_run();
@@ -699,13 +719,25 @@ task automatic assert_core_reset(int aligned_port);
   end
 endtask
 
-task automatic core_reset_alone(int aligned_port);
+// Bit 3 and its enable are pclk registers, which a core reset keeps and presetn clears.
+task automatic expect_lock_lost_armed(bit armed, string when);
+  logic [31:0] data;
+  apb_read(IRQ_STATUS_ADDRESS, data);
+  check(data[3] == armed, $sformatf("IRQ_STATUS %h %s", data, when));
+  apb_read(IRQ_ENABLE_ADDRESS, data);
+  check(data[3] == armed, $sformatf("IRQ_ENABLE %h %s", data, when));
+  check(apb_irq === armed, $sformatf("apb_irq %b %s", apb_irq, when));
+endtask
+
+task automatic core_reset_alone(int aligned_port, bit armed = 0);
   logic [31:0] data;
   bit          slave_error;
 
   set_resync(0, 1);
   set_resync(1, 1);
   assert_core_reset(aligned_port);
+  if (armed)
+    check(apb_irq === 1'b1, "apb_irq fell when core_rst_n asserted");
   expect_core_backed_refused("during core reset");
   apb_write(CTRL_ADDRESS, 32'h1, 1);
   apb_read(port_config_address(1), data);
@@ -716,6 +748,8 @@ task automatic core_reset_alone(int aligned_port);
   core_rst_n = 1'b1;
   apb_transfer(1'b0, port_status_address(1), 32'b0, data, slave_error);
   check(slave_error, "status read in the first cycle after core reset was served");
+  if (armed)
+    expect_lock_lost_armed(1, "after core reset with bit 3 armed");
   ports[0].quiet = 0;
   ports[1].quiet = 0;
   wait_registers_ready(1000.0);
@@ -728,12 +762,21 @@ task automatic core_reset_alone(int aligned_port);
   set_resync(1, 0);
 endtask
 
-task automatic presetn_alone();
+// Armed, a lock loss of lane 1 sets bit 3 before presetn falls.
+task automatic presetn_alone(bit armed = 0);
   logic [31:0] data;
   bit          slave_error;
+  realtime     deadline;
 
   set_resync(0, 1);
   set_resync(1, 1);
+  if (armed) begin
+    tx[1].inject_header_errors(7, 1);
+    deadline = $realtime + 500.0;
+    while (apb_irq !== 1'b1 && $realtime < deadline)
+      @(negedge pclk);
+    check(apb_irq === 1'b1, "no interrupt after a lock loss of lane 1");
+  end
   #3;
   presetn = 1'b0;
   #100;
@@ -745,6 +788,8 @@ task automatic presetn_alone();
   configuration_writes++;
   apb_read(lane_address(7, 4), data);
   check(data == 32'h1234_5678, $sformatf("LANE7_MARKER %h after a write in the first cycle after presetn", data));
+  if (armed)
+    expect_lock_lost_armed(0, "after presetn with bit 3 armed");
 
   // Reset configuration: ports and lanes off
   apb_read(port_config_address(0), data);
@@ -843,9 +888,14 @@ task automatic test_resets();
   expect_port(0, TRACK, 4'hF, 2);
   read_lane_status(0, lane);
   check(lane.lock_losses == 1, $sformatf("lane 0 LOCK_LOSSES %0d after seven header errors", lane.lock_losses));
+  expect_lock_lost(1, "after a lock loss of lane 0");
+  apb_write(IRQ_ENABLE_ADDRESS, LOCK_LOST);
+  expect_irq(1, "with bit 3 set and enabled");
 
   write_parity(1);
-  core_reset_alone(0);
+  core_reset_alone(0, 1);
+  apb_write(IRQ_STATUS_ADDRESS, LOCK_LOST);
+  expect_irq(0, "after clearing bit 3");
   read_lane_status(0, lane);
   check(lane.lock_losses == 0, $sformatf("lane 0 LOCK_LOSSES %0d after core reset", lane.lock_losses));
 
@@ -865,9 +915,11 @@ task automatic test_resets();
 
   write_parity(0);
   core_reset_alone(1);
+  expect_lock_lost(0, "after a core reset with bit 3 clear");
+  check(apb_irq === 1'b0, "apb_irq after a core reset with bit 3 clear");
 
   write_parity(0);
-  presetn_alone();
+  presetn_alone(1);
   configure_resets_run();
   write_parity(1);
   presetn_alone();
@@ -1017,7 +1069,9 @@ endtask
 // DisplayPort UHBR lines with both ports off: no lane is read, each FIFO fills, and every
 // write into a full FIFO counts as a header error, which takes HDR_ERRORS to saturation.
 // A core reset must then flush the full FIFOs. Last, every lane runs a raw 8b/10b line that
-// makes it lose lock a known number of times.
+// makes it lose lock a known number of times. The lock-loss interrupt is checked on the same
+// lines, with lanes 3 and 4 losing lock until their counts saturate and with presetn amid
+// the losses of every lane.
 localparam int MARCH_OPERATIONS = 10 * 32 * 2;
 
 // The status reads that see RUNNING and DONE first lag the run by the same status path,
@@ -1078,7 +1132,7 @@ task automatic test_bist();
   realtime      deadline;
   logic [23:0]  failures;
 
-  watchdog_ns = 16000.0;
+  watchdog_ns = 24000.0;
   mbist_mode = 1'b1;
   #0.01;
   core_rst_n = 1'b0;
@@ -1225,6 +1279,7 @@ task automatic test_bist();
                                         $realtime - lane_started[2], lane.lock, lane.up));
 
   lock_loss_counts();
+  lock_loss_interrupt();
 endtask
 
 // LOCK LOSS COUNTS
@@ -1270,5 +1325,298 @@ task automatic lock_loss_counts();
     check(lane.lock_losses == lane_snapshot[i].lock_losses + 8 + i,
           $sformatf("lane %0d LOCK_LOSSES %0d after %0d lock losses, expected %0d", i, lane.lock_losses, 8 + i,
                     lane_snapshot[i].lock_losses + 8 + i));
+  end
+endtask
+
+// LOCK-LOSS INTERRUPT
+// IRQ_STATUS bit 3 is set by lock-loss events, not by counts: by a loss of any lane, also
+// one whose count holds at 255, and never by CLEAR. The lanes stay on their raw lines and
+// both ports stay off.
+
+// One loss on lane i, seen in its count
+task automatic lose_lock_once(int i);
+  lane_status_t lane;
+  realtime      deadline;
+  read_lane_status(i, lane_snapshot[i]);
+  queue_lock_losses(i, 1);
+  deadline = $realtime + 500.0;
+  do
+    read_lane_status(i, lane);
+  while (lane.lock_losses == lane_snapshot[i].lock_losses && $realtime < deadline);
+  check(lane.lock_losses == lane_snapshot[i].lock_losses + 1,
+        $sformatf("lane %0d LOCK_LOSSES %0d after one lock loss, expected %0d", i, lane.lock_losses,
+                  lane_snapshot[i].lock_losses + 1));
+endtask
+
+// RACE OF A CLEAR WITH A NEW EVENT
+// While lanes 3 and 4 lose lock every ten words, every status transfer carries a loss and
+// sets bit 3 again. Bit 3 is enabled, and apb_irq seen after rising edge E of pclk shows bit 3
+// as edge E - 1 left it. A write-one-to-clear started at the falling edge after edge N takes
+// effect at edge N + 3.
+//
+// Clears made just after bit 3 rises give the edges at which three transfers in a row set it,
+// and so the transfer period. A clear is then placed on the edge of the next transfer while
+// bit 3 is set, and a second clear two edges later must show the following transfer on time.
+// Last, a clear is placed on the edge of a later transfer two edges after another clear has
+// emptied bit 3, so that bit 3 can be seen to rise at the clear's own edge. The interface lets
+// the event win, so bit 3 must stay set through the first collision and be set by the second.
+localparam int RACE_TRANSFERS = 3;
+localparam int RACE_SEARCH    = 40;   // edges searched for the next transfer
+
+// Starts a clear of bit 3 at the falling edge after edge clear_edge - 3.
+task automatic clear_lock_lost_at(longint clear_edge);
+  logic [31:0] data;
+  bit          slave_error;
+  while (!(pclk === 1'b0 && pclk_edges == clear_edge - 3)) begin
+    if (pclk_edges > clear_edge - 3) begin
+      fail($sformatf("clear of bit 3 for pclk edge %0d asked for at edge %0d", clear_edge, pclk_edges));
+      return;
+    end
+    @(negedge pclk);
+  end
+  apb_transfer(1'b1, IRQ_STATUS_ADDRESS, LOCK_LOST, data, slave_error);
+  check(!slave_error, "clear of bit 3 answered PSLVERR");
+endtask
+
+function automatic bit irq_after(longint pclk_edge);
+  return irq_after_edge.exists(pclk_edge) && irq_after_edge[pclk_edge];
+endfunction
+
+// After a clear at clear_edge that met no transfer, the first edge at which a transfer sets
+// bit 3 again. With may_meet, a clear that leaves bit 3 set returns -2 without an error.
+task automatic next_lock_lost_edge(longint clear_edge, output longint event_edge, input bit may_meet = 0);
+  event_edge = -1;
+  wait (irq_recorded >= clear_edge + 1);
+  if (irq_after(clear_edge + 1)) begin
+    if (may_meet)
+      event_edge = -2;
+    else
+      fail($sformatf("bit 3 set after the clear at pclk edge %0d, which met no transfer", clear_edge));
+    return;
+  end
+  for (longint e = clear_edge + 1; e <= clear_edge + RACE_SEARCH; e++) begin
+    wait (irq_recorded >= e + 1);
+    if (irq_after(e + 1)) begin
+      event_edge = e;
+      return;
+    end
+  end
+  fail($sformatf("no transfer set bit 3 within %0d pclk edges of the clear at edge %0d", RACE_SEARCH, clear_edge));
+endtask
+
+task automatic lock_loss_race();
+  longint transfers [RACE_TRANSFERS];
+  longint clear_edge;
+  longint period;
+  longint collision;
+  longint next_transfer;
+  string  outcome;
+
+  irq_after_edge.delete();
+  pclk_edge_ns.delete();
+  irq_recording = 1;
+  @(negedge pclk);
+  check(apb_irq === 1'b1, "apb_irq low while lanes 3 and 4 lose lock");
+
+  // Transfer period
+  clear_edge = pclk_edges + 3;
+  for (int t = 0; t < RACE_TRANSFERS; t++) begin
+    clear_lock_lost_at(clear_edge);
+    next_lock_lost_edge(clear_edge, transfers[t], t == 0);
+
+    // The first clear, at an unknown phase, can meet a transfer
+    if (transfers[t] == -2) begin
+      clear_edge = pclk_edges + 3;
+      clear_lock_lost_at(clear_edge);
+      next_lock_lost_edge(clear_edge, transfers[t]);
+    end
+    if (transfers[t] < 0) begin
+      irq_recording = 0;
+      return;
+    end
+    clear_edge = transfers[t] + 4;
+  end
+  period = transfers[1] - transfers[0];
+  $display("status transfers set bit 3 at pclk edges %0d, %0d and %0d", transfers[0], transfers[1], transfers[2]);
+  check(transfers[2] - transfers[1] == period && period >= 4,
+        $sformatf("status transfers at pclk edges %0d, %0d and %0d are not evenly spaced, or closer than 4 edges",
+                  transfers[0], transfers[1], transfers[2]));
+
+  // Clear on the edge of the next transfer, with bit 3 set
+  collision = transfers[2] + period;
+  clear_lock_lost_at(collision);
+  clear_lock_lost_at(collision + 2);
+  wait (irq_recorded >= collision + 2);
+  if (irq_after(collision + 1))
+    outcome = "stayed set";
+  else
+    outcome = "cleared";
+  $display("clear of bit 3 at pclk edge %0d (%0.1f ns), the edge of a status transfer, with bit 3 set: bit 3 %s",
+           collision, pclk_edge_ns[collision], outcome);
+  check(irq_after(collision), $sformatf("bit 3 not set before the clear at pclk edge %0d", collision));
+  check(irq_after(collision + 1) && irq_after(collision + 2),
+        $sformatf("bit 3 cleared by the clear at pclk edge %0d, the edge of a status transfer", collision));
+  next_lock_lost_edge(collision + 2, next_transfer);
+  check(next_transfer == collision + period,
+        $sformatf("status transfer after the collision at pclk edge %0d, expected %0d", next_transfer,
+                  collision + period));
+
+  // Clear on the edge of a later transfer, two edges after a clear that empties bit 3
+  collision = next_transfer + period;
+  while (collision - 5 < pclk_edges)
+    collision += period;
+  clear_lock_lost_at(collision - 2);
+  clear_lock_lost_at(collision);
+  wait (irq_recorded >= collision + 1);
+  if (irq_after(collision + 1))
+    outcome = "set";
+  else
+    outcome = "stayed clear";
+  $display("clear of bit 3 at pclk edge %0d (%0.1f ns), the edge of a status transfer, with bit 3 clear: bit 3 %s",
+           collision, pclk_edge_ns[collision], outcome);
+  check(!irq_after(collision - 1) && !irq_after(collision),
+        $sformatf("bit 3 not clear before pclk edge %0d: the clear two edges earlier met a transfer", collision));
+  check(irq_after(collision + 1),
+        $sformatf("bit 3 not set at pclk edge %0d, where a status transfer met a clear", collision));
+  irq_recording = 0;
+endtask
+
+task automatic lock_loss_interrupt();
+  logic [31:0]  data;
+  bit           slave_error;
+  lane_status_t lane;
+  realtime      deadline;
+
+  // Quiet lines set nothing
+  apb_write(IRQ_ENABLE_ADDRESS, 32'h0);
+  apb_write(IRQ_STATUS_ADDRESS, 32'hF);
+  #100;
+  apb_read(IRQ_STATUS_ADDRESS, data);
+  check(data == 32'h0, $sformatf("IRQ_STATUS %h with every raw line quiet", data));
+
+  // One loss on each lane sets bit 3 alone, without irq while IRQ_ENABLE[3] is 0
+  for (int i = 0; i < 8; i++) begin
+    lose_lock_once(i);
+    apb_read(IRQ_STATUS_ADDRESS, data);
+    check(data == LOCK_LOST, $sformatf("IRQ_STATUS %h after a lock loss of lane %0d", data, i));
+    check(apb_irq === 1'b0, $sformatf("apb_irq with IRQ_ENABLE[3] at 0 after a lock loss of lane %0d", i));
+    if (i < 7) begin
+      apb_write(IRQ_STATUS_ADDRESS, LOCK_LOST);
+      expect_lock_lost(0, $sformatf("after clearing the lock loss of lane %0d", i));
+    end
+  end
+
+  // IRQ_ENABLE[3]. A read in the access right after a write takes the written bits.
+  apb_write(IRQ_ENABLE_ADDRESS, 32'h7);
+  expect_irq(0, "with IRQ_ENABLE 7 and bit 3 alone set");
+  @(negedge pclk);
+  apb_transfer(1'b1, IRQ_ENABLE_ADDRESS, 32'hFFFF_FFFF, data, slave_error);
+  apb_transfer(1'b0, IRQ_ENABLE_ADDRESS, 32'h0, data, slave_error);
+  check(!slave_error && data == 32'hF,
+        $sformatf("IRQ_ENABLE %h read in the access after a write of all ones", data));
+  expect_irq(1, "with IRQ_ENABLE F and bit 3 set");
+  apb_write(IRQ_ENABLE_ADDRESS, LOCK_LOST);
+  apb_read(IRQ_ENABLE_ADDRESS, data);
+  check(data == LOCK_LOST, $sformatf("IRQ_ENABLE %h after a write of 8", data));
+  expect_irq(1, "with IRQ_ENABLE 8 and bit 3 set");
+
+  // Write-one-to-clear of bit 3 alone, under the strobe of byte 0
+  apb_write(IRQ_STATUS_ADDRESS, 32'h7);
+  apb_write(IRQ_STATUS_ADDRESS, LOCK_LOST, 0, 4'b1110);
+  expect_lock_lost(1, "after writes of 1 to bits 2:0 and of bit 3 without the strobe of byte 0");
+  check(apb_irq === 1'b1, "apb_irq fell without a clear of bit 3");
+  apb_write(IRQ_STATUS_ADDRESS, LOCK_LOST);
+  expect_irq(0, "after a write of 1 to bit 3");
+  expect_lock_lost(0, "after a write of 1 to bit 3");
+
+  // Lanes 3 and 4 lose lock until their counts saturate, with a race of clears meanwhile.
+  // The other lanes' recovered clocks stop until presetn, which only saves simulation time.
+  stop_recovered_clocks(8'hE7);
+  for (int i = 3; i <= 4; i++)
+    queue_lock_losses(i, 255);
+  #100;
+  lock_loss_race();
+  wait_raw_lines(6000.0);
+  #150;
+  for (int i = 3; i <= 4; i++) begin
+    read_lane_status(i, lane);
+    check(lane.lock_losses == 255,
+          $sformatf("lane %0d LOCK_LOSSES %0d after 255 more lock losses", i, lane.lock_losses));
+  end
+
+  // A loss of a lane whose count holds at 255
+  apb_write(IRQ_STATUS_ADDRESS, LOCK_LOST);
+  #150;
+  expect_lock_lost(0, "with every raw line quiet again");
+  check(apb_irq === 1'b0, "apb_irq with every raw line quiet again");
+  queue_lock_losses(4, 1);
+  deadline = $realtime + 500.0;
+  while (apb_irq !== 1'b1 && $realtime < deadline)
+    @(negedge pclk);
+  check(apb_irq === 1'b1, "no interrupt after a lock loss of lane 4 at LOCK_LOSSES 255");
+  read_lane_status(4, lane);
+  check(lane.lock_losses == 255, $sformatf("lane 4 LOCK_LOSSES %0d after a lock loss at 255", lane.lock_losses));
+
+  // CLEAR zeroes the counts and sets nothing
+  apb_write(IRQ_STATUS_ADDRESS, LOCK_LOST);
+  expect_irq(0, "after clearing the lock loss of lane 4");
+  apb_write(CTRL_ADDRESS, 32'h1);
+  wait_configuration_taken(1000.0);
+  #150;
+  for (int i = 3; i <= 4; i++) begin
+    read_lane_status(i, lane);
+    check(lane.lock_losses == 0, $sformatf("lane %0d LOCK_LOSSES %0d after CLEAR", i, lane.lock_losses));
+  end
+  expect_lock_lost(0, "after CLEAR zeroed LOCK_LOSSES");
+  check(apb_irq === 1'b0, "apb_irq after CLEAR zeroed LOCK_LOSSES");
+
+  presetn_amid_lock_losses();
+endtask
+
+// PRESETN AMID LOCK LOSSES
+// Every lane loses lock every ten words, a word after the lane below it, so that some lane
+// loses lock between the last status transfer before presetn and the moment presetn turns
+// the lanes off. The first transfer after the release carries that loss and must not
+// report it.
+task automatic presetn_amid_lock_losses();
+  logic [31:0]  data;
+  bit           slave_error;
+  lane_status_t lane;
+
+  foreach (rx_running[i])
+    rx_running[i] = 1;
+  #50;
+  for (int i = 0; i < 8; i++)
+    read_lane_status(i, lane_snapshot[i]);
+  for (int i = 0; i < 8; i++) begin
+    repeat (i)
+      raw_words[i].push_back(RAW_FILLER);
+    queue_lock_losses(i, 20);
+  end
+  #100;
+  check(apb_irq === 1'b1, "bit 3 not armed before presetn");
+
+  @(negedge pclk);
+  presetn = 1'b0;
+  #100;
+  @(negedge pclk);
+  presetn = 1'b1;
+  apb_transfer(1'b0, IRQ_STATUS_ADDRESS, 32'b0, data, slave_error);
+  check(!slave_error && data == 32'b0, $sformatf("IRQ_STATUS %h read in the first cycle after presetn", data));
+  apb_read(IRQ_ENABLE_ADDRESS, data);
+  check(data == 32'b0, $sformatf("IRQ_ENABLE %h after presetn", data));
+  check(apb_irq === 1'b0, "apb_irq after presetn");
+
+  wait_raw_lines(1000.0);
+  #150;
+  apb_read(IRQ_STATUS_ADDRESS, data);
+  check(data == 32'b0, $sformatf("IRQ_STATUS %h after the first transfer after presetn carried lock losses", data));
+  for (int i = 0; i < 8; i++) begin
+    read_lane_status(i, lane);
+    $display("lane %0d: %0d lock losses before the lanes went off in presetn", i,
+             lane.lock_losses - lane_snapshot[i].lock_losses);
+    check(!lane.lock && lane.lock_losses > lane_snapshot[i].lock_losses,
+          $sformatf("lane %0d after presetn amid lock losses: LOCK %b LOCK_LOSSES %0d", i, lane.lock,
+                    lane.lock_losses));
   end
 endtask
