@@ -21,9 +21,9 @@ endef
 .PHONY: gating-share vt-share power-runs power-ratios project-checks \
   test-gating-share test-vt-share test-power-ratios test-project-checks
 project-checks: gating-share vt-share power-ratios power-routed lane-power four-state four-state-netlist \
-  scan-shift ir-map flat-timing
+  scan-shift ir-map flat-timing input-timing check-floorplan
 test-project-checks: test-gating-share test-vt-share test-power-ratios test-power-routed test-lane-power \
-  test-four-state test-four-state-netlist test-scan-shift test-ir-map test-flat-timing
+  test-four-state test-four-state-netlist test-scan-shift test-ir-map test-flat-timing test-input-timing $(SPARE_TESTS)
 
 # CLOCK GATING AND VT MIX
 gating-share:
@@ -143,6 +143,83 @@ test-lane-power:
 	  LANE_POWER_REPORT=$(LANE_POWER_REPORT) LANE_POWER_DEF=$(LANE_POWER_DEF) \
 	  LANE_POWER_NETLIST=$(POWER_LANE_NETLIST) tests/cases/lane_power/run
 
+# SPARES
+# Spare cells named spare_* whose outputs drive nothing, or only other such spares, are left
+# out of the own checks, which print how many. A spare that drives a real load is judged
+# as any cell. The tests below make a copy of a layout whose first spare flop drives the
+# input of one buffer of the top's logic, and a copy of the lane's placed DEF without one
+# island. The placed DEFs and the lane's LEF are not prerequisites, to avoid starting a
+# layout run from a test.
+SPARE_TESTS ?= test-spares
+SPARE_TOP_NETLIST ?= $(CHECK_TOP_NETLIST)
+SPARE_TOP_DEF ?= build/rxfab/3_place.def
+SPARE_LANE_DEF ?= build/rxlane/3_place.def
+SPARE_LANE_LEF ?= build/rxlane/rxlane.lef
+SPARE_FLOW_DIR ?= flow
+SPARE_DROPPED_ISLAND ?= rx
+SPARE_CASE_DIR = $(CHECKS_DIR)/bad_inputs/spares
+SPARE_USED_DIR = $(SPARE_CASE_DIR)/used
+
+# Shell expressions: the flop that the copy put to use, the left-out count of a log, and
+# a test that a copy leaves out two spares less than the unchanged layout. The flop's own
+# tie cell now drives a spare in use, so it counts as a cell as well.
+spare_used_flop = $$(sed -n 's/^[^ ]*: \([^ .]*\)\.QN drives .*/\1/p' $(SPARE_USED_DIR)/use.log)
+spare_left_out = $$(sed -n 's/.*spares left out: \([0-9]*\) (of .*/\1/p' $(1) | tail -1)
+spare_fewer = before=$(call spare_left_out,$(1)); after=$(call spare_left_out,$(2)); \
+  echo "spares left out: $${before:-none} unchanged, $${after:-none} with one flop in use"; \
+  [ -n "$$before" ] && [ -n "$$after" ] && [ $$after -eq $$(( before - 2 )) ]
+
+# floorplan check: DEF
+floorplan_check_lane = env FLOW_DIR=$(SPARE_FLOW_DIR) PLATFORM_DIR=$(PLATFORM_DIR) LEVEL=rxlane DEF_FILE=$(1) \
+  $(OPENROAD) scripts/check_floorplan
+floorplan_check_top = env FLOW_DIR=$(SPARE_FLOW_DIR) PLATFORM_DIR=$(PLATFORM_DIR) LEVEL=rxfab DEF_FILE=$(1) \
+  BLOCK_LEF_FILES=$(SPARE_LANE_LEF) $(OPENROAD) scripts/check_floorplan
+
+.PHONY: spare-use-copy test-spares test-gating-share-spare test-check-floorplan-spare test-check-floorplan-island
+spare-use-copy:
+	rm -rf $(SPARE_USED_DIR) && mkdir -p $(SPARE_USED_DIR)
+	scripts/spare_copy use --netlist $(SPARE_TOP_NETLIST) --def $(SPARE_TOP_DEF) --out $(SPARE_USED_DIR) \
+	  > $(SPARE_USED_DIR)/use.log; status=$$?; cat $(SPARE_USED_DIR)/use.log; exit $$status
+	! cmp -s $(SPARE_TOP_NETLIST) $(SPARE_USED_DIR)/$(notdir $(SPARE_TOP_NETLIST))
+	! cmp -s $(SPARE_TOP_DEF) $(SPARE_USED_DIR)/$(notdir $(SPARE_TOP_DEF))
+
+test-spares: test-gating-share-spare test-check-floorplan-spare test-check-floorplan-island \
+  test-scan-shift-spare test-four-state-netlist-spare
+
+test-gating-share-spare: spare-use-copy
+	scripts/gating_share $(SPARE_TOP_NETLIST) $(CHECK_BLOCK_NETLISTS) > $(SPARE_CASE_DIR)/gating_unchanged.log 2>&1; \
+	  cat $(SPARE_CASE_DIR)/gating_unchanged.log
+	scripts/gating_share $(SPARE_USED_DIR)/$(notdir $(SPARE_TOP_NETLIST)) $(CHECK_BLOCK_NETLISTS) \
+	  > $(SPARE_CASE_DIR)/gating_used.log 2>&1; cat $(SPARE_CASE_DIR)/gating_used.log
+	@flops() { sed -n 's/^flops \([0-9]*\),.*/\1/p' $$1; }; \
+	  $(call spare_fewer,$(SPARE_CASE_DIR)/gating_unchanged.log,$(SPARE_CASE_DIR)/gating_used.log) \
+	  && grep -q "spare in use $(spare_used_flop), counted" $(SPARE_CASE_DIR)/gating_used.log \
+	  && grep -q "spare in use $(spare_used_flop)_tie, counted" $(SPARE_CASE_DIR)/gating_used.log \
+	  && [ "$$(flops $(SPARE_CASE_DIR)/gating_used.log)" -eq $$(( $$(flops $(SPARE_CASE_DIR)/gating_unchanged.log) + 1 )) ] \
+	  && echo "spare in use counted as a flop" || { echo "spare in use not counted as a flop"; exit 1; }
+
+# The spare flop in use is on no chain, which fails the chain cover as for any scan flop.
+test-check-floorplan-spare: spare-use-copy
+	$(call floorplan_check_top,$(SPARE_TOP_DEF)) > $(SPARE_CASE_DIR)/floorplan_unchanged.log 2>&1; \
+	  grep -v '^\[' $(SPARE_CASE_DIR)/floorplan_unchanged.log
+	$(call floorplan_check_top,$(SPARE_USED_DIR)/$(notdir $(SPARE_TOP_DEF))) \
+	  > $(SPARE_CASE_DIR)/floorplan_used.log 2>&1; grep -v '^\[' $(SPARE_CASE_DIR)/floorplan_used.log
+	@$(call spare_fewer,$(SPARE_CASE_DIR)/floorplan_unchanged.log,$(SPARE_CASE_DIR)/floorplan_used.log) \
+	  && grep -q "^spare in use: $(spare_used_flop)$$" $(SPARE_CASE_DIR)/floorplan_used.log \
+	  && grep -q "^FAIL chain_cover: .* $(spare_used_flop)" $(SPARE_CASE_DIR)/floorplan_used.log \
+	  && echo "spare in use counted as used and judged as a scan flop" \
+	  || { echo "spare in use not seen by the floorplan check"; exit 1; }
+
+test-check-floorplan-island:
+	rm -rf $(SPARE_CASE_DIR)/dropped && mkdir -p $(SPARE_CASE_DIR)/dropped
+	scripts/spare_copy drop --island $(SPARE_DROPPED_ISLAND) --def $(SPARE_LANE_DEF) --out $(SPARE_CASE_DIR)/dropped
+	$(call floorplan_check_lane,$(SPARE_LANE_DEF)) > $(SPARE_CASE_DIR)/floorplan_islands.log 2>&1; \
+	  grep '^FAIL\|^check_floorplan' $(SPARE_CASE_DIR)/floorplan_islands.log
+	@! grep -q '^FAIL spare_islands' $(SPARE_CASE_DIR)/floorplan_islands.log \
+	  || { echo "the unchanged lane already fails spare_islands"; exit 1; }
+	$(call project_check_fails,floorplan_island_dropped, \
+	  $(call floorplan_check_lane,$(SPARE_CASE_DIR)/dropped/$(notdir $(SPARE_LANE_DEF))),^FAIL spare_islands: .*missing: $(SPARE_DROPPED_ISLAND)$$)
+
 # CHECKS OF THE CHECKS
 # Each script is run once on an input that it must reject, made in a scratch folder from
 # the real netlists or from small reports written here.
@@ -221,33 +298,3 @@ test-power-routed: $(POWER_ACTIVITY_DIR)/workload.pins.saif
 	  POWER_PORT_DRIVER=$(POWER_PORT_DRIVER) POWER_PORT_LOAD_FF=$(POWER_PORT_LOAD_FF) POWER_SESSION="$(POWER_SESSION)" \
 	  tests/cases/power_routed/run
 
-# RELEASE 1.1
-# The same checks on the ECO's top, with the patched sources, in folders of their own, and
-# the four-state check on the ECO's netlist as well as on the patched RTL. The lane is that of
-# release 1.0. The drop map takes the top's instance power from the ECO's own sign-off run.
-ECO_CHECK_SETTINGS = CHECKS_DIR=build/checks_eco CHECK_TOP_NETLIST=build/eco/rxfab/final.v \
-  IR_DIR=build/ir_map_eco IR_TOP_DEF=build/eco/rxfab/final.def \
-  IR_TOP_POWER=build/signoff/rxfab_eco/power/instances.tsv \
-  POWER_DIR=build/power_eco TOP_POWER_CONFIG=signoff/rxfab_eco.toml \
-  TOP_POWER_INPUTS="build/eco/rxfab/final.def signoff/rxfab_eco.toml $(ECO_SOURCE)/design.json" \
-  POWER_ROUTED_DIR=build/power_routed_eco POWER_ACTIVITY_DIR=build/power_routed_eco/activity \
-  POWER_TOP_NETLIST=build/eco/rxfab/final.v POWER_TOP_SPEF=build/eco/rxfab/final.spef \
-  POWER_SIM_SOURCE_DIR=$(ECO_SOURCE) \
-  FOUR_STATE_DIR=build/checks_eco/four_state \
-  FOUR_STATE_NETLIST_DIR=build/checks_eco/four_state_netlist FOUR_STATE_TOP_NETLIST=build/eco/rxfab/final.v \
-  SCAN_SHIFT_DIR=build/scan_shift_eco SCAN_TOP_NETLIST=build/eco/rxfab/final.v \
-  SCAN_TOP_TABLE=build/eco/rxfab/rxfab_scan.tsv \
-  FLAT_DIR=build/flat_eco FLAT_TOP_DIR=build/eco/rxfab
-
-.PHONY: power-runs-eco project-checks-eco test-project-checks-eco
-power-runs-eco: $(ECO_SOURCE)/design.json
-	$(MAKE) -j 2 power-runs $(ECO_CHECK_SETTINGS)
-
-project-checks-eco: $(ECO_SOURCE)/design.json
-	$(MAKE) project-checks $(ECO_CHECK_SETTINGS) \
-	  FOUR_STATE_RTL="$$(python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $<)"
-
-# Each own check's bad inputs, with the ECO top's settings and the patched RTL.
-test-project-checks-eco: $(ECO_SOURCE)/design.json
-	$(MAKE) test-project-checks $(ECO_CHECK_SETTINGS) \
-	  FOUR_STATE_RTL="$$(python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $<)"

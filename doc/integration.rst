@@ -1,7 +1,7 @@
 Integration notes
 =================
 
-The receive fabric is one hard block, ``rxfab`` (370.44 x 110.70 um), with the eight lane
+The receive fabric is one hard block, ``rxfab`` (370.44 x 109.62 um), with the eight lane
 partitions ``rxlane`` (40.50 x 81.00 um, instances ``u_lane_0`` to ``u_lane_7``) placed
 inside it. It sits along the PHY edge of the die, with the PHY's receive lanes under it and
 the protocol adapters and the APB fabric above it. This note lists the views we hand over
@@ -186,6 +186,34 @@ top's LEF gives ``VDD`` and ``VSS`` only as the ends of the M7, M8 and M9 straps
 block's edge, not as whole straps, so the landings above are the reference for bump
 placement.
 
+Spare cells and metal-only changes
+----------------------------------
+
+From release 1.2 both levels carry islands of spare cells, so that a later fix can be
+made in the metal layers alone. The specification (section Floorplan and power grid) gives
+the mix and where each island lies.
+
+- Every spare is named ``spare_ISLAND_KIND_N`` (for example ``spare_lane_3_nand2_0`` at the
+  top or ``spare_rx_sdf_0`` in the lane). Each has a tie cell of its own,
+  ``spare_ISLAND_KIND_N_tie`` (TIELOx1), which holds all its inputs low, and its outputs
+  are open. A spare flop (SDFHx1) has its clock, data, scan enable and scan input tied low.
+- In the database every spare but the flops is marked do-not-touch, with its tie and the
+  tie's net, so that no repair or sweep removes or buffers it. The flops stay free, because
+  the clock tree builder stops on a kept flop.
+- A change takes a spare by cutting the tie's net at the pins it needs and routing the new
+  nets to them. The spare keeps its name. A spare flop takes its clock from the nearest leaf
+  net of its domain, and it is on no scan chain unless the change threads it into one, which
+  then changes the scan table that the lane hands to the top.
+- The project's own checks (clock gating share, scan shift, floorplan and four-state) leave
+  out only spares whose outputs drive nothing but other unused spares, and print how many.
+  A spare in use is judged like any other cell, so a used spare flop off the chains fails
+  the scan checks until the change threads it.
+- The revision byte of ``ID`` (bits 7:0) comes from the tie cells
+  ``u_regs.u_revision.g_bit[B].g_tie.u_cell`` (TIEHIx1 for a 1, TIELOx1 for a 0), each
+  placed beside the ID read logic that it feeds, with a spare tie of the other value,
+  ``spare_revision_B``, beside it. A metal-only change sets bit B by moving the read logic's
+  input from the one cell's output to the other's.
+
 Hand-off views
 --------------
 
@@ -228,11 +256,12 @@ Notes on the views:
 - The committed SDC sources ``common.sdc`` and the sign-off helper, which sets each port's
   budget against a reference pin picked from the layout's clock tree. The hand-off SDC is
   that result written out as plain commands, with the reference pins named, so it sources
-  nothing. It is written from openroad, as sign-off reads it, because the router's copy of
-  the helper counts only edge-triggered registers: at the top a recovered clock then finds
-  no register (its only top-level sinks are lockup latches), and the top's final stage
-  hold report shows the PHY data to the lanes 256 to 270 ps short of hold, which sign-off
-  does not see.
+  nothing. It is written from openroad, as sign-off reads it. The router's copy of the
+  helper counts only edge-triggered registers, so at the top a recovered clock finds none
+  there (its only top-level sinks are lockup latches). Since release 1.2 the top's
+  constraints then take the latch nearest the clock's mean arrival themselves, as sign-off
+  does, and ``make input-timing`` holds the router's slack on every such input within 1 ps
+  of OpenSTA's. Releases 1.0 and 1.1 timed those inputs in the flow from the ideal edge.
 - Each Liberty view comes from a session that loads only its own corner, with the lanes'
   view of the same corner, so the fast view holds no slow delay. The SDC is read without
   its driving cells (``SDC_NO_DRIVERS=1``), since a driving cell on a clock port would be

@@ -18,8 +18,9 @@ The design has two levels:
   register file and the memory BIST sequencer.
 
 Ports and registers are listed in the Receive fabric interface. Clocks, pins and mode entry
-are in the integration notes. This specification describes release 1.1, which adds a lane
-lock-loss interrupt to release 1.0 (see Releases).
+are in the integration notes. This specification describes release 1.2. It has the lane
+lock-loss interrupt natively, which release 1.1 added to release 1.0 as an ECO, and its ``ID``
+revision comes from tie cells (see Releases).
 
 Clocks and modes
 ----------------
@@ -429,6 +430,12 @@ Commands (``CTRL.CLEAR``, ``CTRL.BIST_START``) travel in the configuration words
 bits. The core side acts on a toggle change, except on the first transfer after its own reset,
 where it only records the toggles.
 
+``ID[31:8]`` is a constant of the RTL. The revision byte ``ID[7:0]`` is read from eight tie
+cells in the register file, one for each bit (``TIEHIx1`` for a 1, ``TIELOx1`` for a 0),
+placed by the cell wrapper ``id_revision`` as ``u_regs.u_revision``. Synthesis keeps the cells
+and leaves each cell's output as one unbuffered net to the read multiplexer, so a metal-only
+change that connects a bit's net to a tie cell of the other value sets any revision.
+
 While core clock logic is in reset, an APB access to a register that it backs (every status
 register and ``CTRL``) ends with PSLVERR and changes nothing. That holds from the assertion of
 ``core_rst_n`` until the first status transfer after its release has completed.
@@ -643,7 +650,7 @@ groups: 8 x 40.50 + 6 x 4 + 10 = 358 um of lanes, plus 6 um side strips, which g
 width of 370.44 um. A fenced strip of 10 um under the lanes holds the PHY input buffers. The
 band above the lanes holds each port's bonding controller, drift windows, lane mux and
 output registers over its own lanes, and the register file and BIST sequencer in the centre.
-It is sized for 40% utilization, which gives a die of 370.44 x 110.70 um.
+It is sized for 40% utilization, which gives a die of 370.44 x 109.62 um.
 
 - Adapter pins are on the north edge over their port's lanes, the APB, core and test pins
   in the middle 60 um of the north edge, and the PHY pins on the south edge under their lane.
@@ -679,19 +686,25 @@ Releases
      - 0x4C43_5801
    * - 1.1
      - adds the lane lock-loss interrupt (``IRQ_STATUS`` and ``IRQ_ENABLE`` bit 3) and the
-       status word's bit 313
+       status word's bit 313, as an ECO of 1.0's layout
      - 0x4C43_5802
+   * - 1.2
+     - the function of 1.1 in a full-layer revision, with the interrupt in the RTL and the
+       revision byte ``ID[7:0]`` on tie cells
+     - 0x4C43_5803
 
-Nothing else changes at the ports, in the lanes or in the other registers.
+Nothing else changes at the ports, in the lanes or in the other registers. In release 1.0
+``IRQ_STATUS`` and ``IRQ_ENABLE`` bit 3 read 0 and ignore writes, and the status word has no
+bit 313. Release 1.1 behaves as 1.2 but for ``ID``, whose revision byte is a constant of its
+RTL there.
 
-Release 1.1 is made as a functional ECO of release 1.0's routed top. The lanes, the
-floorplan, the pins and every placed cell of 1.0 stay as they are. The new logic is
-synthesized on its own, placed in free sites and routed incrementally. The RTL of 1.0 stays
-in the source tree as it was signed off, and the change is kept as a patch that the build
-applies to a copy of it (``make eco-source``), so that make still rebuilds release 1.0.
+Release 1.1 was made as a functional ECO of release 1.0's routed top. The lanes, the
+floorplan, the pins and every placed cell of 1.0 stayed as they were. The new logic was
+synthesized on its own, placed in free sites and routed incrementally. The change was kept
+as a patch on 1.0's RTL. Release 1.2 takes that change into the RTL itself.
 
-The five new registers (the event flag, bit 313 of the held word and of its ``pclk`` copy,
-``IRQ_STATUS[3]`` and ``IRQ_ENABLE[3]``) are scan flops. Each joins the clock leaf of the 1.0
-register beside which the RTL puts it, and goes into that register's chain just ahead of it.
-The link into the new flop is the neighbour's old link, and the link out of it has no skew,
-so the chains keep their order of clocks and edges. The ECO's run record gives its figures.
+In 1.1 the five new registers (the event flag, bit 313 of the held word and of its ``pclk``
+copy, ``IRQ_STATUS[3]`` and ``IRQ_ENABLE[3]``) are scan flops. Each joined the clock leaf of
+the 1.0 register beside which the RTL puts it, and went into that register's chain just ahead
+of it. The link into the new flop is the neighbour's old link, and the link out of it has no
+skew, so the chains kept their order of clocks and edges. The ECO's run record gives its figures.

@@ -16,6 +16,7 @@ class Module:
     def __init__(self, name):
         self.name = name
         self.inputs = set()
+        self.outputs = set()
         self.instances = []  # (cell, name, {pin: net})
 
 
@@ -67,6 +68,8 @@ def read(paths):
                 kind, names = declaration.groups()
                 if kind in ("input", "inout"):
                     module.inputs.update(declared_names(names))
+                if kind in ("output", "inout"):
+                    module.outputs.update(declared_names(names))
                 continue
             if statement.startswith("assign"):
                 raise NetlistError("%s: assign statements are not handled: %.60s" % (path, statement))

@@ -135,6 +135,7 @@ if {$mend} {
       lappend locked $inst
     }
   }
+  puts "eco: [fence_phy_cells] cells on the PHY inputs fenced into the strip"
   detailed_placement
   foreach inst $locked {
     $inst setPlacementStatus PLACED

@@ -195,3 +195,38 @@ proc hold_cell_report {domains} {
     metric hold_cells:$key [dict get $counts $key]
   }
 }
+
+# Cells that repair puts between a PHY input buffer and its lane pin join the buffers'
+# fence. No rows lie beside or over the lanes, so the legalizer would otherwise carry them
+# into the band, 80 um away, and the input's wire over the lane.
+proc fence_phy_cells {} {
+  set block [ord::get_db_block]
+  set group [$block findGroup phy_strip]
+  if {$group eq "NULL"} {
+    return 0
+  }
+  set fenced 0
+  foreach inst [$block getInsts] {
+    if {![string match phy_input_buffer_* [$inst getName]]} {
+      continue
+    }
+    set nets [list [[$inst findITerm Y] getNet]]
+    while {[llength $nets] > 0} {
+      set nets [lassign $nets net]
+      if {$net eq "NULL"} {
+        continue
+      }
+      foreach iterm [$net getITerms] {
+        set load [$iterm getInst]
+        if {![$iterm isInputSignal] || [[$load getMaster] isBlock] || [$load getGroup] ne "NULL"
+            || ![regexp {^(BUF|HB|INV)} [[$load getMaster] getName]]} {
+          continue
+        }
+        $group addInst $load
+        incr fenced
+        lappend nets [[$load findITerm Y] getNet]
+      }
+    }
+  }
+  return $fenced
+}

@@ -30,6 +30,7 @@ repair_timing -setup -hold -hold_margin $HOLD_MARGIN
 if {[llength $loop_nets] > 0} {
   unset_dont_touch $loop_nets
 }
+puts "place: [fence_phy_cells] cells on the PHY inputs fenced into the strip"
 detailed_placement
 check_placement -verbose
 global_route -congestion_iterations 30 -verbose \

@@ -67,3 +67,26 @@ set CTS_MAX_SLEW 60             ;# clock pin slew limit of the kit
 # Each flavour fills its own implant.
 set FILL_CELLS {FILLERxp5_ASAP7_75t_* FILLER_ASAP7_75t_* DECAPx1_ASAP7_75t_* DECAPx2_ASAP7_75t_* \
   DECAPx4_ASAP7_75t_* DECAPx6_ASAP7_75t_* DECAPx10_ASAP7_75t_*}
+
+# SPARE CELLS
+# One master for each kind, drawn from the cells that release 1.1's change used.
+set SPARE_MASTERS {
+  inv   INVx1_ASAP7_75t_R
+  buf   BUFx2_ASAP7_75t_R
+  nand2 NAND2x1_ASAP7_75t_R
+  nor2  NOR2x1_ASAP7_75t_R
+  and2  AND2x2_ASAP7_75t_R
+  or2   OR2x2_ASAP7_75t_R
+  aoi22 AOI22x1_ASAP7_75t_R
+  oai22 OAI22x1_ASAP7_75t_R
+  xor2  XOR2x2_ASAP7_75t_R
+  sdf   SDFHx1_ASAP7_75t_R
+  hb1   HB1xp67_ASAP7_75t_R
+  hb2   HB2xp67_ASAP7_75t_R
+  hb3   HB3xp67_ASAP7_75t_R
+  hb4   HB4xp67_ASAP7_75t_R
+  tiehi TIEHIx1_ASAP7_75t_R
+  tielo TIELOx1_ASAP7_75t_R
+}
+set SPARE_TIE_CELL TIELOx1_ASAP7_75t_R
+set SPARE_ISLAND_ROW_WIDTH 4.0    ;# um, before legalization

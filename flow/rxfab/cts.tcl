@@ -27,65 +27,109 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
 # LANE CLOCK BALANCE
-# The tree builder balances a lane pin coarsely: the lanes' registers came 10 to 40 ps
-# ahead of the top's. Each round tries every balance buffer in front of the lane's core_clk
-# pin and keeps the one that brings the lane's registers (the pin's arrival plus the view's
-# register latency) nearest the mean of the top's own registers. One buffer moves a lane by
-# about 33 ps, so a lane may end up to LANE_BALANCE_LATE_LIMIT late: far fewer paths run
-# from the top into a lane than out of it, so a late lane costs fewer hold cells than an
-# early one.
+# The tree builder balances a lane pin coarsely: the lanes' registers came up to 15 ps
+# ahead of the top's. A lane's registers lie at the pin's arrival plus the view's register
+# latency. One buffer in front of a pin adds 28 to 43 ps with its size, and a tap one
+# level up the tree takes 46 ps or more off, so neither alone reaches 10 ps. Each lane that is
+# off by more than LANE_BALANCE_TOLERANCE gets the chain of none, one or two buffers, fed
+# from its own tree net or from the net one level up, that brings its registers nearest
+# the top registers' mean.
 proc lane_clock_error {pin} {
   expr {[clock_pin_latency $pin core_clk] + $::lane_inside - $::top_mean}
 }
 
-proc remove_balance_buffer {buffer iterm feed} {
+proc insert_balance_cell {cell pin iterm} {
+  lassign [iterm_center $iterm] x y
+  set buffer [insert_buffer -buffer_cell $cell -load_pins $pin -location [list $x [expr {$y + 2.0}]] \
+    -buffer_name lane_clock_balance -net_name lane_clock_balance_net]
   if {[catch {get_full_name $buffer} name]} {
     set name [$buffer getName]
   }
-  set buffer_inst [[ord::get_db_block] findInst $name]
-  set output [[$buffer_inst findITerm Y] getNet]
-  $iterm disconnect
-  $iterm connect $feed
-  odb::dbInst_destroy $buffer_inst
-  odb::dbNet_destroy $output
+  [ord::get_db_block] findInst $name
+}
+
+# A chain of cells between the tap and the lane pin; returns the cells, the one at the tap
+# first. Each cell goes in just ahead of the pin, so the first one made ends at the tap.
+proc build_balance_chain {pin iterm tap cells} {
+  set chain {}
+  foreach cell $cells {
+    lappend chain [insert_balance_cell $cell $pin $iterm]
+  }
+  set head [expr {[llength $chain] > 0 ? [[lindex $chain 0] findITerm A] : $iterm}]
+  if {[$head getNet] ne $tap} {
+    $head disconnect
+    $head connect $tap
+  }
+  return $chain
+}
+
+proc remove_balance_chain {iterm chain feed} {
+  set head [expr {[llength $chain] > 0 ? [[lindex $chain 0] findITerm A] : $iterm}]
+  $head disconnect
+  $head connect $feed
+  foreach cell [lreverse $chain] {
+    set input [[$cell findITerm A] getNet]
+    set output [[$cell findITerm Y] getNet]
+    $iterm disconnect
+    $iterm connect $input
+    odb::dbInst_destroy $cell
+    odb::dbNet_destroy $output
+  }
 }
 
 set top_latencies [lmap item [clock_latencies core_clk] {lindex $item 1}]
 set top_mean [expr {[tcl::mathop::+ {*}$top_latencies] / [llength $top_latencies]}]
 set lane_inside [view_insertion_delay [lindex $::env(BLOCK_LIB_FILES) 0] core_clk]
-set balance_buffers 0
+set chains {{}}
+foreach first $LANE_BALANCE_CELLS {
+  lappend chains [list $first]
+  foreach second $LANE_BALANCE_CELLS {
+    lappend chains [list $first $second]
+  }
+}
+set balance_cells 0
+set balance_taps_moved 0
 dict for {index inst} $lane_insts {
   set iterm [$inst findITerm core_clk]
   set pin [get_pins [$inst getName]/core_clk]
   set error [lane_clock_error $pin]
   set start $error
-  while {abs($error) > $LANE_BALANCE_TOLERANCE && $error < 0} {
-    lassign [iterm_center $iterm] x y
-    set best ""
-    foreach cell $LANE_BALANCE_BUFFERS {
-      set feed [$iterm getNet]
-      set buffer [insert_buffer -buffer_cell $cell -load_pins $pin -location [list $x [expr {$y + 2.0}]] \
-        -buffer_name lane_clock_balance -net_name lane_clock_balance_net]
-      estimate_parasitics -placement
-      set trial [lane_clock_error $pin]
-      remove_balance_buffer $buffer $iterm $feed
-      if {$best eq "" || abs($trial) < abs([lindex $best 1])} {
-        set best [list $cell $trial]
+  if {abs($error) > $LANE_BALANCE_TOLERANCE} {
+    set feed [$iterm getNet]
+    set taps [list $feed]
+    set driver [net_driver $feed]
+    if {$driver ne "" && [lindex $driver 0] ne "port" && [string match BUF* [[[$driver getInst] getMaster] getName]]} {
+      lappend taps [[[$driver getInst] findITerm A] getNet]
+    }
+    set best [list $feed {} $error]
+    foreach tap $taps {
+      foreach cells $chains {
+        if {$tap eq $feed && [llength $cells] == 0} {
+          continue
+        }
+        set chain [build_balance_chain $pin $iterm $tap $cells]
+        estimate_parasitics -placement
+        set trial [lane_clock_error $pin]
+        remove_balance_chain $iterm $chain $feed
+        if {abs($trial) < abs([lindex $best 2])} {
+          set best [list $tap $cells $trial]
+        }
       }
     }
-    if {[lindex $best 1] > $LANE_BALANCE_LATE_LIMIT} {
-      estimate_parasitics -placement
-      break
-    }
-    insert_buffer -buffer_cell [lindex $best 0] -load_pins $pin -location [list $x [expr {$y + 2.0}]] \
-      -buffer_name lane_clock_balance -net_name lane_clock_balance_net
+    lassign $best tap cells
+    build_balance_chain $pin $iterm $tap $cells
     estimate_parasitics -placement
     set error [lane_clock_error $pin]
-    incr balance_buffers
+    incr balance_cells [llength $cells]
+    if {$tap ne $feed} {
+      incr balance_taps_moved
+    }
   }
+  metric lane_balance_error_ps:$index [format %.1f $error]
   puts "clock tree: lane $index core registers [format %+.1f $start] ps from the top's mean of [format %.1f $top_mean] ps, [format %+.1f $error] ps after balance"
 }
-metric lane_balance_buffers $balance_buffers
+metric lane_balance_cells $balance_cells
+metric lane_balance_taps_moved $balance_taps_moved
 
 # SCAN ORDER
 set moved 0
@@ -94,40 +138,6 @@ for {set k 0} {$k < $SCAN_CHAINS} {incr k} {
 }
 puts "scan: $moved flops ordered by clock latency, [sweep_dangling] dangling cells removed"
 estimate_parasitics -placement
-
-# PHY AND RECOVERED-CLOCK SCAN INPUTS
-# The recovered clocks reach no edge-triggered register of the top's own, so the router's
-# branch of at_mean_arrival leaves the PHY inputs' delays at the ideal edge, 300 ps
-# ahead of the lanes' registers. Sign-off counts the lockup latches, which the tree
-# balances with the lanes. The input nets are kept from hold repair, which would
-# otherwise pad all 336 of them. The same holds for the scan inputs of chains that start
-# on a lane's recovered-clock segment: padded for shift, they missed setup in func.
-set lane_segments [dict create]
-set scan_table [open [file join [file dirname [lindex $::env(BLOCK_LIB_FILES) 0]] rxlane_scan.tsv]]
-gets $scan_table
-while {[gets $scan_table line] >= 0} {
-  lassign [split $line "\t"] segment domain
-  dict set lane_segments $segment $domain
-}
-close $scan_table
-set rx_scan_inputs {}
-for {set k 0} {$k < $SCAN_CHAINS} {incr k} {
-  if {[dict get $lane_segments [expr {$k % [dict size $lane_segments]}]] eq "rx_clk"} {
-    lappend rx_scan_inputs "scan_in\[$k\]"
-  }
-}
-foreach bterm [[ord::get_db_block] getBTerms] {
-  if {[regexp {^(phy_rxdata|phy_rxelecidle)_} [$bterm getName]] || [lsearch -exact $rx_scan_inputs [$bterm getName]] >= 0} {
-    set net [$bterm getNet]
-    $net setDoNotTouch 1
-    foreach iterm [$net getITerms] {
-      set output [[$iterm getInst] findITerm Y]
-      if {$output ne "NULL" && [$output getNet] ne "NULL"} {
-        [$output getNet] setDoNotTouch 1
-      }
-    }
-  }
-}
 
 # APB INPUTS
 # The APB inputs keep their budget's minimum delay of 0, so pclk's 150 ps of hold
@@ -199,6 +209,7 @@ set_dont_touch $loop_nets
 repair_timing -setup -hold -hold_margin $HOLD_MARGIN
 repair_other_modes {estimate_parasitics -placement}
 unset_dont_touch $loop_nets
+puts "place: [fence_phy_cells] cells on the PHY inputs fenced into the strip"
 detailed_placement
 check_placement -verbose
 

@@ -1,6 +1,7 @@
 source $::env(FLOW_DIR)/common/settings.tcl
 source $::env(FLOW_DIR)/rxfab/settings.tcl
 source $::env(FLOW_DIR)/common/scan_cells.tcl
+source $::env(FLOW_DIR)/common/spare_cells.tcl
 set_thread_count $::env(NUM_CORES)
 
 source $::env(FLOW_DIR)/common/read_netlist.tcl
@@ -62,7 +63,8 @@ set port_channel [expr {floor($PORT_CHANNEL / $LANE_GRID + 1e-6) * $LANE_GRID}]
 set row_width [expr {$lane_count * $lane_w + $port_count * ($LANES_PER_PORT - 1) * $lane_channel \
   + ($port_count - 1) * $port_channel}]
 set width [expr {ceil((2 * $SIDE_STRIP + $row_width) / $DIE_STEP) * $DIE_STEP}]
-set band [expr {max($BAND_MIN, ($cell_area + $scan_growth) / $BAND_UTILIZATION / ($width - 2 * $CORE_MARGIN))}]
+set spare_area [expr {[spare_area $SPARE_ISLANDS] + $SPARE_REVISION_BITS * [master_area [$db findMaster $SPARE_TIE_CELL]]}]
+set band [expr {max($BAND_MIN, ($cell_area + $scan_growth + $spare_area) / $BAND_UTILIZATION / ($width - 2 * $CORE_MARGIN))}]
 set height [expr {ceil(($PHY_STRIP + $lane_h + $band + $CORE_MARGIN) / $DIE_STEP) * $DIE_STEP}]
 set m $CORE_MARGIN
 initialize_floorplan -site $PLACE_SITE \
@@ -71,8 +73,8 @@ initialize_floorplan -site $PLACE_SITE \
 source $TRACKS_TCL
 set_routing_layers -signal $MIN_ROUTING_LAYER-$MAX_ROUTING_LAYER
 set core [$block getCoreArea]
-puts [format "floorplan: own cells %.1f um2, scan growth %.1f um2 (%d flops), %d lanes of %.2f x %.2f um" \
-  $cell_area $scan_growth $flop_count $lane_count $lane_w $lane_h]
+puts [format "floorplan: own cells %.1f um2, scan growth %.1f um2 (%d flops), spares %.1f um2, %d lanes of %.2f x %.2f um" \
+  $cell_area $scan_growth $flop_count $spare_area $lane_count $lane_w $lane_h]
 puts [format "floorplan: die %.2f x %.2f um, band %.2f um" $width $height $band]
 
 # LANE ROW

@@ -5,6 +5,7 @@ source $::env(FLOW_DIR)/common/netlist_query.tcl
 source $::env(FLOW_DIR)/common/scan_stitch.tcl
 source $::env(FLOW_DIR)/common/scan_tree.tcl
 source $::env(FLOW_DIR)/common/place_reports.tcl
+source $::env(FLOW_DIR)/common/spare_cells.tcl
 set_thread_count $::env(NUM_CORES)
 source $::env(FLOW_DIR)/common/read_stage.tcl
 source $::env(FLOW_DIR)/common/timing_setup.tcl
@@ -225,6 +226,68 @@ foreach bterm [$block getBTerms] {
   incr port_buffers
 }
 puts "place: $port_buffers input buffers"
+
+# REVISION TIES
+# Each tie cell of the ID's revision byte goes to the middle of the read logic that it
+# feeds, with a spare tie of the other value beside it, so that a change of the via
+# between them sets the bit.
+set revision_ties 0
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if {![regexp $REVISION_TIE_PATTERN [$inst getName]] || ![regexp {^TIE(HI|LO)} $master -> value]} {
+    continue
+  }
+  regexp {([0-9]+)[^0-9]*$} [$inst getName] -> bit
+  set output [lindex [lmap iterm [$inst getITerms] {expr {[$iterm isOutputSignal] ? $iterm : [continue]}}] 0]
+  set loads {}
+  foreach iterm [[$output getNet] getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend loads [list $iterm {*}[iterm_center $iterm]]
+    }
+  }
+  if {[llength $loads] == 0} {
+    error "place: revision tie [$inst getName] drives nothing"
+  }
+  lassign [centroid $loads] x y
+  $inst setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+  $inst setDoNotTouch 1
+  [$output getNet] setDoNotTouch 1
+  set other [dict get {HI TIELOx1_ASAP7_75t_R LO TIEHIx1_ASAP7_75t_R} $value]
+  set spare [new_inst $other spare_revision_$bit [expr {$x + [[$inst getMaster] getWidth] / double($dbu)}] $y]
+  $spare setDoNotTouch 1
+  incr revision_ties
+}
+if {$revision_ties != $SPARE_REVISION_BITS} {
+  error "place: $revision_ties revision tie cells under $REVISION_TIE_PATTERN, $SPARE_REVISION_BITS expected"
+}
+
+# SPARE ISLANDS
+# One over each lane's north edge, where its status pins leave, one at each bonding
+# controller, and two over the register file and the status copies, split at their
+# median x.
+dict for {index inst} $lane_insts {
+  set box [$inst getBBox]
+  place_spare_island lane_$index [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] \
+    [expr {[$box yMax] / double($dbu) + $LANE_HALO_Y + $SPARE_LANE_GAP}]
+}
+set register_points {}
+set bond_points [dict create]
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[regexp "^([join $SPARE_REGS_MODULES |])\\." $name]} {
+    lappend register_points [list $inst {*}[inst_center $inst]]
+  } elseif {[regexp {^g_port\\?\[([0-9]+)\\?\]\.u_bond\.} $name -> port]} {
+    dict lappend bond_points $port [list $inst {*}[inst_center $inst]]
+  }
+}
+set register_points [lsort -real -index 1 $register_points]
+set half [expr {[llength $register_points] / 2}]
+place_spare_island regs_west {*}[centroid [lrange $register_points 0 [expr {$half - 1}]]]
+place_spare_island regs_east {*}[centroid [lrange $register_points $half end]]
+foreach port [lsort [dict keys $bond_points]] {
+  place_spare_island bond_$port {*}[centroid [dict get $bond_points $port]]
+}
+
 estimate_parasitics -placement
 buffer_ports -outputs -buffer_cell $PORT_BUFFER_CELL
 repair_design
@@ -232,6 +295,7 @@ unset_dont_touch $loop_nets
 detailed_placement
 optimize_mirroring
 check_placement -verbose
+spare_report $::env(REPORTS_DIR)/3_place_spares.tsv
 
 write_db $::env(RESULTS_DIR)/3_place.odb
 write_def $::env(RESULTS_DIR)/3_place.def

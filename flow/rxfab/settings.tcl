@@ -55,14 +55,34 @@ set SCAN_DOMAINS {core_clk pclk rx_clk_0 rx_clk_1 rx_clk_2 rx_clk_3 rx_clk_4 rx_
 set BOND_FLAG_PINS {mk_flag lvl_low lvl_high ofl_warn rd_short rd_err}
 set BOND_CONTROL_PINS {rd_slot bond_hold bond_flush sk_add sk_drop}
 
+# SPARE CELLS
+# Release 1.1's 87 cells in two-input kinds need 14 inv, 10 buf, 2 nor2, 28 and2, 30 or2,
+# 5 sdf, 22 hb1, 1 hb2, 8 hb3 and 6 hb4; the islands hold at least that. The lane islands
+# sit over each lane's north edge, where the lanes' status pins leave, the register
+# islands on the west and east halves of the register file and status copies.
+set SPARE_LANE_MIX  {inv 2 buf 1 nand2 1 nor2 1 and2 2 or2 2 aoi22 1 oai22 1 xor2 1 sdf 1 hb1 2 hb2 1 hb3 1 hb4 1 tiehi 1 tielo 1}
+set SPARE_REGS_MIX  {inv 4 buf 2 nand2 2 nor2 1 and2 8 or2 8 aoi22 1 oai22 1 xor2 1 sdf 2 hb1 4 hb2 1 hb3 2 hb4 1 tiehi 1 tielo 1}
+set SPARE_BOND_MIX  {inv 2 buf 1 nand2 1 nor2 1 and2 2 or2 2 aoi22 1 oai22 1 xor2 1 sdf 1 hb1 2 hb3 1 hb4 1 tiehi 1 tielo 1}
+set SPARE_ISLANDS [dict create]
+for {set lane 0} {$lane < 8} {incr lane} {
+  dict set SPARE_ISLANDS lane_$lane $SPARE_LANE_MIX
+}
+dict set SPARE_ISLANDS regs_west $SPARE_REGS_MIX
+dict set SPARE_ISLANDS regs_east $SPARE_REGS_MIX
+dict set SPARE_ISLANDS bond_0 $SPARE_BOND_MIX
+dict set SPARE_ISLANDS bond_1 $SPARE_BOND_MIX
+set SPARE_REGS_MODULES {u_regs u_cfg_cdc}
+set SPARE_LANE_GAP 2.0            ;# um over a lane's halo to its island
+set SPARE_REVISION_BITS 8
+set REVISION_TIE_PATTERN {^u_regs[.]u_revision}
+
 # CLOCK TREE AND ROUTING
 set HOLD_CORNERS {SS FF}          ;# slow view first; pclk's 150 ps of hold uncertainty binds at FF
 set HOLD_MARGIN 0               ;# ps; the ECO stage repairs on extracted wires
 set APB_INPUT_PORTS {apb_psel apb_penable apb_pwrite apb_paddr* apb_pwdata* apb_pstrb* apb_pprot*}
 set APB_DELAY_CELL HB4xp67_ASAP7_75t_R
 set LANE_BALANCE_TOLERANCE 5.0  ;# ps, lane registers' mean latency against the top's
-set LANE_BALANCE_LATE_LIMIT 20.0 ;# ps
-set LANE_BALANCE_BUFFERS {BUFx2_ASAP7_75t_R BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12_ASAP7_75t_R}
+set LANE_BALANCE_CELLS {BUFx6f_ASAP7_75t_R BUFx3_ASAP7_75t_R BUFx2_ASAP7_75t_R}
 set REPAIR_MODES {shift}        ;# scan links, at the shift clocks' hold uncertainty
 # pclk's hold uncertainty of 150 ps pads every pclk path, so hold repair may use the
 # delay cells, which the platform's *xp* pattern bars.

@@ -1,6 +1,7 @@
 source $::env(FLOW_DIR)/common/settings.tcl
 source $::env(FLOW_DIR)/rxlane/settings.tcl
 source $::env(FLOW_DIR)/common/scan_cells.tcl
+source $::env(FLOW_DIR)/common/spare_cells.tcl
 set_thread_count $::env(NUM_CORES)
 
 source $::env(FLOW_DIR)/common/read_netlist.tcl
@@ -39,9 +40,11 @@ set tree_buffers [expr {2 * int(ceil(double($flop_count) / $SCAN_TREE_FANOUT))}]
 set scan_growth [expr {$scan_growth + $tree_buffers * [master_area [$db findMaster $SCAN_BUFFER_CELL]] \
   + $SCAN_SEGMENTS * [master_area [$db findMaster $SCAN_OUTPUT_BUFFER_CELL]]}]
 
+set spare_area [spare_area $SPARE_ISLANDS]
+
 # DIE FROM THE UTILIZATION
 # (W - 2m)(aW - 2m) = A, solved for the die width W
-set core_need [expr {($cell_area + $scan_growth + $macro_area) / $CORE_UTILIZATION}]
+set core_need [expr {($cell_area + $scan_growth + $spare_area + $macro_area) / $CORE_UTILIZATION}]
 set m $CORE_MARGIN
 set a $DIE_ASPECT
 set width [expr {(2.0 * $m * (1.0 + $a) + sqrt(pow(2.0 * $m * (1.0 + $a), 2) - 4.0 * $a * (4.0 * $m * $m - $core_need))) / (2.0 * $a)}]
@@ -59,10 +62,10 @@ set core_y0 [expr {[$core yMin] / double($dbu)}]
 set core_x1 [expr {[$core xMax] / double($dbu)}]
 set core_y1 [expr {[$core yMax] / double($dbu)}]
 set core_area_um2 [expr {($core_x1 - $core_x0) * ($core_y1 - $core_y0)}]
-puts [format "floorplan: cells %.1f um2, scan growth %.1f um2 (%d flops), macros %.1f um2" \
-  $cell_area $scan_growth $flop_count $macro_area]
+puts [format "floorplan: cells %.1f um2, scan growth %.1f um2 (%d flops), spares %.1f um2, macros %.1f um2" \
+  $cell_area $scan_growth $flop_count $spare_area $macro_area]
 puts [format "floorplan: die %.3f x %.3f um, core %.1f um2, utilization %.1f%%" $width $height \
-  $core_area_um2 [expr {100.0 * ($cell_area + $scan_growth + $macro_area) / $core_area_um2}]]
+  $core_area_um2 [expr {100.0 * ($cell_area + $scan_growth + $spare_area + $macro_area) / $core_area_um2}]]
 
 # MACRO ROW
 # The row's south edge lies on the line of the northern third, so the core side gets

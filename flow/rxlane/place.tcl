@@ -5,6 +5,7 @@ source $::env(FLOW_DIR)/common/netlist_query.tcl
 source $::env(FLOW_DIR)/common/scan_stitch.tcl
 source $::env(FLOW_DIR)/common/scan_tree.tcl
 source $::env(FLOW_DIR)/common/place_reports.tcl
+source $::env(FLOW_DIR)/common/spare_cells.tcl
 set_thread_count $::env(NUM_CORES)
 source $::env(FLOW_DIR)/common/read_stage.tcl
 source $::env(FLOW_DIR)/common/timing_setup.tcl
@@ -143,12 +144,36 @@ global_placement -timing_driven -routability_driven -density $PLACE_DENSITY
 foreach register $held {
   $register setPlacementStatus PLACED
 }
+
+# SPARE ISLANDS
+# The rx island sits at the middle of the aligner and gearbox. The core island lies midway
+# between the macro row and the north edge, over the east end of the row, which the core
+# logic leaves empty. In the middle of the band it pushed the bonding registers aside, and
+# the core tree grew by a level (mean latency 236.5 against 209.1 ps after the tree).
+set rx_points {}
+set macro_points {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    lappend macro_points [list $inst {*}[inst_center $inst]]
+  } elseif {[regexp "^([join $SPARE_RX_MODULES |])\\." [$inst getName]]} {
+    lappend rx_points [list $inst {*}[inst_center $inst]]
+  }
+}
+lassign [centroid $rx_points] rx_x rx_y
+place_spare_island rx $rx_x $rx_y
+set macro_east 0.0
+foreach item $macro_points {
+  set macro_east [expr {max($macro_east, [[[lindex $item 0] getBBox] xMax] / double($dbu))}]
+}
+place_spare_island core [expr {$macro_east - $SPARE_ISLAND_ROW_WIDTH / 2.0}] [expr {($band_floor + $north_edge) / 2.0}]
+
 estimate_parasitics -placement
 buffer_ports -buffer_cell $PORT_BUFFER_CELL
 repair_design
 detailed_placement
 optimize_mirroring
 check_placement -verbose
+spare_report $::env(REPORTS_DIR)/3_place_spares.tsv
 
 set depth 0.0
 foreach register $held {

@@ -48,6 +48,15 @@ set PLACE_DENSITY 0.60
 set SCAN_SEGMENTS 8
 set SCAN_DOMAINS {rx_clk core_clk}
 
+# SPARE CELLS
+# About a third of the top's mix in each lane, split between the rx side (beside the
+# aligner and gearbox) and the core side (between the macros and the north edge).
+set SPARE_ISLANDS {
+  rx   {inv 3 buf 2 nand2 1 nor2 1 and2 5 or2 5 aoi22 1 oai22 1 xor2 1 sdf 1 hb1 4 hb2 1 hb3 2 hb4 1 tiehi 1 tielo 1}
+  core {inv 3 buf 2 nand2 1 nor2 1 and2 5 or2 5 aoi22 1 oai22 1 xor2 1 sdf 1 hb1 4 hb2 1 hb3 2 hb4 1 tiehi 1 tielo 1}
+}
+set SPARE_RX_MODULES {u_rx.u_aligner u_rx.u_gearbox}
+
 # CLOCK TREE AND ROUTING
 set REPAIR_MODES {mbist}
 set HOLD_CORNERS {SS FF}          ;# slow view first; hold binds at FF

@@ -29,9 +29,46 @@ source /opt/signoff/sdc.tcl
 set core_outside [at_mean_arrival core_clk]
 set apb_outside [at_mean_arrival pclk]
 
+# RECOVERED-CLOCK REFERENCE
+# At the top a recovered clock reaches no edge-triggered register, only the scan lockup
+# latches, which its tree balances with the lane's registers. In the router's session the
+# helper then falls back to the ideal edge, about 400 ps ahead of the lanes at SS. The
+# latch nearest the clock's mean arrival in every scene is taken here instead, as
+# sign-off's session does.
+proc latch_reference {clock} {
+  set words [at_mean_arrival $clock]
+  if {[lsearch -exact $words -reference_pin] >= 0 || ![info exists ::clock_tree_built] || !$::clock_tree_built} {
+    return $words
+  }
+  set head "($clock ^) r "
+  set arrivals {}
+  foreach pin [all_registers -clock $clock -level_sensitive -clock_pins] {
+    foreach scene [lmap scene [sta::scenes] {$scene name}] {
+      with_output_to_variable text [list report_arrival -scene $scene -digits 6 $pin]
+      set at [string first $head $text]
+      if {$at >= 0 && [scan [string range $text [expr {$at + [string length $head]}] end] %f:%f early late] == 2} {
+        dict set arrivals $scene [get_full_name $pin] [expr {($early + $late) / 2.0}]
+      }
+    }
+  }
+  if {![dict size $arrivals]} {
+    return $words
+  }
+  set offsets {}
+  dict for {scene pins} $arrivals {
+    set mean [expr {[tcl::mathop::+ {*}[dict values $pins]] / [dict size $pins]}]
+    dict for {name time} $pins {
+      dict lappend offsets $name [expr {abs($time - $mean)}]
+    }
+  }
+  set ranked [lmap {name gaps} $offsets {list [tcl::mathfunc::max {*}$gaps] $name}]
+  set chosen [lindex [lsort -real -index 0 [lsort -index 1 $ranked]] 0 1]
+  list -clock $clock -reference_pin [get_pins $chosen]
+}
+
 # PHY, rx_clk_0 .. rx_clk_7
 foreach lane $lanes {
-  set rx_outside [at_mean_arrival rx_clk_$lane]
+  set rx_outside [latch_reference rx_clk_$lane]
   set_input_delay {*}$rx_outside -max 800 [get_ports phy_rxdata_$lane*]
   set_input_delay {*}$rx_outside -min 0 [get_ports phy_rxdata_$lane*]
 }
@@ -67,8 +104,9 @@ foreach port [get_ports scan_in*] {
   set add {}
   foreach clock [timing_clocks [get_fanout -from $port -endpoints_only -flat]] {
     set period [get_property [get_clocks $clock] period]
-    set_input_delay {*}[at_mean_arrival $clock] -max [expr {$period / 2}] {*}$add $port
-    set_input_delay {*}[at_mean_arrival $clock] -min 0 {*}$add $port
+    set reference [expr {[string match rx_clk_* $clock] ? [latch_reference $clock] : [at_mean_arrival $clock]}]
+    set_input_delay {*}$reference -max [expr {$period / 2}] {*}$add $port
+    set_input_delay {*}$reference -min 0 {*}$add $port
     set add -add_delay
   }
 }
@@ -76,8 +114,9 @@ foreach port [get_ports scan_out*] {
   set add {}
   foreach clock [timing_clocks [get_fanin -to $port -startpoints_only -flat]] {
     set period [get_property [get_clocks $clock] period]
-    set_output_delay {*}[at_mean_arrival $clock] -max [expr {$period / 2}] {*}$add $port
-    set_output_delay {*}[at_mean_arrival $clock] -min 0 {*}$add $port
+    set reference [expr {[string match rx_clk_* $clock] ? [latch_reference $clock] : [at_mean_arrival $clock]}]
+    set_output_delay {*}$reference -max [expr {$period / 2}] {*}$add $port
+    set_output_delay {*}$reference -min 0 {*}$add $port
     set add -add_delay
   }
 }
