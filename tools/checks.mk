@@ -32,7 +32,7 @@ four-state: $(FOUR_STATE_RTL) $(FOUR_STATE_BENCH)
 # A copy of the RTL whose lane lock-loss counters have lost their reset must fail. A run that
 # ends without a verdict proves nothing, so only FOUR-STATE FAIL passes this test.
 FOUR_STATE_MUTANT_DIR = $(FOUR_STATE_DIR)_mutant
-# The copy is flat, so that a file list with paths outside rtl/ (the ECO's patched copy) works.
+# The copy is flat, so that a file list with paths outside rtl/ works.
 FOUR_STATE_MUTANT_RTL = $(foreach file,$(FOUR_STATE_RTL),$(FOUR_STATE_MUTANT_DIR)/rtl/$(notdir $(file)))
 test-four-state: $(FOUR_STATE_RTL) $(FOUR_STATE_BENCH)
 	rm -rf $(FOUR_STATE_MUTANT_DIR)
