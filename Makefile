@@ -65,6 +65,15 @@ signoff:
 	  "power-runs=$(MAKE) -j 2 power-runs" \
 	  "project-checks=$(MAKE) project-checks"
 
+# SPARE PICTURES
+# Each level's routed layout with its spare cells marked in red and, at the top, the revision
+# ties in cyan.
+SPARE_PICTURE_RESOLUTION_rxlane = 0.1
+SPARE_PICTURE_RESOLUTION_rxfab = 0.5
+runs/%_spares.png: build/%/final.def scripts/spare_picture
+	scripts/spare_picture --def $< $(foreach lef,$(filter-out %tech_1x_201209.lef,$(GDS_LEF_$*)),--lef $(lef)) \
+	  --resolution $(SPARE_PICTURE_RESOLUTION_$*) --out $@
+
 # RECORD
 # The release's record check compares the main figures with runs/signoff.csv, which only a
 # whole run of its own may write. After a change that moves them, run this and commit the file.

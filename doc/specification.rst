@@ -647,7 +647,8 @@ macros (3 x 102 um2) at 48% utilization, with the height twice the width. That g
 **Top.** The eight lanes sit in one row along the south edge, port 0 (lanes 0 to 3) west and
 port 1 (lanes 4 to 7) east, with 4 um channels within a port group and 10 um between the
 groups: 8 x 40.50 + 6 x 4 + 10 = 358 um of lanes, plus 6 um side strips, which gives a die
-width of 370.44 um. A fenced strip of 10 um under the lanes holds the PHY input buffers. The
+width of 370.44 um. A fenced strip of 10 um under the lanes holds the PHY input buffers and
+the cells that repair adds between them and the lanes. The
 band above the lanes holds each port's bonding controller, drift windows, lane mux and
 output registers over its own lanes, and the register file and BIST sequencer in the centre.
 It is sized for 40% utilization, which gives a die of 370.44 x 109.62 um.
@@ -657,6 +658,96 @@ It is sized for 40% utilization, which gives a die of 370.44 x 109.62 um.
 - Signals route on M2 to M7. M7 straps (0.544 um at a 10.8 um pitch) join the lanes' M6
   pins, and an M8 and M9 mesh (1.6 um straps at a 25 um pitch) carries the supply from the
   bumps, VDD and VSS alternating at a 50 um pitch.
+- The core tree takes each lane's ``core_clk`` pin as a sink with the insertion delay of the
+  lane's view. After the tree, each lane's registers are brought within 10 ps of the top
+  registers' mean latency at SS by a chain of none, one or two buffers in front of the pin,
+  fed from the pin's own tree net or from the net one level up. One buffer adds 28 to 43 ps
+  with its size and a level up takes 46 ps or more off, so the chain's choice gives steps of
+  a few picoseconds. Releases 1.0 and 1.1 added whole buffers only, which left the lanes up
+  to 24 ps late.
+
+**Spare cells.** From release 1.2 both levels carry islands of spare cells for metal-only
+changes. The mix is sized on release 1.1's change, the largest so far: 87 cells, of which
+5 registers, 40 gates and 42 repair cells. Each gate is counted in the two-input kinds that
+the islands hold: a gate of n inputs as n - 1 gates of its kind, and an AND-OR gate as the
+AND2 gates of its products and the OR2 gates that join them. The 40 gates so need 14 INV,
+2 NOR2, 28 AND2 and 30 OR2. The 42 repair cells are 36 delay cells (22 HB1, 1 HB2, 8 HB3
+and 5 HB4) and 6 buffers in the routed netlist, against 32 delay cells and 10 buffers in
+the run record's count by cause, so we take the larger of each. One HB4 is added for the
+one cell that 1.1 resized (HB3 to HB4), and the registers need 5 scan flops. The top holds
+at least that many of each kind, and each lane about a third. NAND2, AOI22, OAI22, XOR2,
+TIEHI and TIELO, which 1.1 did not use, get one or two in every island.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Kind
+     - Cell
+     - 1.1's change needs
+     - Top (12 islands)
+     - Lane (2 islands)
+   * - INV
+     - INVx1
+     - 14
+     - 28
+     - 6
+   * - BUF
+     - BUFx2
+     - 10
+     - 14
+     - 4
+   * - NAND2
+     - NAND2x1
+     - 0
+     - 14
+     - 2
+   * - NOR2
+     - NOR2x1
+     - 2
+     - 12
+     - 2
+   * - AND2
+     - AND2x2
+     - 28
+     - 36
+     - 10
+   * - OR2
+     - OR2x2
+     - 30
+     - 36
+     - 10
+   * - AOI22, OAI22, XOR2
+     - AOI22x1, OAI22x1, XOR2x2
+     - 0
+     - 12 each
+     - 2 each
+   * - scan flop
+     - SDFHx1
+     - 5
+     - 14
+     - 2
+   * - HB1, HB2, HB3, HB4
+     - HB1xp67 to HB4xp67
+     - 22, 1, 8, 6
+     - 28, 10, 14, 12
+     - 8, 2, 4, 2
+   * - TIEHI, TIELO
+     - TIEHIx1, TIELOx1
+     - 0
+     - 12 each
+     - 2 each
+
+The islands follow the data flow. At the top there is one over the north edge of each lane
+(``lane_0`` to ``lane_7``, 20 cells each), where the lanes' status pins leave and where 1.1
+put its lock-loss gates, two over the register file and status copies (``regs_west`` and
+``regs_east``, 40 cells each, split at the median x of those cells) and one at each bonding
+controller (``bond_0`` and ``bond_1``, 19 cells each). Each lane has one island at the middle
+of the aligner and gearbox (``rx``) and one between the macro row and the north edge
+(``core``, 31 cells each), over the east end of the macro row, which the core logic leaves
+empty. Every spare has a TIELO of its own for its inputs, and beside each of the eight tie
+cells of the revision byte lies a spare tie of the other value. The floorplan counts the
+spares and their ties in the area that it sizes the die by: 8.2 um2 in the lane, whose die
+stays 40.50 x 81.00 um at 48%, and 38.7 um2 at the top.
 
 Test
 ----
