@@ -1,7 +1,8 @@
 # SYNTHESIS
 # Both levels are synthesized against their layout constraints. The top takes the lane as a
-# black box, timed by the lane's slow view where the lane's layout has written one. The view
-# is no prerequisite, so that synthesis never starts the lane's layout.
+# black box, timed by the lane's slow view where the lane's layout has written one. A view
+# that exists is a prerequisite, so that a new lane view synthesizes the top again, but a
+# missing one is not, so that synthesis never starts the lane's layout.
 GATESYN ?= gatesyn
 SYNTH_DIR ?= build/synth
 RXLANE_VIEW ?= $(wildcard build/rxlane/rxlane_slow.lib)
@@ -27,5 +28,5 @@ $(SYNTH_DIR)/rxlane/synth.v: tools/synth.tcl designs/rxlane.json $(RXLANE_RTL) $
 	$(call run_synthesis,rxlane,sdc/rxlane/flow.sdc,$(RXLANE_RTL))
 
 $(SYNTH_DIR)/rxfab/synth.v: export SYNTH_BLOCK_LIBS = $(RXLANE_VIEW)
-$(SYNTH_DIR)/rxfab/synth.v: tools/synth.tcl design.json $(RXFAB_RTL) $(wildcard sdc/rxfab/*.sdc)
+$(SYNTH_DIR)/rxfab/synth.v: tools/synth.tcl design.json $(RXFAB_RTL) $(wildcard sdc/rxfab/*.sdc) $(RXLANE_VIEW)
 	$(call run_synthesis,rxfab,sdc/rxfab/flow.sdc,-blackbox rxlane $(RXFAB_RTL))
