@@ -6,7 +6,7 @@ FOUR_STATE_THREADS ?= 2
 FOUR_STATE_SECONDS ?= 600
 FOUR_STATE_RTL ?= $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' design.json)
 FOUR_STATE_CELLS ?= $(addprefix $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_, \
-  SEQ_RVT_TT_220101.v AO_RVT_TT_201020.v INVBUF_RVT_TT_201020.v)
+  SEQ_RVT_TT_220101.v AO_RVT_TT_201020.v INVBUF_RVT_TT_201020.v SIMPLE_RVT_TT_201020.v)
 FOUR_STATE_BENCH = model/fakeregfile_32x46.sv tests/four_state/rxfab_four_state_tb.sv
 
 # run: folder, design files, cell models, Poppy options. Leaves Poppy's exit in status and the
