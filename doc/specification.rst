@@ -659,9 +659,10 @@ It is sized for 40% utilization, which gives a die of 370.44 x 109.62 um.
   pins, and an M8 and M9 mesh (1.6 um straps at a 25 um pitch) carries the supply from the
   bumps, VDD and VSS alternating at a 50 um pitch.
 - The core tree takes each lane's ``core_clk`` pin as a sink with the insertion delay of the
-  lane's view. After the tree, each lane's registers are brought within 10 ps of the top
+  lane's view. After the tree, each lane's registers are aimed at within 10 ps of the top
   registers' mean latency at SS by a chain of none, one or two buffers in front of the pin,
-  fed from the pin's own tree net or from the net one level up. One buffer adds 28 to 43 ps
+  fed from the pin's own tree net or from the net one level up. The aim is taken from the
+  pin's estimated arrival plus the view's insertion delay. One buffer adds 28 to 43 ps
   with its size and a level up takes 46 ps or more off, so the chain's choice gives steps of
   a few picoseconds. Releases 1.0 and 1.1 added whole buffers only, which left the lanes up
   to 24 ps late.

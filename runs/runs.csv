@@ -23,6 +23,7 @@ release_1_1_rxlane,rxlane,release sign-off (make signoff),27.7,0.0,7.9,0,0,3280.
 release_1_1_rxfab,rxfab,release sign-off (make signoff; release 1.0 top),76.1,0.0,10.0,0,0,40607.6
 release_1_1_rxfab_eco,rxfab,release sign-off (make signoff; release 1.1 ECO top),76.3,0.0,9.9,0,0,40607.6
 rxlane_route_5,rxlane,release 1.2 route and ECO (final; gds),4.7,0.0,9.5,0,0,3280.5
-rxfab_route_6,rxfab,release 1.2 route and ECO (final; gds),59.0,0.0,11.3,0,0,40607.6
+rxfab_route_6,rxfab,release 1.2 route and ECO (final; gds; clean build of 2b62890),66.8,0.0,8.8,0,0,40607.6
 rxlane_signoff_4,rxlane,release 1.2 sign-off (whole; record),20.4,0.0,9.5,,0,3280.5
-rxfab_signoff_4,rxfab,release 1.2 sign-off (whole; record),62.3,0.0,9.3,,0,40607.6
+rxfab_signoff_4,rxfab,release 1.2 sign-off (whole; record over an earlier lane view; superseded),62.3,0.0,9.3,,0,40607.6
+rxfab_signoff_5,rxfab,release 1.2 sign-off (whole; record on the clean build of 2b62890),71.6,0.0,8.8,,0,40607.6

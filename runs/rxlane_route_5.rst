@@ -3,8 +3,8 @@ Lane route 5: spare islands of release 1.2
 
 Release 1.2 gives the lane two islands of spare cells for metal-only changes. The figures
 are from the layout that make builds at commit 78056ac with ``NUM_CORES=8``, against
-release 1.0's lane as rebuilt by the release run of commit 2ed0f7f. The lane's RTL is that
-of 1.0.
+release 1.0's lane as rebuilt by the release run of commit 2ed0f7f. The release runs of
+runs/release_1_2.rst rebuilt the same final DEF and netlist. The lane's RTL is that of 1.0.
 
 .. image:: rxlane_spares.png
    :alt: routed lane with its spare cells marked in red
@@ -44,7 +44,7 @@ builder made 40 core clock buffers in 6 levels where 1.0 had 31 in 5. The lane's
 registers came 49 ps later after the tree (236.5 against 187.2 ps), and the top, which
 balances its registers with the lanes' view, followed them: its core mean after the tree
 rose from 366 to 453 ps, and its routed hold cells on core_clk paths numbered 949, against
-380 with the island finally chosen.
+380 over the lane with the island finally chosen (the same top netlist in both builds).
 The band is empty over the east end of the row (no cell between x = 35 and 40 um above the
 macros), so the island moved there. The tree then came out with 34 buffers in 5 levels.
 

@@ -5,19 +5,19 @@ rxfab,bench_power_from_ns,2190
 rxfab,bench_power_to_ns,6690
 rxfab,bench_workload_from_ns,2190
 rxfab,bench_workload_to_ns,6690
-rxfab,cell_area_um2,3262.73
+rxfab,cell_area_um2,3248.99
 rxfab,core_area_um2,39575.4
 rxfab,die_area_um2,40607.6
 rxfab,excepted_endpoints,11888
 rxfab,exceptions,22
-rxfab,hold_slack_ns,0.009269
+rxfab,hold_slack_ns,0.008782
 rxfab,max_delays_ns,8.741
 rxfab,period_ns,0.9412
-rxfab,power_mw,37.8628
-rxfab,setup_slack_ns,0.062298
-rxfab,synth_cells,13858
+rxfab,power_mw,37.7839
+rxfab,setup_slack_ns,0.071629
+rxfab,synth_cells,14164
 rxfab,timed_endpoints,30206
-rxfab,wire_length_um,149361
+rxfab,wire_length_um,148622
 rxlane,bench_core_cycles_per_block,7.0103
 rxlane,bench_idle_sram_duty_pct,0
 rxlane,bench_power_from_ns,2190

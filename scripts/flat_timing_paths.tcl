@@ -42,6 +42,18 @@ proc sdc_setting {file name} {
 
 # Drivers without parasitics by scope (top or a lane). A scope fails when more than 1% of
 # its drivers are bare, as they are where a lane's parasitics were not read.
+# A driver whose net reaches no input pin and no port carries no path, as on a spare cell's
+# open output, so it needs no parasitics.
+proc has_load {pin} {
+  foreach net [get_nets -quiet -of_objects $pin] {
+    if {[llength [get_pins -quiet -of_objects $net -filter "direction == input"]] > 0
+        || [llength [get_ports -quiet -of_objects $net]] > 0} {
+      return 1
+    }
+  }
+  return 0
+}
+
 proc annotation_section {scopes} {
   with_output_to_variable text { report_parasitic_annotation -report_unannotated }
   if {![regexp {Found (\d+) unannotated drivers\.\n(.*?)Found \d+ partially} $text -> total listing]} {
@@ -52,9 +64,16 @@ proc annotation_section {scopes} {
     dict set bare $scope 0
   }
   set listed 0
+  set unloaded 0
   foreach name [split [string trim $listing] \n] {
-    dict incr bare [owner [string trim $name]]
+    set name [string trim $name]
     incr listed
+    set pin [get_pins -quiet $name]
+    if {[llength $pin] > 0 && ![has_load $pin]} {
+      incr unloaded
+      continue
+    }
+    dict incr bare [owner $name]
   }
   if {$listed != $total} {
     error "annotation report lists $listed of $total unannotated drivers"
@@ -68,11 +87,12 @@ proc annotation_section {scopes} {
     }
   }
   section "parasitics by scope"
+  puts $::report "drivers of nets with no load, left out: $unloaded"
   puts $::report [format "%-9s %8s %8s %8s" scope drivers annotated bare]
   foreach scope $scopes {
     set drivers 0
     foreach pin [get_pins -quiet -of_objects [dict get $cells $scope] -filter "direction == output"] {
-      if {[llength [get_nets -quiet -of_objects $pin]]} {
+      if {[has_load $pin]} {
         incr drivers
       }
     }
