@@ -23,7 +23,7 @@ endef
 project-checks: gating-share vt-share power-ratios power-routed lane-power four-state four-state-netlist \
   scan-shift ir-map flat-timing input-timing check-floorplan
 test-project-checks: test-gating-share test-vt-share test-power-ratios test-power-routed test-lane-power \
-  test-four-state test-four-state-netlist test-scan-shift test-ir-map test-flat-timing test-input-timing $(SPARE_TESTS)
+  test-four-state test-four-state-netlist test-scan-shift test-ir-map test-flat-timing test-input-timing test-spares
 
 # CLOCK GATING AND VT MIX
 gating-share:
@@ -150,7 +150,6 @@ test-lane-power:
 # input of one buffer of the top's logic, and a copy of the lane's placed DEF without one
 # island. The placed DEFs and the lane's LEF are not prerequisites, to avoid starting a
 # layout run from a test.
-SPARE_TESTS ?= test-spares
 SPARE_TOP_NETLIST ?= $(CHECK_TOP_NETLIST)
 SPARE_TOP_DEF ?= build/rxfab/3_place.def
 SPARE_LANE_DEF ?= build/rxlane/3_place.def
