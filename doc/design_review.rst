@@ -204,3 +204,61 @@ checks on the ECO top.
      - None needed in the design; the reset run arms bit 3 before each reset.
      - bench run ``resets`` with bit 3 set and enabled before each reset
      - closed: run ``resets`` passes on the patched RTL and on the ECO's netlist
+
+Release 1.2 is a full-layer revision of both levels with spare cells, a revision byte on tie
+cells, 1.1's change in the RTL, the flow's timing of the recovered-clock inputs equal to
+sign-off's, and a finer balance of the lanes' core clocks. Its plan was reviewed against the
+requirements and the released design before it was built. Its findings G1 to G5 follow the
+same rule.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 20 7
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - G1
+     - A spare mix sized on the 23 repair cells of 1.1's new paths leaves out the 19 that it
+       put on 1.0 paths and its one resize, so 1.1 could not be replayed in metal.
+     - high
+     - The mix counts all 87 cells of 1.1 in two-input kinds, the larger of the two counts
+       of delay cells and buffers, and one larger delay cell for the resize (specification,
+       Floorplan and power grid).
+     - the floorplan check's count of spares by island and kind against the plan
+     - closed: the floorplan check finds every island at plan in every kind at both levels (26 and 20 checks, none failed), and fails on a lane copy without its rx island
+   * - G2
+     - Spare flops made before the stitch stop it (their clock traces to no domain), and a
+       spare flop under do-not-touch stops the clock tree builder.
+     - high
+     - Spares are made after the stitch and the last global placement, and the flops are
+       left free of do-not-touch.
+     - ``make signoff`` of release 1.2 from a clean clone
+     - closed: the release run of commit 1c1e4bb built both levels with their spares and ended in ``SIGNOFF PASS`` at both
+   * - G3
+     - Checks that skip spares by their prefix would also skip a spare that a metal-only
+       change has put to use, since the change keeps its name.
+     - medium
+     - The checks leave out only spares whose outputs drive nothing but other unused
+       spares, and print how many.
+     - the gating share, scan shift, floorplan and four-state checks on a copy of the layout
+       in which one spare flop drives a load (``make test-spares``)
+     - closed: with ``spare_bond_0_sdf_0`` driving a buffer, the left-out count falls from 1,500 to 1,498 (the flop and its tie) and each check judges the flop as a cell: the gating share counts it, the floorplan and scan checks fail it as a scan flop on no chain, and the four-state run fails on its unknown output
+   * - G4
+     - The tree stage sets aside the scan inputs of the chains that start on a lane's rx
+       segment (chains 0 to 5 and 8 to 13) as well as the PHY pins, for the same cause.
+     - medium
+     - The top's constraints take the lockup latch nearest each recovered clock's mean as
+       the reference of every input on that clock, and no stage marks those inputs.
+     - ``make input-timing`` over every input on a recovered clock
+     - closed: 332 inputs compared (320 PHY data, 12 scan inputs), no do-not-touch mark on them in any stage
+   * - G5
+     - An agreement of 5 ps would exceed the ECO stage's 3 ps hold margin, so an input left
+       at +3 ps in the flow could read -2 ps at sign-off.
+     - medium
+     - The flow's and OpenSTA's slack on each such input must agree within 1 ps.
+     - ``make input-timing`` and the release run's ``slack`` check
+     - closed: largest difference 0.34 ps (hold at FF, worst +35.04 ps in the flow and +35.15 ps in OpenSTA); sign-off's hold +8.8 ps at the top

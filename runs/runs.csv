@@ -27,3 +27,5 @@ rxfab_route_6,rxfab,release 1.2 route and ECO (final; gds; clean build of 2b6289
 rxlane_signoff_4,rxlane,release 1.2 sign-off (whole; record),20.4,0.0,9.5,,0,3280.5
 rxfab_signoff_4,rxfab,release 1.2 sign-off (whole; record over an earlier lane view; superseded),62.3,0.0,9.3,,0,40607.6
 rxfab_signoff_5,rxfab,release 1.2 sign-off (whole; record on the clean build of 2b62890),71.6,0.0,8.8,,0,40607.6
+release_1_2_rxlane,rxlane,release sign-off (make signoff),20.4,0.0,9.5,0,0,3280.5
+release_1_2_rxfab,rxfab,release sign-off (make signoff),71.6,0.0,8.8,0,0,40607.6
