@@ -48,17 +48,17 @@ rose from 366 to 453 ps, and its routed hold cells on core_clk paths numbered 94
 The band is empty over the east end of the row (no cell between x = 35 and 40 um above the
 macros), so the island moved there. The tree then came out with 34 buffers in 5 levels.
 
-=====================================  ==========  ==============  =============
-Figure                                 Release 1.0 Middle island   East island
-=====================================  ==========  ==============  =============
-core clock buffers, levels             31, 5       40, 6           34, 5
-core mean latency after the tree       187.2 ps    236.5 ps        209.1 ps
-core mean latency, routed              180.5 ps    226.1 ps        199.5 ps
-core skew, routed                      16.2 ps     8.9 ps          16.4 ps
-setup at SS after the ECO stage        +10.1 ps    +13.5 ps        +4.7 ps
-hold at FF after the ECO stage         +8.2 ps     +8.4 ps         +9.5 ps
-hold cells                             215         200             201
-=====================================  ==========  ==============  =============
+====================================  =============  ===============  =============
+Figure                                Release 1.0    Middle island    East island
+====================================  =============  ===============  =============
+core clock buffers, levels            31, 5          40, 6            34, 5
+core mean latency after the tree      187.2 ps       236.5 ps         209.1 ps
+core mean latency, routed             180.5 ps       226.1 ps         199.5 ps
+core skew, routed                     16.2 ps        8.9 ps           16.4 ps
+setup at SS after the ECO stage       +10.1 ps       +13.5 ps         +4.7 ps
+hold at FF after the ECO stage        +8.2 ps        +8.4 ps          +9.5 ps
+hold cells                            215            200              201
+====================================  =============  ===============  =============
 
 The core registers still arrive 19 ps later than in 1.0, so the lane's view carries an
 insertion delay of 162.9 ps against 159.2 ps. Setup at the ECO stage is 5.4 ps below 1.0's.
