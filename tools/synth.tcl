@@ -52,7 +52,13 @@ flow_source $platform/setRC.tcl
 # CELLS
 # Flops map to DFFHQN and DFFLQN, which the scan step swaps one for one with SDFH and SDFL.
 # DFFHQx4 and DFFLQx4 have no scan twin. Fractional drives stay out, as in the layout flow.
-set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* DFFHQx4* DFFLQx4*}
+# SYNTH_CELLS names the only cells that a change may use, such as a metal-only change's spare kinds.
+if {[info exists env(SYNTH_CELLS)]} {
+  set_dont_use {*_ASAP7_75t_*}
+  unset_dont_use $env(SYNTH_CELLS)
+} else {
+  set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* DFFHQx4* DFFLQx4*}
+}
 set_tie_cells -high {TIEHIx1_ASAP7_75t_R H} -low {TIELOx1_ASAP7_75t_R L}
 
 # LAYOUT ESTIMATE
