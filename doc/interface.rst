@@ -1,9 +1,9 @@
 Receive fabric interface
 ========================
 
-This note gives what is seen at the ports and registers of ``rxfab`` release 1.2 and at the
+This note gives what is seen at the ports and registers of ``rxfab`` release 1.3 and at the
 pins of the lane partition ``rxlane``. Behaviour behind them is in the Receive fabric
-specification. Releases 1.0 and 1.1 differ only in the registers listed at the end.
+specification. Releases 1.0, 1.1 and 1.2 differ only in the registers listed at the end.
 
 Top-level ports
 ---------------
@@ -161,7 +161,7 @@ answers PSLVERR while core clock logic is in reset (see Races below).
      - ID
      - RO
      - pclk
-     - 31:8 0x4C43_58, 7:0 REVISION (0x03)
+     - 31:8 0x4C43_58, 7:0 REVISION (0x04)
    * - 0x004
      - CTRL
      - RW
@@ -172,12 +172,13 @@ answers PSLVERR while core clock logic is in reset (see Races below).
      - IRQ_STATUS
      - W1C
      - pclk
-     - 0 port 0 realigned, 1 port 1 realigned, 2 BIST done, 3 lane lock lost (each 0)
+     - 0 port 0 realigned, 1 port 1 realigned, 2 BIST done, 3 lock lost on lane 0 to 3,
+       4 lock lost on lane 4 to 7 (each 0)
    * - 0x00C
      - IRQ_ENABLE
      - RW
      - pclk
-     - 3:0 enable of the ``IRQ_STATUS`` bit of the same number (0)
+     - 4:0 enable of the ``IRQ_STATUS`` bit of the same number (0)
    * - 0x010, 0x014
      - PORT0_CFG, PORT1_CFG
      - RW
@@ -234,12 +235,16 @@ The ``IRQ_STATUS`` bits are set by status transfers:
 - bit 0 or 1 when the transfer shows a changed ``REALIGNS`` count of port 0 or 1 (a
   ``CLEAR`` that zeroes a count sets it too);
 - bit 2 when the transfer shows ``DONE`` rising;
-- bit 3 when any lane lost lock after the previous transfer took its status.
+- bit 3 when one of lanes 0 to 3, the physical lanes of port 0, lost lock after the previous
+  transfer took its status;
+- bit 4 in the same way for lanes 4 to 7, the physical lanes of port 1.
 
-Bit 3 follows lock-loss events, not the ``LOCK_LOSSES`` counts. The transfer that sets it is
-the one whose status first shows the loss in the lane's count, and it is set in the same way
-when that count is held at 255 or has been zeroed by ``CLEAR``. A ``CLEAR`` alone never sets
-it.
+Bits 3 and 4 follow lock-loss events, not the ``LOCK_LOSSES`` counts. They belong to the
+physical lanes whatever the port's mode and flip, so a loss on a lane that its port does not
+use sets the bit too. The transfer that sets a bit is the one whose status first shows the
+loss in the lane's count, and it is set in the same way when that count is held at 255 or
+has been zeroed by ``CLEAR``. Losses on lanes of both ports that one transfer carries set
+both bits at once. A ``CLEAR`` alone never sets either bit.
 
 The first transfer after either reset sets no bit, so a lock loss that it carries is not
 reported. A bit stays set until a write of 1 to it clears it.
@@ -344,16 +349,18 @@ Where two requests can meet on one address or resource, the outcome is as follow
        bit
      - the bit stays set
    * - lock loss of a lane in the core cycle in which a status transfer takes its status
-     - the next transfer carries the loss and sets ``IRQ_STATUS`` bit 3
+     - the next transfer carries the loss and sets ``IRQ_STATUS`` bit 3 (lanes 0 to 3) or
+       bit 4 (lanes 4 to 7)
    * - APB read of a register in the access right after a write to it
-     - the read returns the written bytes of the writable fields (``IRQ_ENABLE`` bits 3:0
+     - the read returns the written bytes of the writable fields (``IRQ_ENABLE`` bits 4:0
        among them)
 
 Earlier releases
 ----------------
 
-Releases 1.0 and 1.1 have the same ports and lanes. Release 1.1 has the registers of 1.2 and
-differs only in ``ID``. Release 1.0 also lacks the lock-loss interrupt:
+Releases 1.0, 1.1 and 1.2 have the same ports and lanes and differ only in the interrupt
+registers and ``ID``. In 1.1 and 1.2 bit 3 is set by a lock loss of any of the eight lanes,
+and there is no bit 4. Release 1.0 also lacks the lock-loss interrupt:
 
 .. list-table::
    :header-rows: 1
@@ -367,14 +374,15 @@ differs only in ``ID``. Release 1.0 also lacks the lock-loss interrupt:
      - 0x4C43_5802
      - 0x4C43_5803
    * - IRQ_STATUS
-     - bits 2:0 only (bit 3 reads 0 and ignores writes)
-     - bits 3:0
-     - bits 3:0
+     - bits 2:0 only (bits 4:3 read 0 and ignore writes)
+     - bits 3:0, bit 3 from any lane (bit 4 reads 0 and ignores writes)
+     - bits 3:0, bit 3 from any lane (bit 4 reads 0 and ignores writes)
    * - IRQ_ENABLE
-     - bits 2:0 only (bit 3 reads 0 and ignores writes)
-     - bits 3:0
-     - bits 3:0
+     - bits 2:0 only (bits 4:3 read 0 and ignore writes)
+     - bits 3:0 (bit 4 reads 0 and ignores writes)
+     - bits 3:0 (bit 4 reads 0 and ignores writes)
 
 Software tells the releases apart by ``ID``. From release 1.2 on, a metal-only change can give
 ``ID[7:0]`` any revision value, so software should compare ``ID[31:8]`` to identify the
-design and use ``ID[7:0]`` as the revision.
+design and use ``ID[7:0]`` as the revision. A handler written for 1.2 that enables and
+clears bit 3 alone will miss lock losses of lanes 4 to 7 on 1.3.
