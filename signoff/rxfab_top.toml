@@ -9,19 +9,6 @@ lane_fast = "build/rxlane/rxlane_fast.lib"
 # Bench run whose activity gives power
 workload = "test=workload"
 
-# MODES
-[[mode]]
-name = "func"
-sdc = ["sdc/rxfab/func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["sdc/rxfab/shift.sdc"]
-
-[[mode]]
-name = "mbist"
-sdc = ["sdc/rxfab/mbist.sdc"]
-
 # POWER
 # The bumps, VDD and VSS alternating at 50 um over the die, are taken from the power grid
 # stage's bump list (build/rxfab/bumps.tsv, for the 370.44 x 109.62 um die) and move with the
