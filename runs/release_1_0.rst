@@ -4,7 +4,7 @@ Release 1.0
 The release run rebuilt both levels from a fresh clone of commit 7e59aee, with build/ an
 empty folder, and ran the release sign-off of both levels and every own check::
 
-    git clone /work/main src && cd src && ln -s <empty folder> build
+    git clone <repository> src && cd src && ln -s <empty folder> build
     make signoff NUM_CORES=8
 
 ``make signoff`` takes each level through synthesis, layout, the ECO stage, GDS and the

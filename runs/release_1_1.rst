@@ -5,7 +5,7 @@ The release run rebuilt release 1.0 at both levels and release 1.1's ECO from a 
 of commit 2ed0f7f, with build/ an empty folder, and ran the release sign-off of the lane, of
 release 1.0's top and of release 1.1's top, and every own check on both tops::
 
-    git clone /work/main src && cd src && ln -s <empty folder> build
+    git clone <repository> src && cd src && ln -s <empty folder> build
     make signoff NUM_CORES=8
 
 ``make signoff`` takes each level through synthesis, layout, the ECO stage, GDS and the

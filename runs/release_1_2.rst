@@ -5,7 +5,7 @@ The release run built both levels of release 1.2 from a fresh clone of commit 1c
 build/ an empty folder, ran the release sign-off of the lane and of the top, and every own
 check::
 
-    git clone /work/main src && cd src && ln -s <empty folder> build
+    git clone <repository> src && cd src && ln -s <empty folder> build
     make signoff NUM_CORES=8
 
 ``make signoff`` takes each level through synthesis, layout with its spare islands, the ECO
