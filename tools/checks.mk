@@ -9,11 +9,46 @@ FOUR_STATE_CELLS ?= $(addprefix $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asa
   SEQ_RVT_TT_220101.v AO_RVT_TT_201020.v INVBUF_RVT_TT_201020.v SIMPLE_RVT_TT_201020.v)
 FOUR_STATE_BENCH = model/fakeregfile_32x46.sv tests/four_state/rxfab_four_state_tb.sv
 
+# KNOWN REGISTERS
+# FOUR_STATE_KNOWN may name a table of registers that must be known after every reset, such
+# as release 1.3's new registers, which the bench sees only through other registers. A
+# checker bound into the bench reads each of them at the start of every register read after
+# the first, by the table's column FOUR_STATE_KNOWN_COLUMN: register (the RTL name) on the
+# RTL, spare (the cell that holds it) on a netlist. An unknown register is printed once and
+# counted as an error of the bench. A name that is not in the design stops Poppy before the
+# verdict, which fails the run.
+FOUR_STATE_KNOWN ?=
+FOUR_STATE_KNOWN_COLUMN ?= register
+
+# checker: folder
+define four_state_known_checker
+	awk -F '\t' -v column=$(FOUR_STATE_KNOWN_COLUMN) -v pin=$(if $(filter register,$(FOUR_STATE_KNOWN_COLUMN)),,.QN) ' \
+	  NR == 1 { for (i = 1; i <= NF; i++) if ($$i == column) field = i; if (!field) exit 1; next } \
+	  { rtl[++count] = $$1; name[count] = $$field } \
+	  END { if (!field || !count) exit 1; \
+	    print "module rxfab_four_state_known;"; \
+	    printf "  bit reported [%d];\n", count; \
+	    print "  always @(posedge rxfab_four_state_tb.apb_psel) if (rxfab_four_state_tb.register_reads > 0) begin"; \
+	    for (i = 1; i <= count; i++) { \
+	      path = "rxfab_four_state_tb.dut." name[i] pin; \
+	      printf "    if (!reported[%d] && $$isunknown(%s)) begin\n", i - 1, path; \
+	      printf "      reported[%d] = 1;\n      rxfab_four_state_tb.errors++;\n", i - 1; \
+	      printf "      $$display(\"FOUR-STATE ERROR at %%t: %s (%s) is %%b\", $$realtime, %s);\n", rtl[i], name[i], path; \
+	      print "    end" } \
+	    print "  end"; print "endmodule"; \
+	    print "bind rxfab_four_state_tb rxfab_four_state_known u_known();" }' \
+	  $(FOUR_STATE_KNOWN) > $(1)/known.sv \
+	  || { echo "no column $(FOUR_STATE_KNOWN_COLUMN) or no register in $(FOUR_STATE_KNOWN)"; exit 1; }
+	echo "$$(grep -c 'isunknown' $(1)/known.sv) registers of $(FOUR_STATE_KNOWN) must be known, by their $(FOUR_STATE_KNOWN_COLUMN)"
+	echo $(1)/known.sv >> $(1)/files.f
+endef
+
 # run: folder, design files, cell models, Poppy options. Leaves Poppy's exit in status and the
 # verdict in verdict. A run stopped by the timeout exits 124.
 define four_state_run
 	mkdir -p $(1)
 	printf '%s\n' $(2) $(FOUR_STATE_BENCH) > $(1)/files.f
+	$(if $(FOUR_STATE_KNOWN),$(call four_state_known_checker,$(1)))
 	printf -- '-v %s\n' $(3) >> $(1)/files.f
 	start=$$(date +%s); \
 	  timeout $(FOUR_STATE_SECONDS) poppy sim -f $(1)/files.f --timescale 1ns/1ps $(4) --top rxfab_four_state_tb \
@@ -118,6 +153,22 @@ test-four-state-netlist: $(FOUR_STATE_BENCH)
 	rm -rf $(FOUR_STATE_NETLIST_MUTANT_DIR)
 	$(call four_state_netlist_case,irq)
 	$(call four_state_netlist_case,irq_enable)
+
+# With FOUR_STATE_KNOWN, one more case cuts the cell that holds the register
+# FOUR_STATE_KNOWN_CUT of the table, and must fail on the checker's error for that cell.
+FOUR_STATE_KNOWN_CUT ?=
+four_state_known_cell = $(shell awk -F '\t' -v name='$(FOUR_STATE_KNOWN_CUT)' \
+  'NR == 1 { for (i = 1; i <= NF; i++) if ($$i == "$(FOUR_STATE_KNOWN_COLUMN)") field = i; next } \
+   field && $$1 == name { print $$field }' $(FOUR_STATE_KNOWN))
+four_state_register_known = ?$(four_state_known_cell)
+four_state_error_known = ($(four_state_known_cell)) is
+
+.PHONY: test-four-state-netlist-known
+test-four-state-netlist-known: $(FOUR_STATE_BENCH)
+	@[ -n "$(FOUR_STATE_KNOWN)" ] && [ -n "$(four_state_known_cell)" ] \
+	  || { echo "no cell for register '$(FOUR_STATE_KNOWN_CUT)' in '$(FOUR_STATE_KNOWN)'"; exit 1; }
+	rm -rf $(FOUR_STATE_NETLIST_MUTANT_DIR)/known
+	$(call four_state_netlist_case,known)
 
 # SPARE IN USE
 # The same run on a copy of the top whose first spare flop drives a buffer of the logic

@@ -87,6 +87,7 @@ $(ECO_TOP_DIR)/5_route.def: $(ECO_TOP_DIR)/5_insert.def flow/common/eco_route.tc
 
 # HOLD OF THE NEW PATHS
 $(ECO_TOP_DIR)/5_hold.def: export ECO_ENDPOINTS = $(ECO_TOP_DIR)/5_insert_endpoints.txt
+$(ECO_TOP_DIR)/5_hold.def: export ECO_INSERT_NETS = $(ECO_TOP_DIR)/5_insert_nets.txt
 $(ECO_TOP_DIR)/5_hold.def: export ECO_TOP_LAYER = $(ECO_TOP_DIR)/5_insert_top_layer.txt
 $(ECO_TOP_DIR)/5_hold.def: export ECO_SDC_FILE = $(ECO_SDC)
 $(ECO_TOP_DIR)/5_hold.def: $(ECO_TOP_DIR)/5_route.def $(ECO_STAGE_FILES) $(TOP_SDC_FILES) $(ECO_SDC) \

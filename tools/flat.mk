@@ -51,14 +51,21 @@ flat-timing:
 
 flat-sessions: $(foreach session,$(FLAT_SESSIONS),$(FLAT_DIR)/$(session).rpt)
 
+# FLAT_SDC_EXTRA may name constraints that follow each mode's own, as release 1.3's change
+# adds them. A session then reads a file of its own in FLAT_DIR/sdc that sources both.
+FLAT_SDC_EXTRA ?=
+flat_sdc = $(if $(FLAT_SDC_EXTRA),$(FLAT_DIR)/sdc/$(1).sdc,sdc/rxfab/$(2).sdc)
+
 # session: name, corner, mode, script
 define flat_session
 	@echo "laypnr $(4) $(2) $(3) -> $(FLAT_DIR)/$(1).rpt"
+	$(if $(FLAT_SDC_EXTRA),@mkdir -p $(FLAT_DIR)/sdc && printf 'source %s\n' sdc/rxfab/$(3).sdc $(FLAT_SDC_EXTRA) \
+	  > $(call flat_sdc,$(1),$(3)))
 	@start=$$(date +%s); env FLOW_DIR=flow PLATFORM_DIR=$(PLATFORM_DIR) LIB_CORNER=$(2) FLAT_MODE=$(3) \
 	  TOP_NETLIST=$(FLAT_INPUTS)/rxfab/final.v TOP_SPEF=$(FLAT_INPUTS)/rxfab/final.spef \
 	  TOP_DEF=$(FLAT_INPUTS)/rxfab/final.def LANE_NETLIST=$(FLAT_INPUTS)/rxlane/final.v \
 	  LANE_SPEF=$(FLAT_INPUTS)/rxlane/final.spef LANE_DEF=$(FLAT_INPUTS)/rxlane/final.def \
-	  FLAT_SDC=sdc/rxfab/$(3).sdc LANE_SDC=sdc/rxlane/$(3).sdc \
+	  FLAT_SDC=$(call flat_sdc,$(1),$(3)) LANE_SDC=sdc/rxlane/$(3).sdc \
 	  FLAT_REPORT=$(FLAT_DIR)/$(1).rpt.part FLAT_TABLE=$(FLAT_DIR)/$(1).tsv.part \
 	  $(LAYPNR_FLAT) -log $(FLAT_DIR)/logs/$(1).log $(4) > /dev/null \
 	  || { grep -h '^Error' $(FLAT_DIR)/logs/$(1).log; echo "flat timing failed: $(1), $(FLAT_DIR)/logs/$(1).log"; exit 1; }; \
@@ -141,6 +148,7 @@ INPUT_DIR ?= build/input_timing
 INPUT_TOP_DIR ?= build/rxfab
 INPUT_LANE_DIR ?= build/rxlane
 INPUT_LIMIT_PS ?= 1.0
+INPUT_SDC_EXTRA ?=
 INPUT_FLOW_REFERENCE ?= tree
 INPUT_SESSIONS ?= func_SS func_FF shift_SS shift_FF
 INPUT_TABLES = $(foreach session,$(INPUT_SESSIONS),$(INPUT_DIR)/flow_$(session).tsv $(INPUT_DIR)/signoff_$(session).tsv)
@@ -164,7 +172,7 @@ $(INPUT_DIR)/%.tsv:
 	  reference=$$([ $$timer = flow ] && echo $(INPUT_FLOW_REFERENCE) || echo tree); \
 	  view=$$([ $$corner = SS ] && echo slow || echo fast); \
 	  command="$$([ $$timer = flow ] && echo '$(INPUT_TIMER_flow)' || echo '$(INPUT_TIMER_signoff)')"; \
-	  env FLOW_DIR=flow PLATFORM_DIR=$(PLATFORM_DIR) LIB_CORNER=$$corner INPUT_MODE=$$mode \
+	  env FLOW_DIR=flow PLATFORM_DIR=$(PLATFORM_DIR) LIB_CORNER=$$corner INPUT_MODE=$$mode INPUT_SDC_EXTRA=$(INPUT_SDC_EXTRA) \
 	    INPUT_REFERENCE=$$reference LANE_LIB=$(INPUT_LANE_DIR)/rxlane_$$view.lib LANE_LEF=$(INPUT_LANE_DIR)/rxlane.lef \
 	    TOP_NETLIST=$(INPUT_TOP_DIR)/final.v TOP_SPEF=$(INPUT_TOP_DIR)/final.spef INPUT_TABLE=$@ \
 	    $$command scripts/input_timing.tcl > $(INPUT_DIR)/$*.log 2>&1 \

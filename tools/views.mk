@@ -85,3 +85,58 @@ check-views:
 
 test-check-views:
 	tests/cases/check_views/run $(HANDOFF_DIR)
+
+# RELEASE 1.3
+# The hand-off of release 1.3's top, the metal-only change of release 1.2's routed top: its
+# GDS with the eight lanes as cells, both netlists, the SPEF and the resolved SDC of each
+# mode, which reads release 1.2's SDC and then the change's own. The lane, and the top's
+# outline, pins and LEF, are release 1.2's. The change's layout files are held old
+# (ECO_LAYOUT_HELD), so that these targets never start a layout stage.
+HANDOFF_ECO_DIR = $(LAYOUT_BUILD)/handoff_eco
+HANDOFF_ECO_TOP = $(LAYOUT_BUILD)/eco/rxfab
+HANDOFF_ECO_SDC = eco/rxfab_1_3.sdc
+HANDOFF_ECO_FILES = $(addprefix $(HANDOFF_ECO_DIR)/rxfab/rxfab,.gds .v _power.v .spef \
+  $(foreach mode,$(HANDOFF_MODES),_$(mode).sdc))
+ECO_LAYOUT_HELD = $(addprefix -o ,$(LANE_DIR)/final.odb $(LANE_DIR)/3_place.odb $(LANE_DIR)/rxlane.lef \
+  $(foreach role,$(HANDOFF_ROLES),$(LANE_DIR)/rxlane_$(role).lib) $(TOP_DIR)/final.odb $(TOP_DIR)/3_place.odb \
+  $(addprefix $(LAYOUT_BUILD)/eco/rxfab/,5_insert.def final.def final.odb final.gds) \
+  $(LAYOUT_BUILD)/eco/synth/logic/synth.v $(LAYOUT_BUILD)/eco/synth/rxfab/synth.v $(ECO_SOURCE)/design.json)
+
+$(HANDOFF_ECO_DIR)/rxfab/rxfab.gds: $(HANDOFF_ECO_TOP)/final.gds
+$(HANDOFF_ECO_DIR)/rxfab/rxfab.v: $(HANDOFF_ECO_TOP)/final.v
+$(HANDOFF_ECO_DIR)/rxfab/rxfab_power.v: $(HANDOFF_ECO_TOP)/final_power.v
+$(HANDOFF_ECO_DIR)/rxfab/rxfab.spef: $(HANDOFF_ECO_TOP)/final.spef
+$(filter-out %.sdc,$(HANDOFF_ECO_FILES)):
+	@mkdir -p $(dir $@)
+	cp $< $@
+
+$(HANDOFF_ECO_DIR)/rxfab/rxfab_%.sdc: $(HANDOFF_ECO_TOP)/final.def $(HANDOFF_ECO_TOP)/final.spef $(TOP_SDC_FILES) \
+  $(HANDOFF_ECO_SDC) $(SDC_SESSION_INPUTS) flow/rxfab/settings.tcl $(LANE_DIR)/rxlane.lef $(LANE_DIR)/rxlane_slow.lib
+	@mkdir -p $(dir $@) $(HANDOFF_ECO_DIR)/logs $(HANDOFF_ECO_DIR)/reports
+	@echo "openroad flow/common/handoff_views.tcl -> $(HANDOFF_ECO_DIR)/logs/rxfab_$*.log"
+	@cd $(CURDIR) && env FLOW_DIR=flow PLATFORM_DIR=$(PLATFORM_DIR) LEVEL=rxfab \
+	  DEF_FILE=$(HANDOFF_ECO_TOP)/final.def SPEF_FILE=$(HANDOFF_ECO_TOP)/final.spef \
+	  SDC_FILE=$(dir $(TOP_SDC))$*.sdc SDC_EXTRA_FILES="$(HANDOFF_ECO_SDC)" \
+	  BLOCK_LEF_FILES="$(LANE_DIR)/rxlane.lef" BLOCK_LIB_FILES="$(LANE_DIR)/rxlane_slow.lib" \
+	  REPORT_FILE=$(HANDOFF_ECO_DIR)/reports/rxfab_$*.rpt HANDOFF_SDC=$@.new \
+	  $(OPENROAD) flow/common/handoff_views.tcl > $(HANDOFF_ECO_DIR)/logs/rxfab_$*.log 2>&1 \
+	  || { tail -5 $(HANDOFF_ECO_DIR)/logs/rxfab_$*.log; echo "resolved SDC failed: $@"; rm -f $@.new; exit 1; }
+	@mv $@.new $@
+
+.PHONY: views-eco handoff-eco-files check-views-eco test-check-views-eco
+views-eco:
+	$(MAKE) --no-print-directory $(ECO_LAYOUT_HELD) $(addprefix -o $(HANDOFF_ECO_TOP)/,final.gds final.odb final.def) \
+	  HANDOFF_ECO_TOP=$(HANDOFF_ECO_TOP) \
+	  HANDOFF_ECO_SDC=$(HANDOFF_ECO_SDC) handoff-eco-files
+
+handoff-eco-files: $(HANDOFF_ECO_FILES)
+	@ls -l $(HANDOFF_ECO_FILES)
+
+# The lane's views and the top's LEF come from release 1.2's hand-off.
+check-views-eco:
+	@mkdir -p $(HANDOFF_ECO_DIR)/check
+	env CHECK_VIEWS_LEVELS=rxfab CHECK_VIEWS_REFERENCE=$(HANDOFF_DIR) \
+	  scripts/check_views $(HANDOFF_ECO_DIR) $(HANDOFF_ECO_DIR)/check
+
+test-check-views-eco:
+	env CHECK_VIEWS_REFERENCE=$(HANDOFF_DIR) tests/cases/check_views/top_alone $(HANDOFF_ECO_DIR)
