@@ -3,16 +3,17 @@ name = "rxfab_eco"
 design = "$eco_source/design.json"
 patience = 2
 
-# The patched sources; -D points them elsewhere.
+# The patched sources and the change's layout; -D points them elsewhere.
 [vars]
 eco_source = "build/eco/source"
+eco_top = "build/eco/rxfab"
 
 # Release 1.3: the patched sources, resynthesized for the equivalence check, and the
 # metal-only change of release 1.2's routed top.
 [files]
 synth = "build/eco/synth/rxfab/synth.v"
-def = "build/eco/rxfab/final.def"
-gds = "build/eco/rxfab/final.gds"
+def = "$eco_top/final.def"
+gds = "$eco_top/final.gds"
 
 # MODES
 # Release 1.2's constraints, and the exceptions that the change's spares take over from
@@ -36,6 +37,15 @@ sdc = ["sdc/rxfab/mbist.sdc", "eco/rxfab_1_3.sdc"]
 scheme = "qualified"
 from = ["spare_regs_east_sdf_1"]
 reason = "bit 314 of the held status word (status_held_q[314] of the RTL), stable while the synchronised request that takes it is up"
+
+# REGISTERS HELD IN SPARES
+# The RTL comparison pairs registers by name, and the spares keep theirs, so it cannot pair
+# the new registers with the spare flops that hold them; what they feed then rests on its
+# random runs. equiv proves the netlist against the patched RTL's synthesis with every
+# register paired.
+[[retimed]]
+registers = ["u_cfg_cdc.status_event_q[1]", "u_cfg_cdc.status_held_q[314]", "u_cfg_cdc.status_words[314]", "apb_lane_lock_lost[1]", "u_regs.irq_status_q[4]", "u_regs.irq_enable_q[4]"]
+reason = "release 1.3 is a metal-only change: its five new registers are spare scan flops named spare_*, which keep their instance names"
 
 # FROZEN
 # The change keeps every cell, pin and edge of release 1.2 and works in the metal layers alone.
@@ -72,7 +82,7 @@ max = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max = 203
+max = 208
 
 [[goal]]
 figure = "setup_slack_ns"

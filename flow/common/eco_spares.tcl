@@ -118,7 +118,10 @@ proc move_iterm {iterm net} {
     $iterm disconnect
     $old setDoNotTouch $old_kept
   }
+  set net_kept [$net isDoNotTouch]
+  $net setDoNotTouch 0
   $iterm connect $net
+  $net setDoNotTouch $net_kept
   touch_net $net
   $inst setDoNotTouch $kept
 }

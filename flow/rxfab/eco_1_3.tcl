@@ -777,49 +777,64 @@ foreach line [lrange $lines 1 end] {
 close $out
 
 # REVISION 0x04
-# Each revision bit that changes moves its read-logic inputs from its tie to the spare tie
-# of the other value beside it.
+# Each revision bit that changes moves its read-logic inputs to the nearest revision tie of
+# the new value. The spare ties beside the revision ties were placed without a net, and
+# sign-off takes a cell without connections for one that is absent, so connecting one read
+# as a cell added in a trial; the revision ties of other bits hold the same constants.
 set REVISION_BEFORE 0x03
 set REVISION_AFTER 0x04
+set revision_ties [dict create]
+foreach inst [$block getInsts] {
+  if {[regexp $REVISION_TIE_PATTERN [$inst getName]] && [regexp {g_bit\\?\[([0-9]+)\\?\]} [$inst getName] -> bit]} {
+    dict set revision_ties $bit $inst
+  }
+}
+if {[dict size $revision_ties] != 8} {
+  error "eco: [dict size $revision_ties] revision ties found, 8 expected"
+}
+proc tie_output {inst} {
+  lindex [lmap iterm [$inst getITerms] {expr {[$iterm isOutputSignal] ? $iterm : [continue]}}] 0
+}
 set revision_file [open $::env(REPORTS_DIR)/5_insert_revision.tsv w]
 puts $revision_file "bit\tfrom\tto\tinputs"
+set moves {}
 for {set bit 0} {$bit < 8} {incr bit} {
   set old [expr {($REVISION_BEFORE >> $bit) & 1}]
   set new [expr {($REVISION_AFTER >> $bit) & 1}]
   if {$old == $new} {
     continue
   }
-  set tie ""
-  foreach inst [$block getInsts] {
-    if {[regexp $REVISION_TIE_PATTERN [$inst getName]] && [regexp "g_bit\\\\?\\\[$bit\\\\?\\\]" [$inst getName]]} {
-      set tie $inst
+  set tie [dict get $revision_ties $bit]
+  set expected [expr {$old ? "TIEHI" : "TIELO"}]
+  if {![string match $expected* [[$tie getMaster] getName]]} {
+    error "eco: revision tie of bit $bit is no $expected"
+  }
+  set inputs [lmap iterm [[[tie_output $tie] getNet] getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+  lassign [inst_center $tie] x0 y0
+  set source ""
+  set best_distance 0.0
+  dict for {other inst} $revision_ties {
+    set value [expr {($REVISION_BEFORE >> $other) & 1}]
+    if {$value != $new} {
+      continue
+    }
+    lassign [inst_center $inst] x y
+    set distance [expr {abs($x - $x0) + abs($y - $y0)}]
+    if {$source eq "" || $distance < $best_distance} {
+      set source $inst
+      set best_distance $distance
     }
   }
-  set spare [$block findInst spare_revision_$bit]
-  if {$tie eq "" || $spare eq "NULL"} {
-    error "eco: revision bit $bit has no tie or no spare"
-  }
-  set expected [expr {$new ? "TIEHI" : "TIELO"}]
-  if {![string match $expected* [[$spare getMaster] getName]]} {
-    error "eco: spare_revision_$bit is no $expected"
-  }
-  set output [lindex [lmap iterm [$tie getITerms] {expr {[$iterm isOutputSignal] ? $iterm : [continue]}}] 0]
-  set spare_output [lindex [lmap iterm [$spare getITerms] {expr {[$iterm isOutputSignal] ? $iterm : [continue]}}] 0]
-  set net [eco_net "u_regs.revision_1_3\[$bit\]"]
-  $spare setDoNotTouch 0
-  $spare_output connect $net
-  $spare setDoNotTouch 1
-  touch_net $net
-  set inputs {}
-  foreach iterm [[$output getNet] getITerms] {
-    if {[$iterm isInputSignal]} {
-      lappend inputs $iterm
-    }
-  }
+  lappend moves [list $bit $tie $source $inputs]
+}
+# All inputs move after every source is chosen, so that no tie serves as old and new at once.
+foreach move $moves {
+  lassign $move bit tie source inputs
+  set net [[tie_output $source] getNet]
   foreach iterm $inputs {
     move_iterm $iterm $net
   }
-  puts $revision_file "$bit\t[$tie getName]\tspare_revision_$bit\t[llength $inputs]"
+  puts $revision_file "$bit\t[$tie getName]\t[$source getName]\t[llength $inputs]"
 }
 close $revision_file
 

@@ -89,6 +89,62 @@ proc hold_repair {pin} {
   return [list $pin [ps $hold_before] [ps $setup_before] [join $cells ,] [ps $hold] [ps $setup]]
 }
 
+# SLEW
+# A new branch on a net with a weak driver (a delay cell, a spare of single drive) can be
+# long enough to break the slew limit at SS. Such a net gets a spare buffer halfway between
+# its driver and the loads of the change, which it takes over: all loads on a net of the
+# change, only the new ones on a tapped net.
+set SLEW_TARGET 300.0           ;# ps, against the kit's 320 ps at SS
+set MAX_SLEW_BUFFERS 10
+set slew_file [open $::env(REPORTS_DIR)/5_hold_slew.tsv w]
+puts $slew_file "net\tslew_before_ps\tspare\tslew_after_ps"
+proc net_max_slew {net} {
+  set worst 0.0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      set pin [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+      set worst [expr {max($worst, [get_property $pin slew_max])}]
+    }
+  }
+  return $worst
+}
+set insert_nets [read_lines $::env(ECO_INSERT_NETS)]
+set buffered 0
+foreach name $insert_nets {
+  set net [$block findNet $name]
+  if {$net eq "NULL" || [$net getSigType] eq "CLOCK" || [llength [net_driver $net]] != 1} {
+    continue
+  }
+  set slew [net_max_slew $net]
+  if {$slew < $SLEW_TARGET} {
+    continue
+  }
+  if {$buffered >= $MAX_SLEW_BUFFERS} {
+    error "eco hold: more than $MAX_SLEW_BUFFERS nets over $SLEW_TARGET ps of slew"
+  }
+  set driver [net_driver $net]
+  set new_net [string match spare_* [[$driver getInst] getName]]
+  set loads [lmap iterm [$net getITerms] {
+    expr {[$iterm isInputSignal] && ($new_net || [string match spare_* [[$iterm getInst] getName]]) ? $iterm : [continue]}
+  }]
+  lassign [iterm_point $driver] x0 y0
+  set x [expr {([tcl::mathop::+ {*}[lmap iterm $loads {lindex [iterm_point $iterm] 0}]] / [llength $loads] + $x0) / 2.0}]
+  set y [expr {([tcl::mathop::+ {*}[lmap iterm $loads {lindex [iterm_point $iterm] 1}]] / [llength $loads] + $y0) / 2.0}]
+  set spare [lindex [take_spare buf $x $y] 0]
+  release_spare $spare
+  set branch [eco_net "[$net getName]_branch"]
+  move_iterm [$spare findITerm A] $net
+  move_iterm [$spare findITerm Y] $branch
+  foreach iterm $loads {
+    move_iterm $iterm $branch
+  }
+  $spare setDoNotTouch 1
+  incr buffered
+  puts $slew_file "[$net getName]\t[format %.1f $slew]\t[$spare getName]\t[format %.1f [expr {max([net_max_slew $net], [net_max_slew $branch])}]]"
+}
+close $slew_file
+metric slew_buffers $buffered
+
 set report [open $::env(REPORTS_DIR)/5_hold_endpoints.tsv w]
 puts $report "endpoint\tkind\thold_before_ps\tsetup_before_ps\tdelay_cells\thold_after_ps\tsetup_after_ps"
 foreach pin $endpoints {
