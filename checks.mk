@@ -118,8 +118,10 @@ power-runs: $(TOP_POWER_REPORTS) $(LANE_POWER_REPORTS)
 $(POWER_DIR)/rxlane_%/report.json: $(LANE_POWER_INPUTS)
 	$(call power_run,$(LANE_POWER_CONFIG),$*,$(POWER_DIR)/rxlane_$*)
 
+# TOP_POWER_OPTIONS may add sign-off options to the top's runs, such as -D for a variable
+TOP_POWER_OPTIONS ?=
 $(POWER_DIR)/%/report.json: $(TOP_POWER_INPUTS)
-	$(call power_run,$(TOP_POWER_CONFIG),$*,$(POWER_DIR)/$*)
+	$(call power_run,$(TOP_POWER_CONFIG) $(TOP_POWER_OPTIONS),$*,$(POWER_DIR)/$*)
 
 power-ratios: $(TOP_POWER_REPORTS) $(LANE_POWER_REPORTS)
 	$(call project_check,power_ratios,scripts/power_ratios $(TOP_POWER_REPORTS) $(LANE_POWER_REPORTS))
@@ -297,3 +299,100 @@ test-power-routed: $(POWER_ACTIVITY_DIR)/workload.pins.saif
 	  POWER_PORT_DRIVER=$(POWER_PORT_DRIVER) POWER_PORT_LOAD_FF=$(POWER_PORT_LOAD_FF) POWER_SESSION="$(POWER_SESSION)" \
 	  tests/cases/power_routed/run
 
+
+# RELEASE 1.3
+# The same checks on release 1.3's top, the metal-only change of release 1.2's routed top,
+# with the patched sources, in folders of their own. The lane is release 1.2's, and the
+# spares that the change took count as cells like any other. The four-state runs also
+# require the change's five new registers to be known after every reset, by their RTL names
+# on the RTL and by the spares that hold them on the netlist. Flat timing reads the change's
+# constraints after each mode's own. The floorplan check reads the routed DEF and compares
+# the spares in use with the change's binding tables. The drop map takes the top's instance
+# power from the workload run of the 1.3 sign-off configuration, which power-runs-eco makes.
+# Each step holds the layout files old (ECO_LAYOUT_HELD), so that none starts a layout stage,
+# and the patched sources must have been built by make eco-source. ECO_CHECK_TOP and
+# ECO_CHECK_SDC may name a copy of the change's outputs and constraints. Note that the power
+# runs read the DEF that the sign-off configuration names, and power_ratios fails when its
+# runs saw different layouts.
+ECO_CHECK_TOP = build/eco/rxfab
+ECO_CHECK_REPORTS = $(ECO_CHECK_TOP)/reports
+ECO_CHECK_SDC = eco/rxfab_1_3.sdc
+ECO_CHECK_RTL = $(if $(wildcard $(ECO_SOURCE)/design.json),$(shell python3 -c \
+  'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(ECO_SOURCE)/design.json))
+ECO_SPARE_USE_PLAN = $(ECO_CHECK_REPORTS)/5_insert_spares.tsv $(ECO_CHECK_REPORTS)/5_hold_slew.tsv \
+  $(ECO_CHECK_REPORTS)/5_hold_endpoints.tsv
+# the register whose spare the four-state test cuts, which no register read shows directly
+ECO_KNOWN_CUT = u_cfg_cdc.status_event_q[1]
+
+ECO_CHECK_SETTINGS = CHECKS_DIR=build/checks_eco CHECK_TOP_NETLIST=$(ECO_CHECK_TOP)/final.v \
+  IR_DIR=build/ir_map_eco IR_TOP_DEF=$(ECO_CHECK_TOP)/final.def \
+  IR_TOP_POWER=build/power_eco/workload/power/instances.tsv \
+  POWER_DIR=build/power_eco TOP_POWER_CONFIG=signoff/rxfab_eco.toml TOP_POWER_OPTIONS="-D eco_source=$(ECO_SOURCE)" \
+  TOP_POWER_INPUTS="$(ECO_CHECK_TOP)/final.def signoff/rxfab_eco.toml $(ECO_SOURCE)/design.json" \
+  POWER_ROUTED_DIR=build/power_routed_eco POWER_ACTIVITY_DIR=build/power_routed_eco/activity \
+  POWER_TOP_NETLIST=$(ECO_CHECK_TOP)/final.v POWER_TOP_SPEF=$(ECO_CHECK_TOP)/final.spef \
+  POWER_SIM_SOURCE_DIR=$(ECO_SOURCE) \
+  FOUR_STATE_DIR=build/checks_eco/four_state FOUR_STATE_RTL="$(ECO_CHECK_RTL)" \
+  FOUR_STATE_NETLIST_DIR=build/checks_eco/four_state_netlist FOUR_STATE_TOP_NETLIST=$(ECO_CHECK_TOP)/final.v \
+  FOUR_STATE_KNOWN=$(ECO_CHECK_REPORTS)/5_insert_registers.tsv FOUR_STATE_KNOWN_CUT=$(ECO_KNOWN_CUT) \
+  SCAN_SHIFT_DIR=build/scan_shift_eco SCAN_TOP_NETLIST=$(ECO_CHECK_TOP)/final.v \
+  SCAN_TOP_TABLE=$(ECO_CHECK_TOP)/rxfab_scan.tsv \
+  FLAT_DIR=build/flat_eco FLAT_TOP_DIR=$(ECO_CHECK_TOP) FLAT_SDC_EXTRA=$(ECO_CHECK_SDC) \
+  INPUT_DIR=build/input_timing_eco INPUT_TOP_DIR=$(ECO_CHECK_TOP) INPUT_SDC_EXTRA=$(ECO_CHECK_SDC) \
+  SPARE_TOP_DEF=$(ECO_CHECK_TOP)/final.def
+ECO_CHECK_MAKE = $(MAKE) --no-print-directory $(ECO_LAYOUT_HELD) $(ECO_CHECK_SETTINGS)
+# netlist runs name the new registers by their spares
+ECO_NETLIST_MAKE = $(ECO_CHECK_MAKE) FOUR_STATE_KNOWN_COLUMN=spare
+
+.PHONY: eco-check-sources power-runs-eco project-checks-eco test-project-checks-eco check-floorplan-eco \
+  test-check-floorplan-spare-use
+eco-check-sources:
+	@test -s $(ECO_SOURCE)/design.json || { echo "no patched sources in $(ECO_SOURCE): make eco-source"; exit 1; }
+
+power-runs-eco: eco-check-sources
+	$(ECO_CHECK_MAKE) -j 2 power-runs
+
+project-checks-eco: eco-check-sources
+	@scripts/run_checks build/checks_eco/steps \
+	  'gating-share=$(ECO_CHECK_MAKE) gating-share' \
+	  'vt-share=$(ECO_CHECK_MAKE) vt-share' \
+	  'power-ratios=$(ECO_CHECK_MAKE) power-ratios' \
+	  'power-routed=$(ECO_CHECK_MAKE) power-routed' \
+	  'lane-power=$(ECO_CHECK_MAKE) lane-power' \
+	  'four-state=$(ECO_CHECK_MAKE) four-state' \
+	  'four-state-netlist=$(ECO_NETLIST_MAKE) four-state-netlist' \
+	  'scan-shift=$(ECO_CHECK_MAKE) scan-shift' \
+	  'ir-map=$(ECO_CHECK_MAKE) ir-map' \
+	  'flat-timing=$(ECO_CHECK_MAKE) flat-timing' \
+	  'input-timing=$(ECO_CHECK_MAKE) input-timing' \
+	  'floorplan=$(ECO_CHECK_MAKE) check-floorplan-eco'
+
+# Each own check's bad inputs with the settings above, the four-state case on a new
+# register, the spare use case and the hand-off's read-back case.
+test-project-checks-eco: eco-check-sources
+	@scripts/run_checks build/checks_eco/bad_input_steps \
+	  'gating-share=$(ECO_CHECK_MAKE) test-gating-share' \
+	  'vt-share=$(ECO_CHECK_MAKE) test-vt-share' \
+	  'power-ratios=$(ECO_CHECK_MAKE) test-power-ratios' \
+	  'power-routed=$(ECO_CHECK_MAKE) test-power-routed' \
+	  'lane-power=$(ECO_CHECK_MAKE) test-lane-power' \
+	  'four-state=$(ECO_CHECK_MAKE) test-four-state' \
+	  'four-state-netlist=$(ECO_NETLIST_MAKE) test-four-state-netlist' \
+	  'four-state-new-register=$(ECO_NETLIST_MAKE) test-four-state-netlist-known' \
+	  'scan-shift=$(ECO_CHECK_MAKE) test-scan-shift' \
+	  'ir-map=$(ECO_CHECK_MAKE) test-ir-map' \
+	  'flat-timing=$(ECO_CHECK_MAKE) test-flat-timing' \
+	  'input-timing=$(ECO_CHECK_MAKE) test-input-timing' \
+	  'spares=$(ECO_NETLIST_MAKE) test-spares' \
+	  'spare-use=$(ECO_CHECK_MAKE) test-check-floorplan-spare-use' \
+	  'views=$(MAKE) --no-print-directory test-check-views-eco'
+
+# FLOORPLAN ON THE ROUTED TOP
+ECO_FLOORPLAN = env FLOW_DIR=flow PLATFORM_DIR=$(PLATFORM_DIR) LEVEL=rxfab DEF_FILE=$(ECO_CHECK_TOP)/final.def \
+  BLOCK_LEF_FILES=$(LANE_DIR)/rxlane.lef SPARE_USE_PLAN="$(ECO_SPARE_USE_PLAN)"
+check-floorplan-eco:
+	$(call project_check,floorplan,$(ECO_FLOORPLAN) $(OPENROAD) scripts/check_floorplan)
+
+# A copy of the binding table with one gate's row naming a free spare must fail.
+test-check-floorplan-spare-use:
+	$(ECO_FLOORPLAN) tests/cases/check_floorplan/spare_use

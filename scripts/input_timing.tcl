@@ -22,6 +22,10 @@ if {$::env(INPUT_REFERENCE) ne "ideal"} {
   set ::clock_tree_built 1
 }
 read_sdc sdc/rxfab/$mode.sdc
+# A release made as a change reads the change's constraints after the mode's.
+if {[info exists ::env(INPUT_SDC_EXTRA)] && $::env(INPUT_SDC_EXTRA) ne ""} {
+  read_sdc $::env(INPUT_SDC_EXTRA)
+}
 set_propagated_clock [all_clocks]
 
 # INPUTS ON RECOVERED CLOCKS

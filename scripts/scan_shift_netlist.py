@@ -81,7 +81,13 @@ def expression_bits(module, text):
         digits = digits.rjust(width, "0")[-width:]
         return ["1'b" + digit.lower() for digit in digits]
     if text.startswith("\\"):
-        return [text.split()[0]]
+        # An escaped bus name keeps its bit select after the space that ends the name.
+        name, _, rest = text.partition(" ")
+        select = re.fullmatch(r"\s*\[(\d+)(?::(\d+))?\]\s*", rest)
+        if select:
+            high = int(select.group(1))
+            return bus_bits(name, high, high if select.group(2) is None else int(select.group(2)))
+        return [name]
     select = SELECT.match(text)
     if select:
         name, high, low = select.group(1), int(select.group(2)), select.group(3)

@@ -23,6 +23,13 @@ read_spef $::env(SPEF_FILE)
 # there. write_sdc gives the result as plain commands.
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
+
+# A change's own constraints, such as release 1.3's, follow the mode's in the order given.
+if {[info exists ::env(SDC_EXTRA_FILES)]} {
+  foreach file $::env(SDC_EXTRA_FILES) {
+    read_sdc $file
+  }
+}
 set_propagated_clock [all_clocks]
 report_checks -path_delay min_max -group_path_count 1 -format end > $::env(REPORT_FILE)
 write_sdc -digits 4 $::env(HANDOFF_SDC)
