@@ -262,3 +262,116 @@ same rule.
      - The flow's and OpenSTA's slack on each such input must agree within 1 ps.
      - ``make input-timing`` and the release run's ``slack`` check
      - closed: largest difference 0.34 ps (hold at FF, worst +35.04 ps in the flow and +35.15 ps in OpenSTA); sign-off's hold +8.8 ps at the top
+
+Release 1.3 splits the lane lock-loss interrupt by port as a metal-only change of release
+1.2's routed top that uses only its spare cells. Its findings H1 to H8 follow the same rule.
+The status gives the run record of the change (Release 1.3 metal-only change on release
+1.2's routed top): the change's stages on the final layout, and sign-off's frozen, routing,
+electrical, slack and rtl checks run alone on it. The whole sign-off of the final layout and
+the project's own checks on the 1.3 top are in the release record (Release 1.3).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 20 7
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - H1
+     - The top's constraints select the held status word by instance name
+       (``*status_held_q*``), so the spare holding bit 314 would lose the held word's
+       maximum delay and hold false path and be timed from ``core_clk`` to ``pclk`` at the
+       nearest edges.
+     - high
+     - The 1.3 modes read 1.2's SDC and then the change's constraint file, which gives that
+       spare the exceptions by instance name with the same reason. The change's stage fails
+       when the file does not name the spare bound to bit 314. Every other selection by name
+       was checked against the spares used (``*cfg_held_q*``, ``*sync_meta*/D``,
+       ``scan_lockup_*``, ``*/cfg_*``, ``all_registers -clock pclk``).
+     - the 1.3 top's sign-off timing in every mode; the record's list of the new registers'
+       exceptions
+     - partly closed: the record lists the exceptions, and the stage stopped in seven trials
+       whose binding had moved bit 314 to a spare that the file did not name. Sign-off's
+       slack check passed in every mode and corner on the final layout (63 of 63). The
+       crossings and exceptions checks on the final layout are in the release record.
+   * - H2
+     - A 3 ps hold margin would leave a new ``pclk`` path about +5 ps at the router, and
+       sign-off read 1.1's similar path 3.7 ps lower.
+     - high
+     - Each new endpoint is held to at least 13 ps at the router, and the final stage checks
+       it again.
+     - sign-off's hold and its goal
+     - partly closed: at the router the least new endpoint holds +26.12 ps after four spare
+       delay cells, and sign-off's slack check on the final layout read +8.778 ps of hold at
+       FF (a scan path inside ``g_port[1].u_drift``), against a goal of 7.782 ps. The goal check is in the
+       release record.
+   * - H3
+     - A cut net that runs on M7 cannot be rewired with M7 and V6 held.
+     - medium
+     - Taps are chosen off M7 (``IRQ_ENABLE[4]``'s next value from the nearest lane
+       configuration bit whose net keeps off M7, reset taps off M7), and the stage opens M7
+       only if a net that must be cut runs there.
+     - the frozen check's layers items; the record's list of masks
+     - closed: no net to cut ran on M7, the changed nets of the final DEF have shapes on V1
+       to V5 and M2 to M6 only, and sign-off's frozen check found M7, M8, M9, V6, V7 and V8
+       unchanged on the final layout (12 of 12). Whether the M1 landing shapes of the new V1
+       vias stay inside their pins was not compared.
+   * - H4
+     - A threaded spare's scan enable joining a full ``scan_en`` leaf is a 13th load, over
+       the tree's 12.
+     - medium
+     - A spare takes its neighbour's ``scan_en`` leaf only below 12 loads, else the nearest
+       leaf with room.
+     - the floorplan check on the 1.3 top
+     - partly closed: the final DEF has each of the five spares on its neighbour's leaf, the
+       fullest three with 10 loads. The floorplan check on the 1.3 top is in the release
+       record.
+   * - H5
+     - In 1.1 a tap at the root of the core reset tree cost 14 ps of setup, and a tap on a
+       net with little setup slack would go through a spare buffer next to it.
+     - medium
+     - In a trial, ``status_start`` tapped at the held word's gate enable through a spare
+       buffer 34 um away lost 63 ps of setup. The taps are chosen by timing instead: the
+       resets from the net of their trees nearest the root with at least 150 ps of setup
+       slack in every mode of 1.2, ``status_start`` from the event flag's own next-state
+       input. No tap needed a buffer for timing.
+     - the setup goal; the record's setup by mode before and after
+     - partly closed: at the router func setup at SS is 66.15 ps against 1.2's 67.08 ps, and
+       sign-off's slack check on the final layout read +71.014 ps against a goal of
+       70.629 ps. The goal check is in the release record.
+   * - H6
+     - Sign-off reads a cell that had no connection in 1.2's layout as absent there, so
+       connecting the spare ties beside the revision ties counted three cells added and
+       failed the ``cells_added`` goal in the whole sign-off of the earlier build.
+     - high
+     - Each changing revision bit moves its read input to the nearest revision tie of
+       another bit that holds the new value, and no revision spare is used.
+     - sign-off's frozen figures and the ``cells_added`` goal
+     - partly closed: the frozen check on the final layout reads 0 cells added, removed,
+       moved or resized and 208 nets rerouted (goal at most 208). The goal check is in the
+       release record.
+   * - H7
+     - New branches driven by single-drive spares can break the slew limit at SS. The whole
+       sign-off of the earlier build found 7 pins over 320 ps, the worst at 397.5 ps.
+     - high
+     - The hold stage gives each changed net whose slew reaches 300 ps at SS a spare buffer
+       halfway to the change's loads (4 buffers).
+     - sign-off's electrical check
+     - closed: the electrical check on the final layout passed (19 of 19), the worst slew
+       285.6 ps at SS.
+   * - H8
+     - Sign-off's RTL comparison pairs registers by name, and the spare flops keep theirs, so
+       in the earlier build it found 3 RTL registers without a partner and, through them,
+       different next states of ``irq`` and ``prdata[4]``.
+     - medium
+     - The sign-off configuration lists the new registers as retimed, with the reason. The
+       equivalence check, which compares the netlist with the patched RTL's synthesis,
+       pairs every register.
+     - sign-off's rtl and equiv checks
+     - partly closed: the rtl check on the final layout passed (7 of 7), with 4 of 14,354
+       compare points, ``u_regs.irq`` among them, resting on 64 random runs of 20,000
+       cycles rather than a proof. The equivalence check on the final layout is in the
+       release record.

@@ -318,3 +318,51 @@ another mode still passes.
 On the first hand-off build the check of commit 2e393cb gave 94 passed and 0 failed, and
 the bad-input case failed 16 checks as it must. Sizes, times and the slacks that the check
 printed are in the run record (Hand-off views, first build).
+
+Release 1.3
+-----------
+
+Release 1.3 is a metal-only change of release 1.2's routed top. The cells, placement, ports,
+pins, outline, power grid and lanes of 1.2 stay as they are, so the floorplan, bump and pin
+rules above hold unchanged. The change only rewires spare cells and routes the nets that it
+connects or cuts on M2 to M6 (vias V1 to V5). M7 to M9 and V6 to V8 are held. Its logic,
+delay cells and slew buffers take 74 of the 278 spares in the top's islands and none of the
+8 revision spares. The specification (section Releases) lists them by island and kind and
+gives what remains for a later change. The lane is 1.2's and has all its spares.
+
+For an integrator 1.3 differs from 1.2 only in its registers: ``ID`` reads 0x4C43_5804, and
+the lock-loss interrupt is split by port into ``IRQ_STATUS`` bits 3 and 4 with their enables
+(interface note, Earlier releases). Nothing changes at the pins. Software that handles 1.2's
+bit 3 alone must enable and clear bit 4 as well. In the 1.3 netlist the read inputs of
+revision bits 0 to 2 have moved between those bits' tie cells, so a tie's instance name no
+longer gives the bit that it drives.
+
+``make views-eco`` builds the views of the 1.3 top into ``handoff_eco/rxfab`` of the layout
+build folder, and ``make check-views-eco`` reads them back with the checks above, taking the
+LEF and the lane's views from 1.2's hand-off. Their results on the final layout are in the
+release record (Release 1.3).
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - Release 1.3
+   * - GDS
+     - ``rxfab.gds`` from the change's final DEF, with the lane's layout as the cell
+       ``rxlane``
+   * - netlist
+     - ``rxfab.v`` and ``rxfab_power.v`` from the change's final stage
+   * - SPEF
+     - ``rxfab.spef``, extracted by the change's final stage
+   * - SDC
+     - ``rxfab_func.sdc``, ``rxfab_shift.sdc``, ``rxfab_mbist.sdc``: each mode's 1.2 SDC read
+       with the change's constraint file ``eco/rxfab_1_3.sdc`` after it, written out resolved
+   * - LEF, lane views
+     - release 1.2's, since the outline, pins and lanes are unchanged
+
+The change's constraint file gives the spare flop that holds bit 314 of the held status word
+(``spare_regs_east_sdf_1``) the held word's maximum delay and hold false path, which 1.2's
+SDC selects by instance name and so misses. The 1.3 netlist must therefore be timed with the
+1.3 SDC. With 1.2's SDC alone that spare would be timed from ``core_clk`` to ``pclk`` at the
+nearest edges. No Liberty view of the 1.3 top is made, and its port timing has not been
+compared with 1.2's Liberty views.

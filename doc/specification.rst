@@ -20,7 +20,9 @@ The design has two levels:
 Ports and registers are listed in the Receive fabric interface. Clocks, pins and mode entry
 are in the integration notes. This specification describes release 1.2. It has the lane
 lock-loss interrupt natively, which release 1.1 added to release 1.0 as an ECO, and its ``ID``
-revision comes from tie cells (see Releases).
+revision comes from tie cells. Release 1.3 is a metal-only change of 1.2 that splits that
+interrupt by port. Its registers are given in the interface note, and how it is made under
+Releases.
 
 Clocks and modes
 ----------------
@@ -434,7 +436,9 @@ where it only records the toggles.
 cells in the register file, one for each bit (``TIEHIx1`` for a 1, ``TIELOx1`` for a 0),
 placed by the cell wrapper ``id_revision`` as ``u_regs.u_revision``. Synthesis keeps the cells
 and leaves each cell's output as one unbuffered net to the read multiplexer, so a metal-only
-change that connects a bit's net to a tie cell of the other value sets any revision.
+change that connects a bit's read input to a tie cell of the other value sets any revision.
+Release 1.3 takes the revision tie of another bit for that, since sign-off counts the spare
+ties beside them, which have no net in 1.2, as cells added once they are connected.
 
 While core clock logic is in reset, an APB access to a register that it backs (every status
 register and ``CTRL``) ends with PSLVERR and changes nothing. That holds from the assertion of
@@ -784,6 +788,10 @@ Releases
      - the function of 1.1 in a full-layer revision, with the interrupt in the RTL and the
        revision byte ``ID[7:0]`` on tie cells
      - 0x4C43_5803
+   * - 1.3
+     - the lock-loss interrupt split by port (``IRQ_STATUS`` and ``IRQ_ENABLE`` bit 4 for
+       lanes 4 to 7), as a metal-only change of 1.2's layout with its spare cells
+     - 0x4C43_5804
 
 Nothing else changes at the ports, in the lanes or in the other registers. In release 1.0
 ``IRQ_STATUS`` and ``IRQ_ENABLE`` bit 3 read 0 and ignore writes, and the status word has no
@@ -800,3 +808,71 @@ copy, ``IRQ_STATUS[3]`` and ``IRQ_ENABLE[3]``) are scan flops. Each joined the c
 the 1.0 register beside which the RTL puts it, and went into that register's chain just ahead
 of it. The link into the new flop is the neighbour's old link, and the link out of it has no
 skew, so the chains kept their order of clocks and edges. The ECO's run record gives its figures.
+
+Release 1.3
+~~~~~~~~~~~
+
+Release 1.3 is made on release 1.2's routed top in the metal and via layers alone. Every
+cell, pin, port and placement of 1.2 stays, and so do the lanes. Its logic takes only spare
+cells, and ``ID`` reads 0x4C43_5804. The interface note gives the split interrupt. We make
+it in these steps:
+
+- The RTL change is kept as a patch on 1.2's RTL. Synthesis builds the patched RTL whole,
+  for the equivalence check, and the added logic alone, written on the signals of 1.2's
+  netlist and mapped to the spare kinds but NOR2 (66 cells: 5 registers, 23 OR2, 22 AND2,
+  12 INV, 2 NAND2, 2 OAI22).
+- Taps are found by query in 1.2's netlist. A reset is tapped on the net of its buffer tree
+  nearest the root that keeps at least 150 ps of setup slack in every mode of 1.2, and no
+  tap may be on a net that runs on M7. The outputs take over the pins of 1.2 nets (the
+  eight-lane OR at the event flag, and the inputs of the hold cells in front of
+  ``prdata[4]`` and ``irq``).
+- Each cell is bound to the nearest free spare of its kind, and a refinement then moves or
+  swaps gates where that shortens the change's nets, with the core clock's nets and the nets
+  behind the late reset taps counted four times. Each new register is a spare scan flop on
+  the clock net of the 1.2 register beside which the RTL puts it, goes into that register's
+  chain just ahead of it, and takes its scan enable leaf (or the nearest leaf with fewer
+  than 12 loads).
+- Each revision bit that changes moves its read input to the nearest revision tie of
+  another bit that holds the new value. The spare ties beside the revision ties stay
+  unconnected, because sign-off reads a cell that had no connection in 1.2 as absent there
+  and would count it as a cell added.
+- Every net that the change connects or cuts is routed again with every other net held,
+  with the clock's non-default spacing and a double spacing at nets on critical paths kept
+  by blockages. A rule check with all nets routed turns each violation on a changed net into
+  a keep-out for the next round. M7 and above stay as in 1.2.
+- A changed net whose slew reaches 300 ps at SS at the router gets a spare buffer halfway
+  between its driver and the change's loads on it, which then hang on the buffer. The 300 ps
+  keep 20 ps below the Liberty limit of 320 ps.
+- Spare delay cells are put in front of each new endpoint until it holds 13 ps at the
+  router, and in front of an unchanged endpoint that the change took under 8 ps.
+- Each 1.3 mode reads 1.2's constraints and then the change's own file, which gives the
+  spare holding bit 314 of the held status word the held word's exceptions by name. The
+  change's stage stops if that file does not name the spare bound to bit 314.
+- Sign-off's RTL comparison pairs registers by name and cannot pair the new registers with
+  the spare flops that hold them, so the sign-off configuration lists them as retimed, with
+  that reason. The equivalence check, which compares the netlist with the patched RTL's
+  synthesis, pairs every register.
+
+The change uses 74 of the 278 spares in the twelve islands: the 66 cells of the logic, 4
+delay cells and 4 slew buffers (23 OR2, 22 AND2, 12 INV, 2 NAND2, 2 OAI22, 5 scan flops,
+4 BUF, 2 HB1, 1 HB3 and 1 HB4). By island it takes 26 cells of ``regs_west``, 16 of
+``regs_east``, 14 of ``lane_3``, 7 of ``lane_4``, 4 each of ``lane_2`` and ``bond_0`` and one
+each of ``lane_1``, ``lane_5`` and ``lane_6``. None of the 8 revision spares is used. What
+remains for a later change is 13 OR2, 14 AND2, 16 INV, 12 NAND2, 10 OAI22, 9 scan flops,
+10 BUF, 26 HB1, 13 HB3 and 11 HB4, every HB2, NOR2, AOI22, XOR2, TIEHI and TIELO, and the
+revision spares. Near the register file little of the common kinds is left: ``regs_west``
+has no OR2, AND2, INV or BUF, ``regs_east`` keeps 4 OR2 and 1 AND2 and no INV, and
+``lane_3`` none of the three. A further change there must take them from the other lane
+islands and ``bond_1``.
+
+After the change the tie of revision bit 0 has no load, the tie of bit 2 drives the read of
+bits 0 and 1, and the tie of bit 1 drives that of bit 2, so the ties' instance names no
+longer match the bits they drive. A later change of the revision byte can move read inputs
+between the ties in the same way, since both values remain. The run record of the change
+(Release 1.3 metal-only change on release 1.2's routed top) gives the binding, the nets and
+the timing.
+
+For an integrator 1.3 differs from 1.2 in ``ID`` and the interrupt bits alone, and nothing
+changes at the pins. Its hand-off holds the GDS with the lanes, both netlists, the SPEF and
+the SDC of each mode, which includes the change's constraint file. The LEF and the lane's
+views are 1.2's (integration notes, Release 1.3).

@@ -45,7 +45,7 @@ reason = "bit 314 of the held status word (status_held_q[314] of the RTL), stabl
 # register paired.
 [[retimed]]
 registers = ["u_cfg_cdc.status_event_q[1]", "u_cfg_cdc.status_held_q[314]", "u_cfg_cdc.status_words[314]", "apb_lane_lock_lost[1]", "u_regs.irq_status_q[4]", "u_regs.irq_enable_q[4]"]
-reason = "release 1.3 is a metal-only change: its five new registers are spare scan flops named spare_*, which keep their instance names"
+reason = "release 1.3 is a metal-only change: its five new registers (status_words[314] also under the RTL name apb_lane_lock_lost[1]) are spare scan flops named spare_*, which keep their instance names"
 
 # FROZEN
 # The change keeps every cell, pin and edge of release 1.2 and works in the metal layers alone.
