@@ -29,3 +29,6 @@ rxfab_signoff_4,rxfab,release 1.2 sign-off (whole; record over an earlier lane v
 rxfab_signoff_5,rxfab,release 1.2 sign-off (whole; record on the clean build of 2b62890),71.6,0.0,8.8,,0,40607.6
 release_1_2_rxlane,rxlane,release sign-off (make signoff),20.4,0.0,9.5,0,0,3280.5
 release_1_2_rxfab,rxfab,release sign-off (make signoff),71.6,0.0,8.8,0,0,40607.6
+rxfab_eco_3,rxfab_eco,release 1.3 metal-only change (router; runs/rxfab_eco_3.rst),66.2,0.0,8.9,0,0,40607.6
+rxfab_eco_signoff_1,rxfab_eco,release 1.3 sign-off (whole; earlier build with revision spares; failed rtl electrical goals),71.1,0.0,8.8,,0,40607.6
+rxfab_eco_signoff_2,rxfab_eco,release 1.3 sign-off (whole; record),71.0,0.0,8.8,,0,40607.6

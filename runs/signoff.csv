@@ -18,6 +18,25 @@ rxfab,setup_slack_ns,0.071629
 rxfab,synth_cells,14164
 rxfab,timed_endpoints,30206
 rxfab,wire_length_um,148622
+rxfab_eco,bench_core_cycles_per_block,7.0103
+rxfab_eco,bench_idle_sram_duty_pct,0
+rxfab_eco,bench_power_from_ns,2190
+rxfab_eco,bench_power_to_ns,6690
+rxfab_eco,bench_workload_from_ns,2190
+rxfab_eco,bench_workload_to_ns,6690
+rxfab_eco,cell_area_um2,3248.99
+rxfab_eco,core_area_um2,39575.4
+rxfab_eco,die_area_um2,40607.6
+rxfab_eco,excepted_endpoints,11906
+rxfab_eco,exceptions,24
+rxfab_eco,hold_slack_ns,0.008778
+rxfab_eco,max_delays_ns,8.741
+rxfab_eco,period_ns,0.9412
+rxfab_eco,power_mw,37.7906
+rxfab_eco,setup_slack_ns,0.071014
+rxfab_eco,synth_cells,13921
+rxfab_eco,timed_endpoints,30236
+rxfab_eco,wire_length_um,151705
 rxlane,bench_core_cycles_per_block,7.0103
 rxlane,bench_idle_sram_duty_pct,0
 rxlane,bench_power_from_ns,2190
