@@ -266,9 +266,8 @@ same rule.
 Release 1.3 splits the lane lock-loss interrupt by port as a metal-only change of release
 1.2's routed top that uses only its spare cells. Its findings H1 to H8 follow the same rule.
 The status gives the run record of the change (Release 1.3 metal-only change on release
-1.2's routed top): the change's stages on the final layout, and sign-off's frozen, routing,
-electrical, slack and rtl checks run alone on it. The whole sign-off of the final layout and
-the project's own checks on the 1.3 top are in the release record (Release 1.3).
+1.2's routed top) and the release run of 1.3 (Release 1.3), which signed off the final layout
+and ran the project's own checks on it.
 
 .. list-table::
    :header-rows: 1
@@ -293,10 +292,10 @@ the project's own checks on the 1.3 top are in the release record (Release 1.3).
        ``scan_lockup_*``, ``*/cfg_*``, ``all_registers -clock pclk``).
      - the 1.3 top's sign-off timing in every mode; the record's list of the new registers'
        exceptions
-     - partly closed: the record lists the exceptions, and the stage stopped in seven trials
-       whose binding had moved bit 314 to a spare that the file did not name. Sign-off's
-       slack check passed in every mode and corner on the final layout (63 of 63). The
-       crossings and exceptions checks on the final layout are in the release record.
+     - closed: the record lists the exceptions, and the stage stopped in seven trials
+       whose binding had moved bit 314 to a spare that the file did not name. In the release
+       run the 1.3 top's slack (63 of 63), crossings and exceptions checks passed in every
+       mode (runs/release_1_3.rst).
    * - H2
      - A 3 ps hold margin would leave a new ``pclk`` path about +5 ps at the router, and
        sign-off read 1.1's similar path 3.7 ps lower.
@@ -304,10 +303,9 @@ the project's own checks on the 1.3 top are in the release record (Release 1.3).
      - Each new endpoint is held to at least 13 ps at the router, and the final stage checks
        it again.
      - sign-off's hold and its goal
-     - partly closed: at the router the least new endpoint holds +26.12 ps after four spare
-       delay cells, and sign-off's slack check on the final layout read +8.778 ps of hold at
-       FF (a scan path inside ``g_port[1].u_drift``), against a goal of 7.782 ps. The goal check is in the
-       release record.
+     - closed: at the router the least new endpoint holds +26.12 ps after four spare delay
+       cells, and the release run's sign-off read +8.778 ps of hold at FF (a path inside
+       ``g_port[1].u_drift``), against a goal of 7.782 ps, which its goals check passed.
    * - H3
      - A cut net that runs on M7 cannot be rewired with M7 and V6 held.
      - medium
@@ -326,9 +324,9 @@ the project's own checks on the 1.3 top are in the release record (Release 1.3).
      - A spare takes its neighbour's ``scan_en`` leaf only below 12 loads, else the nearest
        leaf with room.
      - the floorplan check on the 1.3 top
-     - partly closed: the final DEF has each of the five spares on its neighbour's leaf, the
-       fullest three with 10 loads. The floorplan check on the 1.3 top is in the release
-       record.
+     - closed: the final DEF has each of the five spares on its neighbour's leaf, the
+       fullest three with 10 loads, and the floorplan check on the 1.3 top passed in the
+       release run (runs/release_1_3.rst).
    * - H5
      - In 1.1 a tap at the root of the core reset tree cost 14 ps of setup, and a tap on a
        net with little setup slack would go through a spare buffer next to it.
@@ -339,9 +337,9 @@ the project's own checks on the 1.3 top are in the release record (Release 1.3).
        slack in every mode of 1.2, ``status_start`` from the event flag's own next-state
        input. No tap needed a buffer for timing.
      - the setup goal; the record's setup by mode before and after
-     - partly closed: at the router func setup at SS is 66.15 ps against 1.2's 67.08 ps, and
-       sign-off's slack check on the final layout read +71.014 ps against a goal of
-       70.629 ps. The goal check is in the release record.
+     - closed: at the router func setup at SS is 66.15 ps against 1.2's 67.08 ps, and the
+       release run's sign-off read +71.014 ps against a goal of 70.629 ps, which its goals
+       check passed (1.2 in the same run: +71.629 ps).
    * - H6
      - Sign-off reads a cell that had no connection in 1.2's layout as absent there, so
        connecting the spare ties beside the revision ties counted three cells added and
@@ -350,9 +348,8 @@ the project's own checks on the 1.3 top are in the release record (Release 1.3).
      - Each changing revision bit moves its read input to the nearest revision tie of
        another bit that holds the new value, and no revision spare is used.
      - sign-off's frozen figures and the ``cells_added`` goal
-     - partly closed: the frozen check on the final layout reads 0 cells added, removed,
-       moved or resized and 208 nets rerouted (goal at most 208). The goal check is in the
-       release record.
+     - closed: the release run's frozen check read 0 cells added, removed, moved or resized
+       and 208 nets rerouted, and its goals check passed (at most 0 and 208).
    * - H7
      - New branches driven by single-drive spares can break the slew limit at SS. The whole
        sign-off of the earlier build found 7 pins over 320 ps, the worst at 397.5 ps.
@@ -371,7 +368,6 @@ the project's own checks on the 1.3 top are in the release record (Release 1.3).
        equivalence check, which compares the netlist with the patched RTL's synthesis,
        pairs every register.
      - sign-off's rtl and equiv checks
-     - partly closed: the rtl check on the final layout passed (7 of 7), with 4 of 14,354
-       compare points, ``u_regs.irq`` among them, resting on 64 random runs of 20,000
-       cycles rather than a proof. The equivalence check on the final layout is in the
-       release record.
+     - closed: in the release run the rtl check passed, with 4 of 14,354 compare points,
+       ``u_regs.irq`` among them, resting on 64 random runs of 20,000 cycles rather than a
+       proof, and the equivalence check passed with every register paired.

@@ -32,3 +32,6 @@ release_1_2_rxfab,rxfab,release sign-off (make signoff),71.6,0.0,8.8,0,0,40607.6
 rxfab_eco_3,rxfab_eco,release 1.3 metal-only change (router; runs/rxfab_eco_3.rst),66.2,0.0,8.9,0,0,40607.6
 rxfab_eco_signoff_1,rxfab_eco,release 1.3 sign-off (whole; earlier build with revision spares; failed rtl electrical goals),71.1,0.0,8.8,,0,40607.6
 rxfab_eco_signoff_2,rxfab_eco,release 1.3 sign-off (whole; record),71.0,0.0,8.8,,0,40607.6
+release_1_3_rxlane,rxlane,release sign-off (make signoff of release 1.3),20.4,0.0,9.5,0,0,3280.5
+release_1_3_rxfab,rxfab,release sign-off (make signoff of release 1.3; 1.2's top),71.6,0.0,8.8,0,0,40607.6
+release_1_3_rxfab_eco,rxfab_eco,release sign-off (make signoff of release 1.3; 1.3's top),71.0,0.0,8.8,0,0,40607.6
