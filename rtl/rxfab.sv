@@ -73,7 +73,7 @@ module rxfab
 
 
   localparam int CFG_WIDTH    = 358;
-  localparam int STATUS_WIDTH = 314;               // lane lock-loss event above 313 bits of status
+  localparam int STATUS_WIDTH = 315;               // lock-loss events of ports 0 and 1 above 313 bits of status
 
   // Reset images of the held configuration words, packed as in the crossing below
   localparam logic [CFG_WIDTH-1:0] CFG_RESET = {
@@ -157,7 +157,7 @@ module rxfab
   logic [63:0]  apb_lane_hdr_errors;
   logic [63:0]  apb_lane_code_errors;
   logic [63:0]  apb_lane_lock_losses;
-  logic         apb_lane_lock_lost;
+  logic [1:0]   apb_lane_lock_lost;
 
   rxfab_regs u_regs (
     .pclk             (pclk),
@@ -212,8 +212,8 @@ module rxfab
   logic [CFG_WIDTH-1:0]    apb_cfg_words;
   logic [CFG_WIDTH-1:0]    core_cfg_words;
   logic [STATUS_WIDTH-1:0] apb_status_words;
-  logic [STATUS_WIDTH-2:0] core_status_words;
-  logic                    core_lock_loss;
+  logic [STATUS_WIDTH-3:0] core_status_words;
+  logic [1:0]              core_lock_loss;
   logic                    cmd_clear;
   logic                    cmd_bist_start;
 
@@ -835,7 +835,7 @@ module rxfab
     end
   end
 
-  assign core_lock_loss = |lane_st_lock_loss;
+  assign core_lock_loss = {|lane_st_lock_loss[7:4], |lane_st_lock_loss[3:0]};
 
   // MEMORY BIST
   logic        bist_clk;

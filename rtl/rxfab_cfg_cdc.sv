@@ -2,7 +2,7 @@
 module rxfab_cfg_cdc #(
   parameter int                   CFG_WIDTH    = 358,
   parameter logic [CFG_WIDTH-1:0] CFG_RESET    = '0,
-  parameter int                   STATUS_WIDTH = 314,   // status_core and the event bit above it
+  parameter int                   STATUS_WIDTH = 315,   // status_core and the two event bits above it
   parameter int                   STATUS_LANE_LSB   = 97,   // lane status bits, taken on the rising edge
   parameter int                   STATUS_LANE_WIDTH = 24
 ) (
@@ -27,8 +27,8 @@ module rxfab_cfg_cdc #(
   output logic [CFG_WIDTH-1:0]    cfg_core,
   output logic                    cmd_clear,
   output logic                    cmd_bist_start,
-  input  logic [STATUS_WIDTH-2:0] status_core,
-  input  logic                    status_event,        // for the next transfer, which carries it once
+  input  logic [STATUS_WIDTH-3:0] status_core,
+  input  logic [1:0]              status_event,        // one a port, for the next transfer, which carries it once
 
   // TEST
   input  logic                    scan_en
@@ -201,7 +201,7 @@ module rxfab_cfg_cdc #(
   logic                    core_clk_n;
   logic                    status_held_clk;
   logic                    status_lane_clk;
-  logic                    status_event_q;
+  logic [1:0]              status_event_q;
   logic [STATUS_WIDTH-1:0] status_source;
 
   assign status_source_reset_n = core_reset_n && apb_reset_core_n;
@@ -217,13 +217,13 @@ module rxfab_cfg_cdc #(
     end
   end
 
-  // The event flag is cleared in the cycle in which a transfer takes the word. An event in
+  // Each event flag is cleared in the cycle in which a transfer takes the word. An event in
   // that same cycle stays set for the next transfer.
   always_ff @(posedge core_clk) begin
     if (!core_reset_n) begin
-      status_event_q <= 1'b0;
+      status_event_q <= 2'b00;
     end else begin
-      status_event_q <= (status_event_q && !status_start) || status_event;
+      status_event_q <= (status_event_q & {2{!status_start}}) | status_event;
     end
   end
 

@@ -52,14 +52,14 @@ module rxfab_regs
   input  logic [63:0]  lane_hdr_errors,
   input  logic [63:0]  lane_code_errors,
   input  logic [63:0]  lane_lock_losses,
-  input  logic         lane_lock_lost,   // a lane lost lock since the previous transfer
+  input  logic [1:0]   lane_lock_lost,   // a lane of the port lost lock since the previous transfer
 
   // TEST
   input  logic         scan_en
 );
 
   localparam logic [23:0] ID_DEVICE   = 24'h4C43_58;
-  localparam logic [7:0]  ID_REVISION = 8'h03;
+  localparam logic [7:0]  ID_REVISION = 8'h04;
 
   // WORD ADDRESSES
   localparam logic [9:0] ADDRESS_ID           = 10'h000;
@@ -154,14 +154,14 @@ module rxfab_regs
   logic [7:0]  port_timeout_next;
   logic [7:0]  lane_cfg_next;
   logic [31:0] lane_marker_next;
-  logic [3:0]  irq_enable_next;
+  logic [4:0]  irq_enable_next;
 
   assign port_control_next = reset_n ? wdata_q[2:0] : {1'b0, MODE_OFF};
   assign port_cadence_next = reset_n ? wdata_q[15:8] : 8'd7;
   assign port_timeout_next = reset_n ? wdata_q[23:16] : 8'd255;
   assign lane_cfg_next     = reset_n ? wdata_q[7:0] : {5'd8, PROTO_DP128, 1'b0};
   assign lane_marker_next  = reset_n ? wdata_q : MARKER_RESET;
-  assign irq_enable_next   = reset_n ? wdata_q[3:0] : 4'b0000;
+  assign irq_enable_next   = reset_n ? wdata_q[4:0] : 5'b00000;
 
   // PORT CONFIGURATION
   for (genvar p = 0; p < 2; p++) begin : g_port
@@ -266,15 +266,15 @@ module rxfab_regs
 
   // INTERRUPT
   // Events come from comparing each status transfer with the one before it, except for the
-  // first transfer after either reset. A lock loss is carried by the transfer as an event of
-  // its own, so that CLEAR and a saturated count neither set nor hide it.
+  // first transfer after either reset. Lock losses are carried by the transfer as events of
+  // their own, one a port, so that CLEAR and a saturated count neither set nor hide them.
   logic [15:0] realigns_last_q;
   logic        done_last_q;
-  logic [3:0]  irq_event;
-  logic [3:0]  irq_clear;
-  logic [3:0]  irq_status_q;
-  logic [3:0]  irq_status_view;
-  logic [3:0]  irq_enable_q;
+  logic [4:0]  irq_event;
+  logic [4:0]  irq_clear;
+  logic [4:0]  irq_status_q;
+  logic [4:0]  irq_status_view;
+  logic [4:0]  irq_enable_q;
   logic        status_clk;
   logic        irq_enable_clk;
 
@@ -293,12 +293,13 @@ module rxfab_regs
   assign irq_event[0] = status_loaded && !status_first && (port_realigns[7:0] != realigns_last_q[7:0]);
   assign irq_event[1] = status_loaded && !status_first && (port_realigns[15:8] != realigns_last_q[15:8]);
   assign irq_event[2] = status_loaded && !status_first && bist_done && !done_last_q;
-  assign irq_event[3] = status_loaded && !status_first && lane_lock_lost;
-  assign irq_clear    = (write_irq_status && strobe_q[0]) ? wdata_q[3:0] : 4'b0000;
+  assign irq_event[3] = status_loaded && !status_first && lane_lock_lost[0];
+  assign irq_event[4] = status_loaded && !status_first && lane_lock_lost[1];
+  assign irq_clear    = (write_irq_status && strobe_q[0]) ? wdata_q[4:0] : 5'b00000;
 
   // An event in the same cycle as a write-one-to-clear wins. The view is the value after
   // this edge, which the read path takes for IRQ_STATUS.
-  assign irq_status_view = reset_n ? ((irq_status_q & ~irq_clear) | irq_event) : 4'b0000;
+  assign irq_status_view = reset_n ? ((irq_status_q & ~irq_clear) | irq_event) : 5'b00000;
 
   always_ff @(posedge pclk) begin
     irq_status_q <= irq_status_view;
@@ -388,11 +389,11 @@ module rxfab_regs
           read_data[31] = cfg_busy_view;
         end
         ADDRESS_IRQ_STATUS: begin
-          read_data[3:0] = irq_status_view;
+          read_data[4:0] = irq_status_view;
         end
         ADDRESS_IRQ_ENABLE: begin
-          writable       = 32'h0000_000F;
-          read_data[3:0] = irq_enable_q;
+          writable       = 32'h0000_001F;
+          read_data[4:0] = irq_enable_q;
         end
         ADDRESS_PORT0_CFG, ADDRESS_PORT1_CFG: begin
           writable         = 32'h00FF_FF07;

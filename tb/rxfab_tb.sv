@@ -13,8 +13,9 @@ module rxfab_tb;
   localparam logic [11:0] IRQ_ENABLE_ADDRESS  = 12'h00C;
   localparam logic [11:0] BIST_STATUS_ADDRESS = 12'h030;
   localparam logic [11:0] BIST_FAILMAP_ADDRESS = 12'h034;
-  localparam logic [31:0] ID_VALUE            = 32'h4C43_5803;
-  localparam logic [31:0] LOCK_LOST           = 32'h0000_0008;  // IRQ_STATUS and IRQ_ENABLE bit 3
+  localparam logic [31:0] ID_VALUE            = 32'h4C43_5804;
+  localparam logic [31:0] LOCK_LOST           = 32'h0000_0008;  // IRQ_STATUS and IRQ_ENABLE bit 3, port 0
+  localparam logic [31:0] LOCK_LOST_PORT_1    = 32'h0000_0010;  // bit 4, port 1
 
   localparam int OFF   = 0;
   localparam int FLUSH = 1;
@@ -36,6 +37,11 @@ module rxfab_tb;
 
   function automatic logic [11:0] lane_address(int i, int offset);
     return 12'h100 + 12'(16 * i + offset);
+  endfunction
+
+  // Lock-loss bit of the port of lane i
+  function automatic logic [31:0] lock_lost_bit(int i);
+    return (i < 4) ? LOCK_LOST : LOCK_LOST_PORT_1;
   endfunction
 
   // DUT
@@ -501,10 +507,11 @@ module rxfab_tb;
   endtask
 
   // INTERRUPT
-  task automatic expect_lock_lost(bit value, string when);
+  // Bit 0 of ports stands for IRQ_STATUS bit 3 and bit 1 for bit 4.
+  task automatic expect_lock_lost(logic [1:0] ports, string when);
     logic [31:0] data;
     apb_read(IRQ_STATUS_ADDRESS, data);
-    check(data[3] == value, $sformatf("IRQ_STATUS %h %s", data, when));
+    check(data[4:3] == ports, $sformatf("IRQ_STATUS %h %s", data, when));
   endtask
 
   // apb_irq is registered from the status and enable registers, so it shows a write two
