@@ -1,9 +1,10 @@
 Receive fabric interface
 ========================
 
-This note gives what is seen at the ports and registers of ``rxfab`` release 1.3 and at the
-pins of the lane partition ``rxlane``. Behaviour behind them is in the Receive fabric
-specification. Releases 1.0, 1.1 and 1.2 differ only in the registers listed at the end.
+This note gives what is seen at the ports and registers of ``rxfab`` releases 1.3 and 1.4,
+which have the same register interface in different layouts, and at the pins of the lane
+partition ``rxlane``. Behaviour behind them is in the Receive fabric specification. Releases
+1.0, 1.1 and 1.2 differ only in the registers listed at the end.
 
 Top-level ports
 ---------------
@@ -382,7 +383,11 @@ and there is no bit 4. Release 1.0 also lacks the lock-loss interrupt:
      - bits 3:0 (bit 4 reads 0 and ignores writes)
      - bits 3:0 (bit 4 reads 0 and ignores writes)
 
-Software tells the releases apart by ``ID``. From release 1.2 on, a metal-only change can give
-``ID[7:0]`` any revision value, so software should compare ``ID[31:8]`` to identify the
-design and use ``ID[7:0]`` as the revision. A handler written for 1.2 that enables and
+Software tells the register interfaces apart by ``ID``. ``ID[31:8]`` identifies the design
+and ``ID[7:0]`` counts revisions of its register interface. From release 1.4 on, the revision
+byte changes only with the register interface, so release 1.4, which keeps 1.3's registers
+and bits, reads 0x4C43_5804 like 1.3. The die's mask revision is the chip's own (its JTAG
+IDCODE) and lies outside this block. Release 1.2 moved the byte to 0x03 with no change of
+the register interface, before this rule was set. The byte stays on its eight tie cells, so a
+later metal-only change can still give it any value. A handler written for 1.2 that enables and
 clears bit 3 alone will miss lock losses of lanes 4 to 7 on 1.3.
