@@ -21,7 +21,8 @@ set_thread_count 4
 # Standard cells come first, since the first library sets the units (ps, fF) and the macro's are in ns.
 set platform $env(FLOW_HOME)/platforms/asap7
 set lib_dir $platform/lib/NLDM
-set flavours {R L}
+# Regular Vt only: the layout's timing repair may still take low Vt on a path that needs it.
+set flavours {R}
 if {[info exists env(SYNTH_FLAVOURS)]} {
   set flavours $env(SYNTH_FLAVOURS)
 }
