@@ -290,7 +290,7 @@ foreach port [lsort [dict keys $bond_points]] {
 
 estimate_parasitics -placement
 buffer_ports -outputs -buffer_cell $PORT_BUFFER_CELL
-repair_design
+repair_design_regular_vt
 unset_dont_touch $loop_nets
 detailed_placement
 optimize_mirroring

@@ -169,7 +169,7 @@ place_spare_island core [expr {$macro_east - $SPARE_ISLAND_ROW_WIDTH / 2.0}] [ex
 
 estimate_parasitics -placement
 buffer_ports -buffer_cell $PORT_BUFFER_CELL
-repair_design
+repair_design_regular_vt
 detailed_placement
 optimize_mirroring
 check_placement -verbose
