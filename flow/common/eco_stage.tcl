@@ -48,7 +48,7 @@ set mend 0
 dict for {key checks} $before_slacks {
   foreach check {setup hold} {
     set slack [lindex [dict get $checks $check] 0]
-    if {[string is double -strict $slack] && $slack < ($check eq "hold" ? $ECO_HOLD_MARGIN : 0)} {
+    if {[string is double -strict $slack] && $slack < ($check eq "hold" ? $ECO_HOLD_MARGIN : $SETUP_MARGIN)} {
       set mend 1
     }
   }
@@ -92,7 +92,7 @@ if {$mend} {
     set_dont_touch $loop_nets
   }
   repair_design
-  repair_timing -setup -sequence size,buffer -skip_pin_swap -skip_gate_cloning -skip_buffer_removal
+  repair_timing -setup -setup_margin $SETUP_MARGIN -sequence size,buffer -skip_pin_swap -skip_gate_cloning -skip_buffer_removal
   repair_timing -hold -hold_margin $ECO_HOLD_MARGIN -skip_pin_swap -skip_gate_cloning -skip_buffer_removal
 
   # Hold repair can give up on a few endpoints (RSZ-0064). Each such load pin gets a delay

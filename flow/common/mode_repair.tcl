@@ -19,7 +19,7 @@ proc repair_other_modes {estimate} {
     set_propagated_clock [all_clocks]
     {*}$estimate
     puts "mode repair: $mode"
-    repair_timing -setup -hold -hold_margin $::HOLD_MARGIN
+    repair_timing -setup -hold -setup_margin $::SETUP_MARGIN -hold_margin $::HOLD_MARGIN
     unset_case_analysis [get_ports {scan_en scan_mode}]
     read_sdc $::env(SDC_FILE)
     set_propagated_clock [all_clocks]

@@ -24,9 +24,9 @@ if {[info exists LANE_MASTER]} {
   set loop_nets [bond_loop_nets [lane_instances]]
   set_dont_touch $loop_nets
 }
-repair_timing -setup -hold -hold_margin $HOLD_MARGIN
+repair_timing -setup -hold -setup_margin $SETUP_MARGIN -hold_margin $HOLD_MARGIN
 repair_other_modes {estimate_parasitics -global_routing}
-repair_timing -setup -hold -hold_margin $HOLD_MARGIN
+repair_timing -setup -hold -setup_margin $SETUP_MARGIN -hold_margin $HOLD_MARGIN
 if {[llength $loop_nets] > 0} {
   unset_dont_touch $loop_nets
 }

@@ -79,6 +79,9 @@ set REVISION_TIE_PATTERN {^u_regs[.]u_revision}
 # CLOCK TREE AND ROUTING
 set HOLD_CORNERS {SS FF}          ;# slow view first; pclk's 150 ps of hold uncertainty binds at FF
 set HOLD_MARGIN 0               ;# ps; the ECO stage repairs on extracted wires
+# Sign-off's setup goal is +65 ps, and the router reads the top's worst path about 4.5 ps
+# under sign-off (release 1.2: +67.1 against +71.6 ps).
+set SETUP_MARGIN 63             ;# ps
 set APB_INPUT_PORTS {apb_psel apb_penable apb_pwrite apb_paddr* apb_pwdata* apb_pstrb* apb_pprot*}
 set APB_DELAY_CELL HB4xp67_ASAP7_75t_R
 set LANE_BALANCE_TOLERANCE 5.0  ;# ps, lane registers' mean latency against the top's

@@ -61,3 +61,6 @@ set SPARE_RX_MODULES {u_rx.u_aligner u_rx.u_gearbox}
 set REPAIR_MODES {mbist}
 set HOLD_CORNERS {SS FF}          ;# slow view first; hold binds at FF
 set HOLD_MARGIN 0               ;# ps; the ECO stage repairs on extracted wires, with the lane's margin for flat timing
+# Sign-off's setup goal is +20.4 ps, and the router reads the lane's worst path about 15.7 ps
+# under sign-off (release 1.2: +4.7 against +20.4 ps).
+set SETUP_MARGIN 6              ;# ps
