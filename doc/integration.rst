@@ -197,6 +197,11 @@ the mix and where each island lies.
   top or ``spare_rx_sdf_0`` in the lane). Each has a tie cell of its own,
   ``spare_ISLAND_KIND_N_tie`` (TIELOx1), which holds all its inputs low, and its outputs
   are open. A spare flop (SDFHx1) has its clock, data, scan enable and scan input tied low.
+- A spare tie cell (an island's TIEHI or TIELO, and each ``spare_revision_B``) drives a net
+  of its own with no load, named after the cell with ``_net`` appended. Sign-off's frozen check takes a cell with no
+  connection in the reference layout for one that is absent there, so connecting an
+  unconnected tie would count as a cell added. The final stage stops when a spare tie has
+  no net.
 - In the database every spare but the flops is marked do-not-touch, with its tie and the
   tie's net, so that no repair or sweep removes or buffers it. The flops stay free, because
   the clock tree builder stops on a kept flop.

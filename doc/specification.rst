@@ -438,7 +438,9 @@ placed by the cell wrapper ``id_revision`` as ``u_regs.u_revision``. Synthesis k
 and leaves each cell's output as one unbuffered net to the read multiplexer, so a metal-only
 change that connects a bit's read input to a tie cell of the other value sets any revision.
 Release 1.3 takes the revision tie of another bit for that, since sign-off counts the spare
-ties beside them, which have no net in 1.2, as cells added once they are connected.
+ties beside them, which have no net in 1.2, as cells added once they are connected. From
+release 1.4 every spare tie drives a net of its own, so a change can take the spare tie
+beside the bit that it sets.
 
 While core clock logic is in reset, an APB access to a register that it backs (every status
 register and ``CTRL``) ends with PSLVERR and changes nothing. That holds from the assertion of

@@ -2,6 +2,7 @@ source $::env(FLOW_DIR)/common/scan_cells.tcl
 source $::env(FLOW_DIR)/common/netlist_query.tcl
 source $::env(FLOW_DIR)/common/place_reports.tcl
 source $::env(FLOW_DIR)/common/clock_tree.tcl
+source $::env(FLOW_DIR)/common/spare_cells.tcl
 set_thread_count $::env(NUM_CORES)
 source $::env(FLOW_DIR)/common/read_stage.tcl
 set ::clock_tree_built 1
@@ -19,6 +20,9 @@ foreach blockage [[ord::get_db_block] getBlockages] {
 filler_placement $FILL_CELLS
 global_connect
 check_placement -verbose
+
+# SPARE TIES
+spare_tie_net_check
 
 # OUTPUTS
 # A net that shares its name with an instance (the scan trees name both alike) can't be

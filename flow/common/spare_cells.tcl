@@ -23,6 +23,36 @@ proc spare_tie_inputs {spare x y} {
   return $tie
 }
 
+# A tie cell among the spares (an island's TIEHI or TIELO, a revision spare) drives a net
+# of its own with no load. Sign-off's frozen check takes a cell without connections in the
+# reference layout for one that is absent there, so a later metal-only change could not
+# connect an unconnected tie without counting an added cell.
+proc spare_output_net {spare} {
+  foreach iterm [$spare getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] eq "NULL"} {
+      set net [new_net "[$spare getName]_net"]
+      $iterm connect $net
+      $net setDoNotTouch 1
+    }
+  }
+}
+
+# Spare ties whose output has no net, for the stages that write the layout
+proc spare_ties_without_net {} {
+  set open {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![string match spare_* [$inst getName]] || ![string match TIE* [[$inst getMaster] getName]]} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isOutputSignal] && [$iterm getNet] eq "NULL"} {
+        lappend open [$inst getName]
+      }
+    }
+  }
+  return $open
+}
+
 # Area of the islands with their tie cells, for the floorplan's utilization
 proc spare_area {islands} {
   set db [ord::get_db]
@@ -73,6 +103,9 @@ proc place_spare_island {island x y} {
       spare_tie_inputs $spare $cursor $row_y
       set cursor [expr {$cursor + $tie_width}]
     }
+    if {[string match TIE* $master_name]} {
+      spare_output_net $spare
+    }
     if {![spare_is_flop $master]} {
       $spare setDoNotTouch 1
     }
@@ -118,4 +151,12 @@ proc spare_report {report} {
     }
   }
   close $file
+  spare_tie_net_check
+}
+
+proc spare_tie_net_check {} {
+  set open [spare_ties_without_net]
+  if {[llength $open] > 0} {
+    error "spares: [llength $open] spare ties drive no net: [lrange $open 0 3]"
+  }
 }

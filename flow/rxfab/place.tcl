@@ -254,6 +254,7 @@ foreach inst [$block getInsts] {
   [$output getNet] setDoNotTouch 1
   set other [dict get {HI TIELOx1_ASAP7_75t_R LO TIEHIx1_ASAP7_75t_R} $value]
   set spare [new_inst $other spare_revision_$bit [expr {$x + [[$inst getMaster] getWidth] / double($dbu)}] $y]
+  spare_output_net $spare
   $spare setDoNotTouch 1
   incr revision_ties
 }
