@@ -117,7 +117,8 @@ $(LANE_DIR)/final.def $(LANE_DIR)/final.v $(LANE_DIR)/final.spef: $(LANE_DIR)/fi
 VIEW_CORNER_slow = SS
 VIEW_CORNER_typical = TT
 VIEW_CORNER_fast = FF
-$(LANE_DIR)/rxlane_%.lib: $(LANE_DIR)/final.odb $(LANE_SDC_FILES) $(FLOW_COMMON) flow/rxlane/views.tcl
+$(LANE_DIR)/rxlane_%.lib: $(LANE_DIR)/final.odb $(LANE_SDC_FILES) $(LANE_SETTINGS) flow/common/read_stage.tcl \
+  flow/common/clock_tree.tcl flow/rxlane/views.tcl
 	$(call run_stage,$(LANE_DIR),flow/rxlane/views.tcl,$(LANE_DIR)/final.odb,,$(LANE_SDC),,,,$(VIEW_CORNER_$*))
 $(LANE_DIR)/rxlane.lef: $(LANE_DIR)/rxlane_slow.lib
 
@@ -186,6 +187,22 @@ cts-rxfab: $(TOP_DIR)/4_cts.odb
 eco-rxfab: $(TOP_DIR)/5_eco.odb
 route-rxfab: $(TOP_DIR)/final.odb
 gds-rxfab: $(TOP_DIR)/final.gds
+
+# SPARE TIE TRIAL
+# A metal-only change on a copy of the routed top: one revision bit's read input moves to
+# its spare revision tie and only that change is routed. Sign-off's frozen check then
+# compares the copy with the routed top, and reads every corner's lane view for that. The
+# trial is no release.
+TRIAL_DIR = $(LAYOUT_BUILD)/rxfab_trial
+TRIAL_SIGNOFF_DIR ?= $(TRIAL_DIR)/signoff
+$(TRIAL_DIR)/trial.def: $(TOP_DIR)/final.odb $(TOP_SETTINGS) flow/common/read_stage.tcl flow/common/place_reports.tcl \
+  flow/rxfab/spare_tie_trial.tcl
+	$(call run_stage,$(TRIAL_DIR),flow/rxfab/spare_tie_trial.tcl,$(TOP_DIR)/final.odb,,$(TOP_SDC),,$(LANE_DIR)/rxlane_slow.lib)
+
+.PHONY: spare-tie-trial
+spare-tie-trial: $(TRIAL_DIR)/trial.def $(TOP_DIR)/final.def views-rxlane
+	signoff run signoff/rxfab_trial.toml --only frozen -j $(NUM_CORES) --out $(TRIAL_SIGNOFF_DIR) \
+	  -D top=$(TOP_DIR) -D trial=$(TRIAL_DIR)
 
 # GDS
 # KLayout merges the cells' layouts into the routed DEF, through a run-time copy of the
