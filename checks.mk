@@ -23,7 +23,8 @@ endef
 project-checks: gating-share vt-share power-ratios power-routed lane-power four-state four-state-netlist \
   scan-shift ir-map flat-timing input-timing check-floorplan
 test-project-checks: test-gating-share test-vt-share test-power-ratios test-power-routed test-lane-power \
-  test-four-state test-four-state-netlist test-scan-shift test-ir-map test-flat-timing test-input-timing test-spares
+  test-four-state test-four-state-netlist test-scan-shift test-ir-map test-flat-timing test-input-timing test-spares \
+  test-vt-mix test-leakage-split
 
 # CLOCK GATING AND VT MIX
 gating-share:
@@ -279,7 +280,7 @@ POWER_PORT_LOAD_FF ?= 4
 POWER_ROUTED_RUNS = workload idle partial
 POWER_ROUTED = env PLATFORM_DIR=$(PLATFORM_DIR) scripts/power_routed --top-netlist $(POWER_TOP_NETLIST) \
   --top-spef $(POWER_TOP_SPEF) --lane-netlist $(POWER_LANE_NETLIST) --lane-spef $(POWER_LANE_SPEF) \
-  --lane-lib $(POWER_LANE_LIB) --port-driver $(POWER_PORT_DRIVER) --port-load-ff $(POWER_PORT_LOAD_FF) \
+  --port-driver $(POWER_PORT_DRIVER) --port-load-ff $(POWER_PORT_LOAD_FF) \
   --session "$(POWER_SESSION)" --threads $(POWER_SESSION_THREADS)
 
 .PRECIOUS: $(POWER_ACTIVITY_DIR)/%.pins.saif
@@ -289,8 +290,8 @@ $(POWER_ACTIVITY_DIR)/%.pins.saif: $(POWER_ACTIVITY_DIR)/%.saif $(POWER_TOP_NETL
 
 .PHONY: power-routed test-power-routed
 power-routed: $(foreach run,$(POWER_ROUTED_RUNS),$(POWER_ACTIVITY_DIR)/$(run).pins.saif)
-	$(call project_check,power_routed,$(POWER_ROUTED) --activity-dir $(POWER_ACTIVITY_DIR) \
-	  $(foreach run,$(POWER_ROUTED_RUNS),--run $(run)) --out $(POWER_ROUTED_DIR))
+	$(call project_check,power_routed,$(POWER_ROUTED) --lane-lib $(POWER_LANE_LIB) \
+	  --activity-dir $(POWER_ACTIVITY_DIR) $(foreach run,$(POWER_ROUTED_RUNS),--run $(run)) --out $(POWER_ROUTED_DIR))
 
 test-power-routed: $(POWER_ACTIVITY_DIR)/workload.pins.saif
 	env PLATFORM_DIR=$(PLATFORM_DIR) POWER_CASE_DIR=$(POWER_ROUTED_DIR)/cases POWER_ACTIVITY_DIR=$(POWER_ACTIVITY_DIR) \
@@ -298,3 +299,65 @@ test-power-routed: $(POWER_ACTIVITY_DIR)/workload.pins.saif
 	  POWER_LANE_NETLIST=$(POWER_LANE_NETLIST) POWER_LANE_SPEF=$(POWER_LANE_SPEF) POWER_LANE_LIB=$(POWER_LANE_LIB) \
 	  POWER_PORT_DRIVER=$(POWER_PORT_DRIVER) POWER_PORT_LOAD_FF=$(POWER_PORT_LOAD_FF) POWER_SESSION="$(POWER_SESSION)" \
 	  tests/cases/power_routed/run
+
+
+# LEAKAGE BY CORNER
+# Leakage of both levels on the workload's activity, standard cells and register files apart,
+# at TT and at SS (the kit's slow Liberty, 0.63 V and 100 C). The register files have a
+# typical view only, so their figure is the same at both corners. The top's session links the
+# lane's view of the same corner, and each lane is measured at its own scope. No ratio is
+# judged here.
+POWER_LEAKAGE_DIR ?= build/power_leakage
+POWER_LANE_SLOW_LIB ?= build/rxlane/rxlane_slow.lib
+power_leakage = $(POWER_ROUTED) --corner $(1) --lane-lib $(2) --no-ratios --activity-dir $(POWER_ACTIVITY_DIR) \
+  --run workload --out $(POWER_LEAKAGE_DIR)/$(1)
+
+.PHONY: power-leakage
+power-leakage: $(POWER_ACTIVITY_DIR)/workload.pins.saif
+	$(call project_check,power_leakage_TT,$(call power_leakage,TT,$(POWER_LANE_LIB)))
+	$(call project_check,power_leakage_SS,$(call power_leakage,SS,$(POWER_LANE_SLOW_LIB)))
+
+# FLAVOUR MIX AND SIGN-OFF LEAKAGE
+# Cells of each routed level by threshold flavour and class, from the DEF and the LEFs, with
+# the netlist held to the same instances. The register files' and the lanes' clock pins carry
+# no mark in their LEFs, so they are named here. Sign-off's instance power of each level is
+# split into standard cells by flavour and macros by master, and must add up to the run's own
+# totals. Both run on other builds' files when the folders below point there.
+VT_MIX_DIR ?= build/vt_mix
+VT_MIX_LANE_DIR ?= $(LANE_DIR)
+VT_MIX_TOP_DIR ?= $(TOP_DIR)
+VT_MIX_LEFS = $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+  $(PLATFORM_DIR)/lef/fakeregfile_32x46.lef $(VT_MIX_LANE_DIR)/rxlane.lef
+VT_MIX_OPTIONS = $(foreach lef,$(VT_MIX_LEFS),--lef $(lef)) --clock-pins fakeregfile_32x46:wclk,rclk \
+  --clock-pins rxlane:core_clk,rx_clk
+vt_mix = scripts/vt_mix $(VT_MIX_OPTIONS) --level $(1) --def $(2)/final.def --netlist $(2)/final.v \
+  --out $(VT_MIX_DIR)/$(1).tsv --classes-out $(VT_MIX_DIR)/$(1)_cells.tsv
+
+LEAKAGE_DIR ?= build/leakage_split
+LEAKAGE_LANE_RUN ?= $(POWER_DIR)/rxlane_workload
+LEAKAGE_TOP_RUN ?= $(POWER_DIR)/workload
+leakage_split = scripts/leakage_split --level $(1) --instances $(2)/power/instances.tsv --report $(2)/report.json \
+  --classes $(VT_MIX_DIR)/$(1)_cells.tsv --out $(LEAKAGE_DIR)/$(1).tsv
+
+.PHONY: vt-mix leakage-split test-vt-mix test-leakage-split
+vt-mix:
+	@mkdir -p $(VT_MIX_DIR)
+	$(call project_check,vt_mix_rxlane,$(call vt_mix,rxlane,$(VT_MIX_LANE_DIR)))
+	$(call project_check,vt_mix_rxfab,$(call vt_mix,rxfab,$(VT_MIX_TOP_DIR)))
+
+leakage-split:
+	@mkdir -p $(LEAKAGE_DIR)
+	$(call project_check,leakage_split_rxlane,$(call leakage_split,rxlane,$(LEAKAGE_LANE_RUN)))
+	$(call project_check,leakage_split_rxfab,$(call leakage_split,rxfab,$(LEAKAGE_TOP_RUN)))
+
+# The cases edit copies of the lane's routed DEF, of the lane's power run and of vt_mix's
+# table of the lane's cells. The top's netlist stands for a netlist of another layout.
+test-vt-mix:
+	env VT_MIX_CASE_DIR=$(CHECK_BAD_DIR)/vt_mix VT_MIX_DEF=$(VT_MIX_LANE_DIR)/final.def \
+	  VT_MIX_NETLIST=$(VT_MIX_LANE_DIR)/final.v VT_MIX_OTHER_NETLIST=$(VT_MIX_TOP_DIR)/final.v \
+	  VT_MIX_RVT_LEF=$(firstword $(VT_MIX_LEFS)) VT_MIX_OPTIONS="$(VT_MIX_OPTIONS)" tests/cases/vt_mix/run
+
+test-leakage-split:
+	env LEAKAGE_CASE_DIR=$(CHECK_BAD_DIR)/leakage_split LEAKAGE_INSTANCES=$(LEAKAGE_LANE_RUN)/power/instances.tsv \
+	  LEAKAGE_REPORT=$(LEAKAGE_LANE_RUN)/report.json LEAKAGE_CLASSES=$(VT_MIX_DIR)/rxlane_cells.tsv \
+	  tests/cases/leakage_split/run

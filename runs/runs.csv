@@ -35,3 +35,5 @@ rxfab_eco_signoff_2,rxfab_eco,release 1.3 sign-off (whole; record),71.0,0.0,8.8,
 release_1_3_rxlane,rxlane,release sign-off (make signoff of release 1.3),20.4,0.0,9.5,0,0,3280.5
 release_1_3_rxfab,rxfab,release sign-off (make signoff of release 1.3; 1.2's top),71.6,0.0,8.8,0,0,40607.6
 release_1_3_rxfab_eco,rxfab_eco,release sign-off (make signoff of release 1.3; 1.3's top),71.0,0.0,8.8,0,0,40607.6
+power_recovery_1_rxlane,rxlane,release 1.3 baseline (sign-off slack and power),20.4,,9.5,,,
+power_recovery_1_rxfab_eco,rxfab_eco,release 1.3 baseline (sign-off slack and power),71.0,,8.8,,,

@@ -1,8 +1,8 @@
 source $::env(FLOW_DIR)/common/settings.tcl
 
 # LIBRARIES
-# Power is taken at TT, the corner of sign-off's power check.
-foreach lib [concat [kit_lib_files TT] $MACRO_LIB_FILES $::env(POWER_BLOCK_LIBS)] {
+# TT is the corner of sign-off's power check. The register files have a typical view only.
+foreach lib [concat [kit_lib_files $::env(POWER_CORNER)] $MACRO_LIB_FILES $::env(POWER_BLOCK_LIBS)] {
   read_liberty $lib
 }
 

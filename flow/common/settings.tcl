@@ -90,3 +90,16 @@ set SPARE_MASTERS {
 }
 set SPARE_TIE_CELL TIELOx1_ASAP7_75t_R
 set SPARE_ISLAND_ROW_WIDTH 4.0    ;# um, before legalization
+
+# THRESHOLD-VOLTAGE SWAP
+# Each level sets SWAP_SETUP_GUARD and SWAP_HOLD_FLOOR.
+set SWAP_HOLD_ROOM 3.0            ;# ps over the hold floor, as the ECO stage's margin for sign-off's extraction
+set SWAP_BINS {200 100 50 25 12 6 3 0}   ;# ps of setup slack over the guard, one batch each
+set SWAP_PASSES 3
+set SWAP_PATH_TRIES 3
+set SWAP_DELAY_SHARE 0.15         ;# delay a low-Vt twin takes off a regular-Vt cell, at least
+set SWAP_TOLERANCE 0.001          ;# ps, rounding between two updates of an unchanged path
+set SWAP_BUDGET_ROOM 2.0          ;# ps of port-path slack that keeps a clock's registers out of the swap
+set SWAP_REPORT_WINDOW 100.0      ;# ps over the guard and the floor, for the endpoint table
+# The kit's design rule manual gives the VT layers NSELECT.W.1 (section 3.7).
+set IMPLANT_MIN_WIDTH 0.108       ;# um

@@ -90,3 +90,10 @@ set REPAIR_MODES {shift}        ;# scan links, at the shift clocks' hold uncerta
 # pclk's hold uncertainty of 150 ps pads every pclk path, so hold repair may use the
 # delay cells, which the platform's *xp* pattern bars.
 set HOLD_CELLS {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
+
+# THRESHOLD-VOLTAGE SWAP
+# On release 1.2's top the stage read the worst setup 4 to 7 ps under sign-off in each
+# mode, but single endpoints up to 4.8 ps over it, so the guard is the setup goal of 65.0 ps
+# and that gap.
+set SWAP_SETUP_GUARD 70.0       ;# ps at SS
+set SWAP_HOLD_FLOOR 8.0         ;# ps, the top's hold goal

@@ -64,3 +64,9 @@ set HOLD_MARGIN 0               ;# ps; the ECO stage repairs on extracted wires,
 # Sign-off's setup goal is +20.4 ps, and the router reads the lane's worst path about 15.7 ps
 # under sign-off (release 1.2: +4.7 against +20.4 ps).
 set SETUP_MARGIN 6              ;# ps
+
+# THRESHOLD-VOLTAGE SWAP
+# On release 1.2's lane the stage read no endpoint within 100 ps of the guard over sign-off
+# (0.3 to 20 ps under it), so the guard is the setup goal itself.
+set SWAP_SETUP_GUARD 20.4       ;# ps at SS
+set SWAP_HOLD_FLOOR 9.0         ;# ps, the lane's hold goal
