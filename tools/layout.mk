@@ -61,9 +61,9 @@ define overflow_metric
 	@tail -2 $(1)/reports/3_place.tsv
 endef
 
-.PHONY: FORCE floorplan-rxlane pdn-rxlane place-rxlane cts-rxlane route-rxlane eco-rxlane gds-rxlane views-rxlane \
-  floorplan-rxfab pdn-rxfab place-rxfab cts-rxfab route-rxfab eco-rxfab gds-rxfab pictures routed-pictures \
-  check-floorplan test-check-floorplan views
+.PHONY: FORCE floorplan-rxlane pdn-rxlane place-rxlane cts-rxlane route-rxlane eco-rxlane swap-rxlane gds-rxlane \
+  views-rxlane floorplan-rxfab pdn-rxfab place-rxfab cts-rxfab route-rxfab eco-rxfab swap-rxfab gds-rxfab pictures \
+  routed-pictures check-floorplan test-check-floorplan views vt-runs test-vt-runs
 
 # LANE
 $(LANE_DIR)/1_floorplan.sha: $(LANE_NETLIST) $(LANE_SDC_FILES) $(LANE_SETTINGS) flow/common/read_netlist.tcl \
@@ -103,11 +103,18 @@ $(LANE_DIR)/5_eco.sha: $(LANE_DIR)/5_route.sha $(LANE_SDC_FILES) $(LANE_SETTINGS
 $(LANE_DIR)/5_eco.odb: $(LANE_DIR)/5_eco.sha $(LANE_DIR)/5_route.odb
 	$(call run_stage,$(LANE_DIR),flow/rxlane/eco.tcl,$(LANE_DIR)/5_route.odb,,$(LANE_SDC))
 
-$(LANE_DIR)/6_final.sha: $(LANE_DIR)/5_eco.sha $(LANE_SETTINGS) flow/common/read_stage.tcl flow/common/clock_tree.tcl \
+$(LANE_DIR)/5_swap.sha: $(LANE_DIR)/5_eco.sha $(LANE_SDC_FILES) $(LANE_SETTINGS) flow/common/read_stage.tcl \
+  flow/common/place_reports.tcl flow/common/eco_reports.tcl flow/common/vt_swap.tcl flow/common/swap_stage.tcl \
+  flow/rxlane/swap.tcl FORCE
+	$(content_stamp)
+$(LANE_DIR)/5_swap.odb: $(LANE_DIR)/5_swap.sha $(LANE_DIR)/5_eco.odb
+	$(call run_stage,$(LANE_DIR),flow/rxlane/swap.tcl,$(LANE_DIR)/5_eco.odb,,$(LANE_SDC))
+
+$(LANE_DIR)/6_final.sha: $(LANE_DIR)/5_swap.sha $(LANE_SETTINGS) flow/common/read_stage.tcl flow/common/clock_tree.tcl \
   flow/common/final_stage.tcl flow/rxlane/final.tcl FORCE
 	$(content_stamp)
-$(LANE_DIR)/final.odb: $(LANE_DIR)/6_final.sha $(LANE_DIR)/5_eco.odb
-	$(call run_stage,$(LANE_DIR),flow/rxlane/final.tcl,$(LANE_DIR)/5_eco.odb,,$(LANE_SDC))
+$(LANE_DIR)/final.odb: $(LANE_DIR)/6_final.sha $(LANE_DIR)/5_swap.odb
+	$(call run_stage,$(LANE_DIR),flow/rxlane/final.tcl,$(LANE_DIR)/5_swap.odb,,$(LANE_SDC))
 # The final stage writes its DEF, netlist and SPEF beside the database. Their empty recipe
 # has make look at them again once the database is rebuilt, so that the GDS follows in the
 # same call.
@@ -127,6 +134,7 @@ pdn-rxlane: $(LANE_DIR)/2_pdn.odb
 place-rxlane: $(LANE_DIR)/3_place.odb
 cts-rxlane: $(LANE_DIR)/4_cts.odb
 eco-rxlane: $(LANE_DIR)/5_eco.odb
+swap-rxlane: $(LANE_DIR)/5_swap.odb
 route-rxlane: $(LANE_DIR)/final.odb
 gds-rxlane: $(LANE_DIR)/final.gds
 views-rxlane: $(LANE_DIR)/rxlane.lef $(LANE_DIR)/rxlane_slow.lib $(LANE_DIR)/rxlane_typical.lib \
@@ -173,11 +181,18 @@ $(TOP_DIR)/5_eco.sha: $(TOP_DIR)/5_route.sha $(TOP_SDC_FILES) $(TOP_SETTINGS) fl
 $(TOP_DIR)/5_eco.odb: $(TOP_DIR)/5_eco.sha $(TOP_DIR)/5_route.odb
 	$(call run_stage,$(TOP_DIR),flow/rxfab/eco.tcl,$(TOP_DIR)/5_route.odb,,$(TOP_SDC),,$(LANE_DIR)/rxlane_slow.lib)
 
-$(TOP_DIR)/6_final.sha: $(TOP_DIR)/5_eco.sha $(TOP_SETTINGS) flow/common/read_stage.tcl flow/common/clock_tree.tcl \
+$(TOP_DIR)/5_swap.sha: $(TOP_DIR)/5_eco.sha $(TOP_SDC_FILES) $(TOP_SETTINGS) flow/common/read_stage.tcl \
+  flow/common/place_reports.tcl flow/common/eco_reports.tcl flow/common/vt_swap.tcl flow/common/swap_stage.tcl \
+  flow/rxfab/swap.tcl FORCE
+	$(content_stamp)
+$(TOP_DIR)/5_swap.odb: $(TOP_DIR)/5_swap.sha $(TOP_DIR)/5_eco.odb
+	$(call run_stage,$(TOP_DIR),flow/rxfab/swap.tcl,$(TOP_DIR)/5_eco.odb,,$(TOP_SDC),,$(LANE_DIR)/rxlane_slow.lib)
+
+$(TOP_DIR)/6_final.sha: $(TOP_DIR)/5_swap.sha $(TOP_SETTINGS) flow/common/read_stage.tcl flow/common/clock_tree.tcl \
   flow/common/final_stage.tcl flow/rxfab/final.tcl FORCE
 	$(content_stamp)
-$(TOP_DIR)/final.odb: $(TOP_DIR)/6_final.sha $(TOP_DIR)/5_eco.odb
-	$(call run_stage,$(TOP_DIR),flow/rxfab/final.tcl,$(TOP_DIR)/5_eco.odb,,$(TOP_SDC),,$(LANE_DIR)/rxlane_slow.lib)
+$(TOP_DIR)/final.odb: $(TOP_DIR)/6_final.sha $(TOP_DIR)/5_swap.odb
+	$(call run_stage,$(TOP_DIR),flow/rxfab/final.tcl,$(TOP_DIR)/5_swap.odb,,$(TOP_SDC),,$(LANE_DIR)/rxlane_slow.lib)
 $(TOP_DIR)/final.def $(TOP_DIR)/final.v $(TOP_DIR)/final.spef: $(TOP_DIR)/final.odb ; @:
 
 floorplan-rxfab: $(TOP_DIR)/1_floorplan.odb
@@ -185,6 +200,7 @@ pdn-rxfab: $(TOP_DIR)/2_pdn.odb
 place-rxfab: $(TOP_DIR)/3_place.odb
 cts-rxfab: $(TOP_DIR)/4_cts.odb
 eco-rxfab: $(TOP_DIR)/5_eco.odb
+swap-rxfab: $(TOP_DIR)/5_swap.odb
 route-rxfab: $(TOP_DIR)/final.odb
 gds-rxfab: $(TOP_DIR)/final.gds
 
@@ -276,6 +292,15 @@ check-floorplan: $(LANE_DIR)/3_place.odb $(TOP_DIR)/3_place.odb
 
 test-check-floorplan:
 	cd $(CURDIR) && tests/cases/check_floorplan/run
+
+# IMPLANT RUNS
+# Low-Vt runs in the filled rows against the kit's implant width
+vt-runs: $(LANE_DIR)/final.def $(TOP_DIR)/final.def
+	cd $(CURDIR) && scripts/vt_runs --def $(LANE_DIR)/final.def $(foreach lef,$(GDS_LEF_rxlane),--lef $(lef))
+	cd $(CURDIR) && scripts/vt_runs --def $(TOP_DIR)/final.def $(foreach lef,$(GDS_LEF_rxfab),--lef $(lef))
+
+test-vt-runs:
+	cd $(CURDIR) && tests/cases/vt_runs/run
 
 # HOLD CELLS BETWEEN THE LEVELS
 HOLD_DB ?= $(TOP_DIR)/final.odb
