@@ -138,7 +138,19 @@ if {$internal_limit > 0} {
   }
 }
 if {$mode eq "func" && $role in {slow typical}} {
-  clock_section $clock_pins $clocks $lane_names
+  set offsets [clock_section $clock_pins $clocks $lane_names]
+
+  # Offset table for the lane balance stage
+  if {[info exists ::env(FLAT_OFFSETS)]} {
+    set file [open $::env(FLAT_OFFSETS) w]
+    puts $file "lane\tpins\tmean_ps\ttop_mean_ps\toffset_ps"
+    dict for {lane figures} $offsets {
+      puts $file [join [concat $lane [lindex $figures 0] [lmap value [lrange $figures 1 end] { ps $value }]] \t]
+    }
+    close $file
+  }
+} elseif {[info exists ::env(FLAT_OFFSETS)]} {
+  error "lane offsets need the func mode at SS or TT, not $mode at $LIB_CORNER"
 }
 
 section complete

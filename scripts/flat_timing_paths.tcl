@@ -486,6 +486,13 @@ proc clock_section {pins clocks lanes} {
   }
 
   set means {}
+  set counts {}
+  set top_values {}
+  foreach entry [dict get $latencies core_clk] {
+    if {[owner [lindex $entry 0]] eq "top"} {
+      lappend top_values [lindex $entry 1]
+    }
+  }
   foreach lane $lanes {
     set values {}
     foreach entry [dict get $latencies core_clk] {
@@ -494,12 +501,26 @@ proc clock_section {pins clocks lanes} {
       }
     }
     lappend means [lindex [spread $values] 3]
+    lappend counts [llength $values]
   }
   set figures [spread $means]
   set skew [expr {[lindex $figures 2] - [lindex $figures 1]}]
   section "core_clk between the lanes"
   puts $::report "lane means from [ps [lindex $figures 1]] to [ps [lindex $figures 2]] ps, a spread of [ps $skew] ps"
   record lane_skew core_clk [ps [lindex $figures 1]] [ps [lindex $figures 2]] [ps $skew]
+
+  # Each lane's registers against the top's own, which the lane balance aims at
+  set top_mean [lindex [spread $top_values] 3]
+  set offsets [dict create]
+  section "core_clk lanes against the top registers"
+  puts $::report [format "%-9s %6s %9s %9s %9s" lane pins mean top_mean offset]
+  foreach lane $lanes mean $means count $counts {
+    set offset [expr {$mean - $top_mean}]
+    puts $::report [format "%-9s %6d %9s %9s %9s" $lane $count [ps $mean] [ps $top_mean] [ps $offset]]
+    record lane_offset $lane $count [ps $mean] [ps $top_mean] [ps $offset]
+    dict set offsets $lane [list $count $mean $top_mean $offset]
+  }
+  return $offsets
 }
 
 # LANE PATHS FOR THE COMPARISON WITH THE LANE ALONE
