@@ -83,6 +83,26 @@ $(FLAT_DIR)/%.rpt:
 $(FLAT_DIR)/summary.tsv:
 	$(FLAT_MAKE) flat-timing
 
+# LANE BALANCE OFFSETS
+# The routed top ahead of its balance stage, timed flat at SS in func with the lanes' own
+# netlist and parasitics, in one session on the layout's threads. The table gives each lane's
+# core registers against the top registers' mean; the session's report stays beside it.
+$(TOP_DIR)/5_balance_offsets.tsv: $(TOP_DIR)/5_route.spef $(TOP_DIR)/5_route.v $(TOP_DIR)/5_route.def \
+  $(addprefix $(LANE_DIR)/,$(FLAT_FILES)) scripts/flat_timing.tcl scripts/flat_timing_paths.tcl \
+  scripts/flat_timing_lane.tcl $(TOP_SDC_FILES) sdc/rxlane/func.sdc
+	@echo "laypnr scripts/flat_timing.tcl SS func -> $@"
+	@mkdir -p $(TOP_DIR)/logs $(TOP_DIR)/reports
+	@env FLOW_DIR=flow PLATFORM_DIR=$(PLATFORM_DIR) LIB_CORNER=SS FLAT_MODE=func \
+	  TOP_NETLIST=$(TOP_DIR)/5_route.v TOP_SPEF=$(TOP_DIR)/5_route.spef TOP_DEF=$(TOP_DIR)/5_route.def \
+	  LANE_NETLIST=$(LANE_DIR)/final.v LANE_SPEF=$(LANE_DIR)/final.spef LANE_DEF=$(LANE_DIR)/final.def \
+	  FLAT_SDC=sdc/rxfab/func.sdc LANE_SDC=sdc/rxlane/func.sdc FLAT_REPORT=$(TOP_DIR)/reports/5_balance_flat.rpt \
+	  FLAT_TABLE=$(TOP_DIR)/reports/5_balance_flat.tsv FLAT_OFFSETS=$@.part \
+	  $(LAYPNR) -log $(TOP_DIR)/logs/balance_flat.log scripts/flat_timing.tcl > /dev/null \
+	  || { grep -h '^Error' $(TOP_DIR)/logs/balance_flat.log; echo "flat timing failed: $(TOP_DIR)/logs/balance_flat.log"; \
+	       rm -f $@.part; exit 1; }
+	@mv $@.part $@
+	@cat $@
+
 # CHECK OF THE CHECK
 # Each bad input must stop the run with its own message. The layout cases run the SS func
 # session on a copy of the layout with one fault, the report cases run the summary on a copy
@@ -127,17 +147,22 @@ test-flat-timing: $(FLAT_DIR)/summary.tsv
 	  lane pin u_lane_0/rd_slot_renamed connects to nothing)
 	$(call flat_fails,older_top,$(call flat_layout_case,older_top,$(FLAT_CASES)/older_top,$(FLAT_INPUTS)/rxlane), \
 	  rxlane/final.v is newer than .*older_top/final.v)
-	mkdir -p $(FLAT_TEST_DIR)/empty_section $(FLAT_TEST_DIR)/bad_figure
+	mkdir -p $(FLAT_TEST_DIR)/empty_section $(FLAT_TEST_DIR)/bad_figure $(FLAT_TEST_DIR)/missing_offset
 	cp $(FLAT_DIR)/*.rpt $(FLAT_DIR)/*.tsv $(FLAT_TEST_DIR)/empty_section/
 	cp $(FLAT_DIR)/*.rpt $(FLAT_DIR)/*.tsv $(FLAT_TEST_DIR)/bad_figure/
+	cp $(FLAT_DIR)/*.rpt $(FLAT_DIR)/*.tsv $(FLAT_TEST_DIR)/missing_offset/
 	sed -i '/^== core_clk between the lanes$$/{n;s/.*//}' $(FLAT_TEST_DIR)/empty_section/SS_func.rpt
 	sed -i 's/^setup\tlane\t[^\t]*/setup\tlane\tnan ps/' $(FLAT_TEST_DIR)/bad_figure/SS_func.tsv
 	! cmp -s $(FLAT_DIR)/SS_func.rpt $(FLAT_TEST_DIR)/empty_section/SS_func.rpt
 	! cmp -s $(FLAT_DIR)/SS_func.tsv $(FLAT_TEST_DIR)/bad_figure/SS_func.tsv
+	sed -i '/^lane_offset\tu_lane_7\t/d' $(FLAT_TEST_DIR)/missing_offset/SS_func.tsv
+	! cmp -s $(FLAT_DIR)/SS_func.tsv $(FLAT_TEST_DIR)/missing_offset/SS_func.tsv
 	$(call flat_fails,empty_section,scripts/flat_timing_summary $(FLAT_TEST_DIR)/empty_section $(FLAT_SESSIONS), \
 	  section .core_clk between the lanes. is empty)
 	$(call flat_fails,bad_figure,scripts/flat_timing_summary $(FLAT_TEST_DIR)/bad_figure $(FLAT_SESSIONS), \
 	  no figure in .nan ps.)
+	$(call flat_fails,missing_offset,scripts/flat_timing_summary $(FLAT_TEST_DIR)/missing_offset $(FLAT_SESSIONS), \
+	  SS_func: lane offsets for)
 
 # INPUT TIMING
 # Every top input timed against a recovered clock, once by the router's timer and once by

@@ -175,11 +175,28 @@ $(TOP_DIR)/5_route.sha: $(TOP_DIR)/4_cts.sha $(TOP_SETTINGS) flow/common/read_st
 $(TOP_DIR)/5_route.odb: $(TOP_DIR)/5_route.sha $(TOP_DIR)/4_cts.odb
 	$(call run_stage,$(TOP_DIR),flow/rxfab/route.tcl,$(TOP_DIR)/4_cts.odb,,$(TOP_SDC),,$(LANE_DIR)/rxlane_slow.lib)
 
-$(TOP_DIR)/5_eco.sha: $(TOP_DIR)/5_route.sha $(TOP_SDC_FILES) $(TOP_SETTINGS) flow/common/read_stage.tcl \
+# Lane clock balance after routing. The routed top's netlist and extracted parasitics feed
+# flat timing with the lanes (flat.mk writes the offset table), and the balance stage
+# retunes the lanes' clock chains by it.
+.PHONY: balance-rxfab
+$(TOP_DIR)/5_route.spef: $(TOP_DIR)/5_route.odb flow/rxfab/route_export.tcl
+	$(call run_stage,$(TOP_DIR),flow/rxfab/route_export.tcl,$(TOP_DIR)/5_route.odb,,$(TOP_SDC))
+$(TOP_DIR)/5_route.v $(TOP_DIR)/5_route.def: $(TOP_DIR)/5_route.spef ; @:
+
+$(TOP_DIR)/5_balance.sha: $(TOP_DIR)/5_route.sha $(TOP_DIR)/5_balance_offsets.tsv $(TOP_SETTINGS) \
+  flow/common/read_stage.tcl flow/common/scan_stitch.tcl flow/common/place_reports.tcl flow/common/eco_reports.tcl \
+  flow/common/clock_tree.tcl flow/rxfab/balance.tcl FORCE
+	$(content_stamp)
+$(TOP_DIR)/5_balance.odb: export BALANCE_OFFSETS = $(TOP_DIR)/5_balance_offsets.tsv
+$(TOP_DIR)/5_balance.odb: $(TOP_DIR)/5_balance.sha $(TOP_DIR)/5_route.odb
+	$(call run_stage,$(TOP_DIR),flow/rxfab/balance.tcl,$(TOP_DIR)/5_route.odb,,$(TOP_SDC),,$(LANE_DIR)/rxlane_slow.lib)
+balance-rxfab: $(TOP_DIR)/5_balance.odb
+
+$(TOP_DIR)/5_eco.sha: $(TOP_DIR)/5_balance.sha $(TOP_SDC_FILES) $(TOP_SETTINGS) flow/common/read_stage.tcl \
   flow/common/place_reports.tcl flow/common/eco_reports.tcl flow/common/eco_stage.tcl flow/rxfab/eco.tcl FORCE
 	$(content_stamp)
-$(TOP_DIR)/5_eco.odb: $(TOP_DIR)/5_eco.sha $(TOP_DIR)/5_route.odb
-	$(call run_stage,$(TOP_DIR),flow/rxfab/eco.tcl,$(TOP_DIR)/5_route.odb,,$(TOP_SDC),,$(LANE_DIR)/rxlane_slow.lib)
+$(TOP_DIR)/5_eco.odb: $(TOP_DIR)/5_eco.sha $(TOP_DIR)/5_balance.odb
+	$(call run_stage,$(TOP_DIR),flow/rxfab/eco.tcl,$(TOP_DIR)/5_balance.odb,,$(TOP_SDC),,$(LANE_DIR)/rxlane_slow.lib)
 
 $(TOP_DIR)/5_swap.sha: $(TOP_DIR)/5_eco.sha $(TOP_SDC_FILES) $(TOP_SETTINGS) flow/common/read_stage.tcl \
   flow/common/place_reports.tcl flow/common/eco_reports.tcl flow/common/vt_swap.tcl flow/common/swap_stage.tcl \
