@@ -24,7 +24,7 @@ project-checks: gating-share vt-share power-ratios power-routed lane-power four-
   scan-shift ir-map flat-timing input-timing check-floorplan
 test-project-checks: test-gating-share test-vt-share test-power-ratios test-power-routed test-lane-power \
   test-four-state test-four-state-netlist test-scan-shift test-ir-map test-flat-timing test-input-timing test-spares \
-  test-vt-mix test-leakage-split
+  test-vt-mix test-leakage-split test-hold-between
 
 # CLOCK GATING AND VT MIX
 gating-share:

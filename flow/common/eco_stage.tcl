@@ -93,7 +93,10 @@ if {$mend} {
   }
   repair_design
   repair_timing -setup -setup_margin $SETUP_MARGIN -sequence size,buffer -skip_pin_swap -skip_gate_cloning -skip_buffer_removal
-  repair_timing -hold -hold_margin $ECO_HOLD_MARGIN -skip_pin_swap -skip_gate_cloning -skip_buffer_removal
+  # A level may give repair a margin of its own, under ECO_HOLD_MARGIN, and leave the ends
+  # between the two to the delay cells below.
+  set repair_hold_margin [expr {[info exists ECO_REPAIR_HOLD_MARGIN] ? $ECO_REPAIR_HOLD_MARGIN : $ECO_HOLD_MARGIN}]
+  repair_timing -hold -hold_margin $repair_hold_margin -skip_pin_swap -skip_gate_cloning -skip_buffer_removal
 
   # Hold repair can give up on a few endpoints (RSZ-0064). Each such load pin gets a delay
   # cell of its own where its setup slack leaves room for one.

@@ -14,6 +14,13 @@ set metrics_file [open $::env(REPORTS_DIR)/5_route.tsv w]
 global_route -congestion_iterations 30 -verbose \
   -congestion_report_file $::env(REPORTS_DIR)/5_global_route_congestion.rpt
 estimate_parasitics -global_routing
+
+# The port budgets' reference registers are chosen as the constraints are read. A level
+# that sets PORT_REFERENCE_ON_WIRES has them read again on the estimated wires.
+if {[info exists PORT_REFERENCE_ON_WIRES] && $PORT_REFERENCE_ON_WIRES} {
+  read_sdc $::env(SDC_FILE)
+  set_propagated_clock [all_clocks]
+}
 repair_design
 if {[info exists HOLD_CELLS]} {
   unset_dont_use $HOLD_CELLS

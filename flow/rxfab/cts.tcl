@@ -21,10 +21,14 @@ set lane_insts [lane_instances]
 clock_tree_synthesis -root_buf $CTS_ROOT_BUFFER -buf_list $CTS_BUFFERS \
   -max_skew $CTS_MAX_SKEW -max_slew $CTS_MAX_SLEW
 
+# The port budgets count from the registers' mean clock arrival, which the constraints
+# find as they are read: they are read again once the tree's wires are estimated, and
+# before repair, since the balance and leaf buffers below move that mean.
 set ::clock_tree_built 1
-read_sdc $::env(SDC_FILE)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
+read_sdc $::env(SDC_FILE)
+set_propagated_clock [all_clocks]
 
 # LANE CLOCK BALANCE
 # The tree builder balances a lane pin coarsely: the lanes' registers came up to 15 ps
@@ -131,6 +135,108 @@ dict for {index inst} $lane_insts {
 metric lane_balance_cells $balance_cells
 metric lane_balance_taps_moved $balance_taps_moved
 
+# OUTPUT REGISTER LEAVES
+# The adapter ports' budgets count from the core registers' mean arrival, and the tree
+# may leave their output registers ahead of it. On each leaf net of output registers
+# whose ports hold by less than OUTPUT_HOLD_TARGET, the first of OUTPUT_LEAF_CELLS that
+# brings them there goes in front of those registers alone. A buffer is kept only while
+# the ports' setup keeps OUTPUT_SETUP_GUARD, the registers' own inputs still hold, so that
+# no hold cell moves from a port to an input, and the clock slew stays in its limit.
+proc worst_slack_to {pins delay} {
+  set worst ""
+  foreach path [find_timing_paths -to $pins -path_delay $delay -group_path_count [llength $pins] \
+                  -endpoint_path_count 1] {
+    set slack [get_property $path slack]
+    if {[string is double -strict $slack] && ($worst eq "" || $slack < $worst)} {
+      set worst $slack
+    }
+  }
+  return $worst
+}
+
+proc output_leaf_state {ports inputs clock_pins} {
+  set slew 0.0
+  foreach pin $clock_pins {
+    set slew [expr {max($slew, [get_property $pin slew_max])}]
+  }
+  list [worst_slack_to $ports min] [worst_slack_to $ports max] [worst_slack_to $inputs min] $slew
+}
+
+proc output_leaf_fits {state before} {
+  global OUTPUT_SETUP_GUARD HOLD_MARGIN CTS_MAX_SLEW
+  lassign $state hold setup inputs slew
+  set input_floor [expr {min([lindex $before 2], $HOLD_MARGIN)}]
+  expr {$setup >= $OUTPUT_SETUP_GUARD && $inputs >= $input_floor && $slew <= $CTS_MAX_SLEW}
+}
+
+set leaves [dict create]
+foreach bterm [[ord::get_db_block] getBTerms] {
+  if {[$bterm getIoType] ne "OUTPUT" || ![string match $OUTPUT_LEAF_PORTS [$bterm getName]]} {
+    continue
+  }
+  set register [source_register [$bterm getNet]]
+  if {$register eq ""} {
+    error "clock tree: no register behind output port [$bterm getName]"
+  }
+  set leaf [[$register findITerm CLK] getNet]
+  dict set leaves $leaf registers [$register getName] $register
+  dict lappend leaves $leaf ports [get_ports [$bterm getName]]
+}
+set leaf_cells 0
+dict for {leaf item} $leaves {
+  set registers [dict values [dict get $item registers]]
+  set ports [dict get $item ports]
+  set clock_pins [lmap register $registers {get_pins [$register getName]/CLK}]
+  set inputs {}
+  foreach register $registers {
+    foreach iterm [$register getITerms] {
+      if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] ne "CLK"} {
+        lappend inputs [get_pins [$register getName]/[[$iterm getMTerm] getName]]
+      }
+    }
+  }
+  set before [output_leaf_state $ports $inputs $clock_pins]
+  set kept none
+  set state $before
+  if {[lindex $before 0] < $OUTPUT_HOLD_TARGET} {
+    set points [lmap register $registers {inst_center $register}]
+    set x [expr {[tcl::mathop::+ {*}[lmap point $points {lindex $point 0}]] / [llength $points]}]
+    set y [expr {[tcl::mathop::+ {*}[lmap point $points {lindex $point 1}]] / [llength $points]}]
+    foreach cell $OUTPUT_LEAF_CELLS {
+      set buffer [insert_buffer -buffer_cell $cell -load_pins $clock_pins -location [list $x $y] \
+        -buffer_name output_leaf_delay -net_name output_leaf_delay_net]
+      if {[catch {get_full_name $buffer} name]} {
+        set name [$buffer getName]
+      }
+      set inst [[ord::get_db_block] findInst $name]
+      estimate_parasitics -placement
+      set trial [output_leaf_state $ports $inputs $clock_pins]
+      if {[lindex $trial 0] >= $OUTPUT_HOLD_TARGET && [output_leaf_fits $trial $before]} {
+        set kept $cell
+        set state $trial
+        incr leaf_cells
+        break
+      }
+      set output [[$inst findITerm Y] getNet]
+      foreach register $registers {
+        set iterm [$register findITerm CLK]
+        $iterm disconnect
+        $iterm connect $leaf
+      }
+      odb::dbInst_destroy $inst
+      odb::dbNet_destroy $output
+      estimate_parasitics -placement
+    }
+  }
+  puts [format "clock tree: leaf %s, %d output registers, port hold %.1f ps, setup %.1f ps, inputs' hold %.1f ps; %s; after: %.1f, %.1f, %.1f ps" \
+    [$leaf getName] [llength $registers] {*}[lrange $before 0 2] $kept {*}[lrange $state 0 2]]
+  if {$kept eq "none" && [lindex $before 0] < $OUTPUT_HOLD_TARGET} {
+    puts "clock tree: leaf [$leaf getName] keeps its arrival, since no buffer met the target within the guards"
+  }
+}
+metric output_leaf_nets [dict size $leaves]
+metric output_leaf_cells $leaf_cells
+
 # SCAN ORDER
 set moved 0
 for {set k 0} {$k < $SCAN_CHAINS} {incr k} {
@@ -138,6 +244,8 @@ for {set k 0} {$k < $SCAN_CHAINS} {incr k} {
 }
 puts "scan: $moved flops ordered by clock latency, [sweep_dangling] dangling cells removed"
 estimate_parasitics -placement
+read_sdc $::env(SDC_FILE)
+set_propagated_clock [all_clocks]
 
 # APB INPUTS
 # The APB inputs keep their budget's minimum delay of 0, so pclk's 150 ps of hold

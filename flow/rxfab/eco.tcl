@@ -2,7 +2,13 @@ source $::env(FLOW_DIR)/common/settings.tcl
 source $::env(FLOW_DIR)/rxfab/settings.tcl
 
 # ECO
-set ECO_HOLD_MARGIN 3           ;# ps, for sign-off's extraction, which read hold within 1 ps of the stage's
+# The top's sign-off hold goal of 8 ps, and 1 ps for sign-off's extraction, which read hold
+# within 1 ps of the stage's.
+set ECO_HOLD_MARGIN 9           ;# ps
+# Repair mends only the ends that miss, since at a margin of zero or above it also pads
+# ends that already hold: at 9 ps it added 564 cells to a routed top whose worst end held
+# by 3 ps. The ends under ECO_HOLD_MARGIN take one delay cell each below.
+set ECO_REPAIR_HOLD_MARGIN -0.01  ;# ps
 set ECO_DELAY_CELL HB1xp67_ASAP7_75t_R
 set ECO_DELAY_ROOM 60           ;# ps of setup slack that a delay cell may take
 source $::env(FLOW_DIR)/common/eco_stage.tcl

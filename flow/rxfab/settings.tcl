@@ -78,14 +78,27 @@ set REVISION_TIE_PATTERN {^u_regs[.]u_revision}
 
 # CLOCK TREE AND ROUTING
 set HOLD_CORNERS {SS FF}          ;# slow view first; pclk's 150 ps of hold uncertainty binds at FF
-set HOLD_MARGIN 0               ;# ps; the ECO stage repairs on extracted wires
+# Hold repair aims a hundredth of a ps under zero. At zero or above, the router also pads
+# ends that already hold by up to a few tens of ps, which took 598 of the 1,203 cells that
+# release 1.2's route stage added, all 99 on the adapter ports among them. The ECO stage
+# brings every end to its own margin on extracted wires.
+set HOLD_MARGIN -0.01           ;# ps
 # Sign-off's setup goal is +65 ps, and the router reads the top's worst path about 4.5 ps
-# under sign-off (release 1.2: +67.1 against +71.6 ps).
-set SETUP_MARGIN 63             ;# ps
+# under sign-off (release 1.2: +67.1 against +71.6 ps). Hold cells on the read data
+# register's inputs also once took the shift-mode reset bypass into prdata to within 29 ps
+# of its 800 ps bound.
+set SETUP_MARGIN 65             ;# ps
 set APB_INPUT_PORTS {apb_psel apb_penable apb_pwrite apb_paddr* apb_pwdata* apb_pstrb* apb_pprot*}
 set APB_DELAY_CELL HB4xp67_ASAP7_75t_R
 set LANE_BALANCE_TOLERANCE 5.0  ;# ps, lane registers' mean latency against the top's
 set LANE_BALANCE_CELLS {BUFx6f_ASAP7_75t_R BUFx3_ASAP7_75t_R BUFx2_ASAP7_75t_R}
+set OUTPUT_LEAF_PORTS {ad*}
+set OUTPUT_HOLD_TARGET 15.0     ;# ps at FF; the route stage's slew repair took up to 11 ps off these ports
+# The port budgets' reference registers are chosen again on the route stage's wires:
+# chosen without them, one sat 30 ps after the mean at FF.
+set PORT_REFERENCE_ON_WIRES 1
+set OUTPUT_SETUP_GUARD 100.0    ;# ps at SS, of the ports' 488 ps after the 425 ps output budget
+set OUTPUT_LEAF_CELLS {BUFx12_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx4_ASAP7_75t_R}   ;# least delay first
 set REPAIR_MODES {shift}        ;# scan links, at the shift clocks' hold uncertainty
 # pclk's hold uncertainty of 150 ps pads every pclk path, so hold repair may use the
 # delay cells, which the platform's *xp* pattern bars.
@@ -97,3 +110,16 @@ set HOLD_CELLS {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4x
 # and that gap.
 set SWAP_SETUP_GUARD 70.0       ;# ps at SS
 set SWAP_HOLD_FLOOR 8.0         ;# ps, the top's hold goal
+
+# HOLD CELL CLASSES
+# Repair names its hold buffers hold<N>, the APB input chains are apb_hold_delay<N> and
+# the ECO stage's cells eco_hold<N>.
+set HOLD_CELL_NAMES {^(hold[0-9]+|apb_hold_delay[0-9]*|eco_hold[0-9]*)$}
+set HOLD_START_PORTS {
+  apb_inputs  {apb_*}
+  phy_inputs  {phy_rxdata_* phy_rxelecidle_*}
+  resets      {core_rst_n presetn}
+  scan_inputs {scan_*}
+}
+set HOLD_OTHER_DELAY_NAMES {^(input_buffer_|phy_input_buffer_|output|load_slew|rebuffer|split|spare_)}
+set HOLD_RESET_REGISTERS {u_*reset*[./]sync_* reset_hold_q*}
