@@ -319,9 +319,25 @@ vt-runs: $(LANE_DIR)/final.def $(TOP_DIR)/final.def
 test-vt-runs:
 	cd $(CURDIR) && tests/cases/vt_runs/run
 
-# HOLD CELLS BETWEEN THE LEVELS
+# HOLD CELLS BY CLASS
+# Every hold cell of a routed top by the start of its worst hold path and by its sinks,
+# with its area, on the top's own parasitics. The table goes to the log and the terminal,
+# each cell to HOLD_REPORT.
 HOLD_DB ?= $(TOP_DIR)/final.odb
-.PHONY: hold-between
+HOLD_SPEF ?= $(basename $(HOLD_DB)).spef
+HOLD_LANE_DIR ?= $(LANE_DIR)
+HOLD_REPORT ?= $(TOP_DIR)/reports/hold_cells.tsv
+HOLD_LOG = $(basename $(HOLD_REPORT)).log
+.PHONY: hold-between test-hold-between
 hold-between:
-	cd $(CURDIR) && env FLOW_DIR=flow PLATFORM_DIR=$(PLATFORM_DIR) HOLD_DB=$(HOLD_DB) \
-	  $(LAYPNR) scripts/hold_between.tcl 2>&1 | grep '^hold cells'
+	@mkdir -p $(dir $(HOLD_REPORT))
+	@cd $(CURDIR) && env FLOW_DIR=flow PLATFORM_DIR=$(PLATFORM_DIR) NUM_CORES=$(NUM_CORES) HOLD_DB=$(HOLD_DB) \
+	  HOLD_SPEF=$(HOLD_SPEF) HOLD_REPORT=$(HOLD_REPORT) SDC_FILE=$(TOP_SDC) \
+	  BLOCK_LIB_FILES=$(HOLD_LANE_DIR)/rxlane_slow.lib BLOCK_FAST_LIB_FILES=$(HOLD_LANE_DIR)/rxlane_fast.lib \
+	  $(LAYPNR) -log $(HOLD_LOG) scripts/hold_between.tcl > /dev/null \
+	  || { grep -h '^hold cells\|Error' $(HOLD_LOG) | tail -5; echo "hold cells: failed, see $(HOLD_LOG)"; exit 1; }
+	@grep -h '^hold cells' $(HOLD_LOG)
+
+test-hold-between:
+	cd $(CURDIR) && env HOLD_DB=$(HOLD_DB) HOLD_SPEF=$(HOLD_SPEF) HOLD_LANE_DIR=$(HOLD_LANE_DIR) \
+	  NUM_CORES=$(NUM_CORES) ROUTER="$(LAYPNR)" tests/cases/hold_between/run
