@@ -371,3 +371,120 @@ and ran the project's own checks on it.
      - closed: in the release run the rtl check passed, with 4 of 14,354 compare points,
        ``u_regs.irq`` among them, resting on 64 random runs of 20,000 cycles rather than a
        proof, and the equivalence check passed with every register paired.
+
+Release 1.4 re-implements release 1.3 in full layers with the same function, register map,
+``ID``, outlines and pins, to recover the leakage of free low-Vt use and the top's hold cells.
+Its plan was reviewed against the requirements, the locked limits and the released design
+before it was built. Its findings I1 to I8 follow the same rule. The status gives the runs of
+the 1.4 flow on the main line (Release 1.4 route record) and the baseline measured on release
+1.3's layouts (Power recovery 1).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 20 7
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - I1
+     - The register files' stand-in view leaks 128.9 uW each at TT, so a lane's three leak
+       0.39 mW against about 0.002 mW of the lane's standard cells, and the top counts each
+       lane as a fixed figure. A 40% goal on sign-off's ``leakage_power_mw`` measures the
+       macros and can never be met.
+     - high
+     - The leakage goals count standard cells alone, at TT from sign-off's instance table
+       (``make leakage-split``) and at SS 100 C from the own power run (``make
+       power-leakage``), each against the same figures of 1.3. The lane's figure at the top
+       is derived again by ``make lane-power``.
+     - the leakage tables by level, corner, cells and macros of both records; ``make
+       lane-power``
+     - open: the tables exist for 1.3 (Power recovery 1) and for the 1.4 lane and build A of the top
+       (Release 1.4 route records). At TT sign-off reads the lane's standard cells 23.0% and
+       the top's 32.8% below 1.3's, short of 40%. The own run at SS 100 C and ``make
+       lane-power`` have not been run on 1.4.
+   * - I2
+     - A swap judged by setup alone takes clock gates, tree and balance buffers and lockup
+       latches, whose slower delay takes hold on every path into their registers. The hold
+       goals leave 0.8 ps at the top and 0.5 ps at the lane, and a guard judged in func alone
+       can be eaten in shift or mbist.
+     - high
+     - The swap stage leaves every cell that drives a clock net in any mode, the clock gates,
+       lockup latches and balance chains alone. It loads func, shift and mbist at SS and FF,
+       and undoes each batch that breaks the setup guard or the hold floor in any of them. The
+       lane's views are written after its swap, and the top is built on them.
+     - sign-off hold at every mode and corner at both levels; flat timing on the post-swap
+       views
+     - open until the release run: the lane's whole sign-off read hold +9.8 ps at FF in every
+       mode (goal +9.0), build A of the top +10.0 ps and build B +9.1 ps (goal +8.0), and flat
+       timing of build B on the lanes' post-swap netlists read hold inside the lanes +9.77 ps
+       flat and alone.
+   * - I3
+     - The router's and sign-off's setup differ by level and by sign (the top's router read
+       1.2 at +67.1 ps against sign-off's +71.6 ps). Where the router reads higher, a guard
+       smaller than the gap lets the swap take paths that sign-off reads under the goal.
+     - medium
+     - The baseline measured the gap at both levels: the router reads lower everywhere, by
+       11 to 20 ps at the lane and about 7 ps at the top, but single top endpoints read up to
+       4.8 ps higher. The swap's guard is the goal at the lane (20.4 ps) and the goal plus
+       that 4.8 ps, rounded up, at the top (70.0 ps).
+     - the margin goals in each level's sign-off configuration
+     - open until the release run: the lane's whole sign-off read setup +22.4 ps against +20.4 ps,
+       and build B of the top +68.9 ps against +65.0 ps (slack check); build A, before the
+       half-cycle launchers had their leaf, read +55.3 ps and failed the goal.
+   * - I4
+     - A lane-balance calibration read from an earlier build does not fit 1.4's top, and one
+       read from the current build is circular before the top is routed.
+     - high
+     - The balance is a stage after the top's routing: flat timing at SS with the lanes' own
+       netlists and parasitics writes each lane's offset, the stage retunes the lanes' clock
+       chains on the routed top and routes only their nets again, and flat timing reports
+       the result.
+     - ``make flat-timing`` on a build from a clean clone
+     - open until the release run from a clean clone: in a working folder, flat timing of build B
+       at SS read every lane within -1.6 to +3.8 ps of the top registers' mean (spread 5.4 ps).
+   * - I5
+     - The plan's first cause of the hold cells was fixed in 1.0 already. The lowest recorded
+       count of each class sums to about 1,689, so only the 1.2 rise and the output ports'
+       clock cause are left to recover.
+     - high
+     - Every hold cell is classed by startpoint and sink with its area; the 1.2 rise is traced;
+       the output registers' leaves get a tree target late enough that their ports hold
+       without cells. Goal at most 1,500 cells.
+     - ``make hold-between`` against the baseline; the output ports' hold at FF in sign-off
+     - open: build B has 1,504 hold cells (121.38 um2) against 1.3's 1,956 (144.55 um2) and the
+       goal of 1,500; the table by startpoint and sink is in the top's route record. The
+       output-leaf target put no buffer in, since every adapter-port leaf already held.
+   * - I6
+     - The lane's +20.4 ps floor is 1.2's figure, reached with free low Vt, and a lane rebuilt
+       in regular Vt may not hold it.
+     - medium
+     - The floor stays. A lane synthesised in regular Vt read +5.9 ps in the ECO stage against
+       +4.7 ps for 1.2's lane, so the rebuild was kept; the route and ECO stages repair setup
+       to a margin of 6 ps, and the swap's guard is the goal.
+     - the lane's sign-off setup against its goal
+     - closed: the 1.4 lane's whole sign-off read setup +22.4 ps at SS (func; mbist +25.8 ps)
+       against the goal of +20.4 ps.
+   * - I7
+     - Swapping single cells on a routed database leaves narrow implant islands, and sign-off's
+       drc runs on a sample of windows.
+     - medium
+     - The fillers are placed after the swap by the final stage, each gap taking the flavour
+       of the cell to its left. Every low-Vt master is at least two sites wide, the implant
+       rule's minimum width (NSELECT.W.1, 108 nm, in the kit's design rule manual, section
+       3.7). ``scripts/vt_runs`` counts the runs narrower than the rule in the final DEF.
+     - sign-off's drc on both layouts; ``make vt-runs`` before and after the swap
+     - open until the release run: the swap stage counted 0 narrow runs before and after at both
+       levels; sign-off's drc passed on the 1.4 lane and on build A of the top, and was not run
+       on build B.
+   * - I8
+     - The locked bench keeps ``ID`` 0x4C43_5804, so software cannot tell 1.3 silicon from
+       1.4.
+     - medium
+     - Kept, with the rule stated in the interface note: the revision byte counts revisions
+       of the register interface, and the die's mask revision is the chip's.
+     - the bench's ``ID`` read on the RTL and the routed netlist; the interface note
+     - closed: the interface note states the rule; the bench read the ``ID`` as 0x4C43_5804 on the
+       main line's RTL (bench 24 of 24) and on build A's routed netlist (gatesim 24 of 24).

@@ -22,7 +22,7 @@ are in the integration notes. This specification describes release 1.2. It has t
 lock-loss interrupt natively, which release 1.1 added to release 1.0 as an ECO, and its ``ID``
 revision comes from tie cells. Release 1.3 is a metal-only change of 1.2 that splits that
 interrupt by port. Its registers are given in the interface note, and how it is made under
-Releases.
+Releases. Release 1.4 has 1.3's function in its RTL and is built in full layers.
 
 Clocks and modes
 ----------------
@@ -793,6 +793,11 @@ Releases
    * - 1.3
      - the lock-loss interrupt split by port (``IRQ_STATUS`` and ``IRQ_ENABLE`` bit 4 for
        lanes 4 to 7), as a metal-only change of 1.2's layout with its spare cells
+     - 0x4C43_5804
+   * - 1.4
+     - the function of 1.3 in a full-layer revision for leakage and area (regular-Vt
+       synthesis, a threshold-voltage swap after the ECO stage, hold repair only where ends
+       miss, lane balance after the top's routing), with the same registers and pins
      - 0x4C43_5804
 
 Nothing else changes at the ports, in the lanes or in the other registers. In release 1.0
