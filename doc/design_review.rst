@@ -401,9 +401,9 @@ the 1.4 flow on the main line (Release 1.4 route record) and the baseline measur
        is derived again by ``make lane-power``.
      - the leakage tables by level, corner, cells and macros of both records; ``make
        lane-power``
-     - open: the tables exist for 1.3 (Power recovery 1) and for the 1.4 lane and build A of the top
+     - open: the tables exist for 1.3 (Power recovery 1) and for the 1.4 lane and both builds of the top
        (Release 1.4 route records). At TT sign-off reads the lane's standard cells 23.0% and
-       the top's 32.8% below 1.3's, short of 40%. The own run at SS 100 C and ``make
+       the top's 35.3% (build B) below 1.3's, short of 40%. The own run at SS 100 C and ``make
        lane-power`` have not been run on 1.4.
    * - I2
      - A swap judged by setup alone takes clock gates, tree and balance buffers and lockup

@@ -39,4 +39,4 @@ power_recovery_1_rxlane,rxlane,release 1.3 baseline (sign-off slack and power),2
 power_recovery_1_rxfab_eco,rxfab_eco,release 1.3 baseline (sign-off slack and power),71.0,,8.8,,,
 rxlane_route_6,rxlane,whole sign-off of the 1.4 lane (commit c88e24a; goals fail on power),22.4,0.0,9.8,0,0,3280.5
 rxfab_route_7a,rxfab,whole sign-off of 1.4 top build A (commit 9331d09; goals fail on setup and power),55.3,0.0,10.0,0,0,40607.6
-rxfab_route_7b,rxfab,sign-off slack check of 1.4 top build B (commit 8bc7f05),68.9,0.0,9.1,0,,40607.6
+rxfab_route_7b,rxfab,sign-off slack and power checks of 1.4 top build B (commit 8bc7f05),68.9,0.0,9.1,0,,40607.6

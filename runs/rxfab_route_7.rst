@@ -21,10 +21,9 @@ What was run
 - Build B: ``make gds-rxfab views NUM_CORES=12`` on commit 8bc7f05 in a second working
   folder, with the lane of build A. Then ``signoff run signoff/rxfab.toml --only
   slack,clocks,electrical -j 6``, ``make hold-between``, ``make flat-timing`` and ``make
-  spare-tie-trial`` on it.
+  spare-tie-trial`` on it, and ``signoff run signoff/rxfab.toml --only power,goals -j 4``.
 - Not run on build A: flat timing of the final top, the hold-cell table, the spare-tie trial.
-  Not run on build B: sign-off's power, drc, lvs, bench and the other checks of a whole run,
-  and sign-off's instance power for the leakage split. Not run on either build: the own
+  Not run on build B: sign-off's drc, lvs, bench and the other checks of a whole run. Not run on either build: the own
   leakage run at SS 100 C on the workload (``make power-leakage``) and the project's other
   own checks. The SS figures below are the swap stage's own sum of the cells'
   Liberty leakage.
@@ -173,9 +172,13 @@ hold at FF, sign-off                        +8.8 ps                 +9.1 ps
 lanes to the top registers' mean, flat, SS  +8.0 to +24.6 ps        -1.6 to +3.8 ps
 ==========================================  ======================  ======================
 
-The cells' default Liberty leakage summed over the final DEF in a one-off session that is not
-in the repository reads build B 35.7% below 1.3's top at TT and 28.8% at SS (build A: 32.9%
-at TT, which sign-off's instance table put at 32.8%). Sign-off's power of build B was not run.
+Sign-off's power run of build B read 37.767 mW at the workload (1.3: 37.791 mW; clock 1.559,
+sequential 2.233, combinational 1.496 mW), so the power goal holds, and its instance table
+(``scripts/leakage_split``) gives the standard cells 3.587 uW of leakage at TT, 35.3% below
+1.3's 5.544 uW. Of that, 0.316 uW is the 63 low-Vt clock-network cells that the swap leaves
+alone, and 3.112 uW is regular Vt. The goals check of that partial run failed only because
+it measured no slack. At SS, the cells' default Liberty leakage summed over the final DEF in
+a one-off session that is not in the repository reads build B 28.8% below 1.3's top.
 
 The picture runs/rxfab_route_7.png shows build B's routed top, and runs/rxlane_route_6.png
 the 1.4 lane.
@@ -184,8 +187,8 @@ Open
 ----
 
 - Standard-cell leakage: the 40% goal is not met at either level or corner.
-- Power at the workload: both levels read above 1.3's figure (lane by 0.006 mW, top by
-  0.067 mW in build A), mostly in the clock network.
+- Power at the workload: the lane reads 0.006 mW above 1.3's, in its clock network. Build B
+  of the top reads 0.024 mW below 1.3's (build A was 0.067 mW above).
 - Hold cells: 1,504 in build B against the goal of 1,500. The output-leaf tree target put no
   buffer in, since every adapter-port leaf already held by more than 15 ps once the budgets'
   reference was chosen on the wires.
