@@ -246,8 +246,9 @@ are registered:
 ``rd_slot and not bond_hold and FIFO not empty and lane up``. ``rd_en`` and the read pointer
 drive the macros' ``ren_in`` and ``raddr_in``. ``rd_err`` pulses for one cycle when a bonded
 lane that is up gets a slot without hold while its FIFO is empty, and when the phase tag of an
-entry read does not follow the previous entry (the same value after a one-word entry, else
-one more modulo 8). ``rd_short`` pulses when the entry read holds three words.
+entry read does not follow the previous entry (a one-word entry repeats the previous entry's
+value, any other entry is one more modulo 8). ``rd_short`` pulses when the entry read holds
+three words.
 
 The lane counts the markers it has read since the last flush, modulo 4 (M). On ``sk_add`` or
 ``sk_drop`` it forwards the request with the marker number M + 2 to the recovered side.
