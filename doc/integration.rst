@@ -60,9 +60,9 @@ cycles), and no run has tried a shorter one.
 Modes
 -----
 
-``mbist_mode``, ``scan_mode`` and the configuration may change only while ``core_rst_n`` is
-asserted. ``scan_en`` and ``scan_mode`` are static in functional operation and must be tied
-to 0 there.
+``mbist_mode`` and ``scan_mode`` may change only while ``core_rst_n`` is asserted, and the
+configuration registers may be written at any time. ``scan_en`` and ``scan_mode`` are static
+in functional operation and must be tied to 0 there.
 
 - Functional modes and idle are selected by registers (``PORTn_CFG``, ``LANEi_CFG``). After a
   configuration write, poll ``CTRL.CFG_BUSY`` until it reads 0 before relying on the change.

@@ -59,8 +59,10 @@ recovered clocks. The timing modes are:
 - ``mbist``: ``func`` with ``mbist_mode`` at 1. The write port of every FIFO macro then runs
   on ``core_clk``.
 
-``mbist_mode``, ``scan_mode`` and the configuration may change only while ``core_rst_n`` is
-asserted, with the exception of configuration writes described under the register file.
+``mbist_mode`` and ``scan_mode`` may change only while ``core_rst_n`` is asserted. The
+configuration registers may be written at any time. A lane's recovered side takes ``PROTO``
+and ``MARKER`` only when the lane is enabled or leaves ``rx_rst_n``, so they must be set while
+the lane is off (``PROTO`` may also be set in the write that enables the lane).
 
 Line coding
 -----------
