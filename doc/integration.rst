@@ -92,9 +92,9 @@ Entry and run:
 4. Poll ``BIST_STATUS`` until ``DONE`` is 1 and ``RUNNING`` is 0, or wait for ``apb_irq``
    and clear ``IRQ_STATUS`` bit 2.
 
-A new ``BIST_START`` repeats the run and clears the fail map. A start while ``mbist_mode``
-is 0 is ignored. To leave BIST, assert ``core_rst_n``, set ``mbist_mode`` to 0 and release
-the reset. ``BIST_STATUS`` and ``BIST_FAILMAP`` then read 0.
+A new ``BIST_START`` repeats the run and clears ``DONE``, ``PASS`` and the fail map. A start
+while ``mbist_mode`` is 0 is ignored. To leave BIST, assert ``core_rst_n``, set ``mbist_mode``
+to 0 and release the reset. ``BIST_STATUS`` and ``BIST_FAILMAP`` then read 0.
 
 .. list-table::
    :header-rows: 1

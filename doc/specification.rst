@@ -490,8 +490,8 @@ and broadcasts to the eight lane collars, so all 24 macros are tested in paralle
 March C- (⇕w0, ⇑r0w1, ⇑r1w0, ⇓r0w1, ⇓r1w0, ⇕r0) over the 32 addresses, first with the solid
 background (``bist_checker`` at 0) and then with the checkerboard (1). Each read or write takes
 one cycle. At the end it sets ``DONE``, and ``PASS`` when the 24-bit fail map (bit 3i + m for
-macro m of lane i) is zero. A start clears the fail map. A start with ``mbist_mode`` at 0 is
-ignored.
+macro m of lane i) is zero. A start clears ``DONE``, ``PASS`` and the fail map. A start with
+``mbist_mode`` at 0 is ignored.
 
 Top-level clock gates
 ~~~~~~~~~~~~~~~~~~~~~
