@@ -172,7 +172,10 @@ The lane has three alignment states:
      - electrical idle, ``rx_rst_n`` or lane off
      - SEARCH
 
-A lock loss counts in the lane's ``LOCK_LOSSES``. Entries are written only in LOCKED. After
+A lock loss is an exit from LOCKED on errors or on a misplaced K28.5, and counts in the lane's
+``LOCK_LOSSES``. Exits for electrical idle, ``rx_rst_n`` or lane off are not counted. Header
+and code errors are counted (``HDR_ERRORS``, ``CODE_ERRORS``) in VERIFY and LOCKED, and a
+word with several code errors counts once. Entries are written only in LOCKED. After
 lock, and after every flush, writing starts with a marker: the marker that completed VERIFY,
 or the next marker after the flush. A flush does not change the alignment state.
 
