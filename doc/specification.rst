@@ -533,6 +533,7 @@ transfer of its domain at once and drives synchronous resets in the logic.
        configuration, so every lane runs its clear sequence and every port goes OFF.
    * - lane off
      - Acts as ``rx_rst_n`` and a core reset of that lane alone, after the clear sequence.
+       The lane's counts are kept.
 
 Latency and throughput
 ----------------------
