@@ -168,7 +168,8 @@ answers PSLVERR while core clock logic is in reset (see Races below).
      - RW
      - core
      - 0 CLEAR (write 1: clear every counter; reads 0), 1 BIST_START (write 1: start BIST;
-       reads 0), 31 CFG_BUSY (RO: a configuration transfer is pending)
+       reads 0), 31 CFG_BUSY (RO: a configuration transfer is pending, also the transfer
+       after the release of either reset)
    * - 0x008
      - IRQ_STATUS
      - W1C
@@ -221,7 +222,8 @@ answers PSLVERR while core clock logic is in reset (see Races below).
      - LANEi_STATUS
      - RO
      - core
-     - 0 LOCK, 1 IDLE, 2 UP, 15:8 HDR_ERRORS, 23:16 CODE_ERRORS, 31:24 LOCK_LOSSES
+     - 0 LOCK (undefined until ``rx_clk_i`` has run in reset), 1 IDLE, 2 UP, 15:8 HDR_ERRORS,
+       23:16 CODE_ERRORS, 31:24 LOCK_LOSSES
 
 Status fields show the core side's values as of the last status transfer, a few ``pclk``
 cycles old. Configuration takes effect in the core side when the transfer completes
