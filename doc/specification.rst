@@ -414,10 +414,12 @@ Register file
 ~~~~~~~~~~~~~
 
 The APB4 register file runs on ``pclk`` and holds the configuration. The core clock side holds
-a copy in held words, loaded under a four-phase request and acknowledge. A transfer starts
-after every configuration write and after the release of either side's reset, so the core
-side always reloads the full configuration. The words are copied at the start of a transfer
-and held until its end. A write during a transfer starts another one after it.
+a copy in held words, loaded under a four-phase request and acknowledge. A transfer follows
+every write to ``CTRL``, ``PORTn_CFG``, ``LANEi_CFG`` or ``LANEi_MARKER`` that ends without
+PSLVERR, whatever its strobes, and no other write. One also follows the release of either
+side's reset, so the core side always reloads the full configuration. The words are copied at
+the start of a transfer and held until its end. A write during a transfer starts another one
+after it.
 
 Each configuration register, or byte of one under ``PSTRB``, has its own clock gate opened by
 its write or by reset, so that no register keeps its value through a mux from its own output.
