@@ -117,6 +117,12 @@ with at least one SKP block in every marker period. The lower bound matters afte
 lanes that restart on different markers then overflow the hold (28 entries), and the port
 retries, where a short period would let them bond one period apart.
 
+A USB line may run up to 300 ppm off its nominal rate, and spread-spectrum clocking can take
+it up to 0.5% (5,000 ppm) lower in a triangle at 30 to 33 kHz. The core clock's own error adds
+to the offset. Rate matching keeps up with a line up to 297 ppm slow at the longest marker
+period of 160 blocks (300 ppm at 159 blocks), and with spread-spectrum clocking at periods up
+to 72 blocks, given room below the lane's target (see Rate matching budget).
+
 8b/10b symbols
 ~~~~~~~~~~~~~~
 
@@ -544,6 +550,52 @@ Latency and throughput
   entry (limit 4).
 - Lane output register to ``adP_valid``: 2 core cycles when no correction is under way.
 - Each lane takes one word per recovered cycle, and each port reads one entry per slot.
+
+Rate matching budget
+--------------------
+
+In USB modes every slot reads one entry, so SKP adds must make up what the slots take beyond
+the line. At 20 Gbps (USB4, ``rx_clk`` at 2.0 ns) a block arrives every 7.0125 core cycles,
+and at 10 Gbps (USB 3.2, 4.0 ns) every 14.025. With ``CADENCE`` 7 and 14 the slots outrun the
+nominal line by 7.0125 / 7 - 1 = 1,786 ppm of its blocks, and a line slower by the fraction x
+needs 1.001786 / (1 - x) - 1 added entries per block. The port adds at most one entry per
+three marker periods, which is 1 / (3P) per block at a period of P blocks (8,333 ppm at 40
+blocks, 2,083 ppm at 160). The longest period at which the adds keep up is therefore
+10^6 / (3 x ppm needed):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Line against the core clock
+     - Adds needed
+     - Longest period
+   * - 300 ppm slow
+     - 2,086 ppm
+     - 159 blocks
+   * - 300 ppm slow, spread-spectrum mean (2,500 ppm lower)
+     - 4,600 ppm
+     - 72 blocks
+   * - 300 ppm slow, spread-spectrum low point (5,000 ppm lower)
+     - 7,122 ppm
+     - 46 blocks
+
+With spread-spectrum clocking the adds must keep up with the mean, so the marker period must
+be at most 72 blocks. Up to 46 blocks they follow even the low point. Between the two the
+level sinks below T while the line is low and recovers while it is high. At 72 blocks the
+adds fall short for half of each cycle, by up to 2,492 ppm, which takes 3.1 entries at
+30 kHz (5,050 blocks a cycle at 20 Gbps, half as many at 10 Gbps). That comes on top of the
+swing of the level loop itself, since an add is requested only once the level is below T and
+lands up to four marker periods later, in which the level falls by about 1.3 entries more at
+the add rate. T must hold both, and the 32-entry FIFO limits it to 31.
+
+The slots stay ahead of any line less than 1,786 ppm fast, so a USB line needs no drop, and
+the level stays within one entry above T. USB ports must therefore run at ``CADENCE`` 7
+(20 Gbps) and 14 (10 Gbps). One step faster (13 at 10 Gbps) would need 7.9% in adds, and one
+step slower (8 or 15) leaves the slots 12% or 6.5% behind the line, while a drop brings one
+slot only floor(N / 4) cycles early (2 of 8, 3 of 15), at most once per three marker periods.
+
+These bounds are derived, not simulated. The bench has no spread-spectrum line and no USB
+marker period above 40 blocks.
 
 Timing budgets
 --------------
