@@ -60,9 +60,9 @@ cycles), and no run has tried a shorter one.
 Modes
 -----
 
-``mbist_mode``, ``scan_mode`` and the configuration may change only while ``core_rst_n`` is
-asserted. ``scan_en`` and ``scan_mode`` are static in functional operation and must be tied
-to 0 there.
+``mbist_mode`` and ``scan_mode`` may change only while ``core_rst_n`` is asserted, and the
+configuration registers may be written at any time. ``scan_en`` and ``scan_mode`` are static
+in functional operation and must be tied to 0 there.
 
 - Functional modes and idle are selected by registers (``PORTn_CFG``, ``LANEi_CFG``). After a
   configuration write, poll ``CTRL.CFG_BUSY`` until it reads 0 before relying on the change.
@@ -92,9 +92,9 @@ Entry and run:
 4. Poll ``BIST_STATUS`` until ``DONE`` is 1 and ``RUNNING`` is 0, or wait for ``apb_irq``
    and clear ``IRQ_STATUS`` bit 2.
 
-A new ``BIST_START`` repeats the run and clears the fail map. A start while ``mbist_mode``
-is 0 is ignored. To leave BIST, assert ``core_rst_n``, set ``mbist_mode`` to 0 and release
-the reset. ``BIST_STATUS`` and ``BIST_FAILMAP`` then read 0.
+A new ``BIST_START`` repeats the run and clears ``DONE``, ``PASS`` and the fail map. A start
+while ``mbist_mode`` is 0 is ignored. To leave BIST, assert ``core_rst_n``, set ``mbist_mode``
+to 0 and release the reset. ``BIST_STATUS`` and ``BIST_FAILMAP`` then read 0.
 
 .. list-table::
    :header-rows: 1

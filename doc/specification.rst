@@ -59,8 +59,10 @@ recovered clocks. The timing modes are:
 - ``mbist``: ``func`` with ``mbist_mode`` at 1. The write port of every FIFO macro then runs
   on ``core_clk``.
 
-``mbist_mode``, ``scan_mode`` and the configuration may change only while ``core_rst_n`` is
-asserted, with the exception of configuration writes described under the register file.
+``mbist_mode`` and ``scan_mode`` may change only while ``core_rst_n`` is asserted. The
+configuration registers may be written at any time. A lane's recovered side takes ``PROTO``
+and ``MARKER`` only when the lane is enabled or leaves ``rx_rst_n``, so they must be set while
+the lane is off (``PROTO`` may also be set in the write that enables the lane).
 
 Line coding
 -----------
@@ -114,6 +116,12 @@ marker period must be at least 40 entries in every mode, and in USB modes at mos
 with at least one SKP block in every marker period. The lower bound matters after a flush:
 lanes that restart on different markers then overflow the hold (28 entries), and the port
 retries, where a short period would let them bond one period apart.
+
+A USB line may run up to 300 ppm off its nominal rate, and spread-spectrum clocking can take
+it up to 0.5% (5,000 ppm) lower in a triangle at 30 to 33 kHz. The core clock's own error adds
+to the offset. Rate matching keeps up with a line up to 297 ppm slow at the longest marker
+period of 160 blocks (300 ppm at 159 blocks), and with spread-spectrum clocking at periods up
+to 72 blocks, given room below the lane's target (see Rate matching budget).
 
 8b/10b symbols
 ~~~~~~~~~~~~~~
@@ -170,7 +178,10 @@ The lane has three alignment states:
      - electrical idle, ``rx_rst_n`` or lane off
      - SEARCH
 
-A lock loss counts in the lane's ``LOCK_LOSSES``. Entries are written only in LOCKED. After
+A lock loss is an exit from LOCKED on errors or on a misplaced K28.5, and counts in the lane's
+``LOCK_LOSSES``. Exits for electrical idle, ``rx_rst_n`` or lane off are not counted. Header
+and code errors are counted (``HDR_ERRORS``, ``CODE_ERRORS``) in VERIFY and LOCKED, and a
+word with several code errors counts once. Entries are written only in LOCKED. After
 lock, and after every flush, writing starts with a marker: the marker that completed VERIFY,
 or the next marker after the flush. A flush does not change the alignment state.
 
@@ -246,8 +257,9 @@ are registered:
 ``rd_slot and not bond_hold and FIFO not empty and lane up``. ``rd_en`` and the read pointer
 drive the macros' ``ren_in`` and ``raddr_in``. ``rd_err`` pulses for one cycle when a bonded
 lane that is up gets a slot without hold while its FIFO is empty, and when the phase tag of an
-entry read does not follow the previous entry (the same value after a one-word entry, else
-one more modulo 8). ``rd_short`` pulses when the entry read holds three words.
+entry read does not follow the previous entry (a one-word entry repeats the previous entry's
+value, any other entry is one more modulo 8). ``rd_short`` pulses when the entry read holds
+three words.
 
 The lane counts the markers it has read since the last flush, modulo 4 (M). On ``sk_add`` or
 ``sk_drop`` it forwards the request with the marker number M + 2 to the recovered side.
@@ -408,10 +420,12 @@ Register file
 ~~~~~~~~~~~~~
 
 The APB4 register file runs on ``pclk`` and holds the configuration. The core clock side holds
-a copy in held words, loaded under a four-phase request and acknowledge. A transfer starts
-after every configuration write and after the release of either side's reset, so the core
-side always reloads the full configuration. The words are copied at the start of a transfer
-and held until its end. A write during a transfer starts another one after it.
+a copy in held words, loaded under a four-phase request and acknowledge. A transfer follows
+every write to ``CTRL``, ``PORTn_CFG``, ``LANEi_CFG`` or ``LANEi_MARKER`` that ends without
+PSLVERR, whatever its strobes, and no other write. One also follows the release of either
+side's reset, so the core side always reloads the full configuration. The words are copied at
+the start of a transfer and held until its end. A write during a transfer starts another one
+after it.
 
 Each configuration register, or byte of one under ``PSTRB``, has its own clock gate opened by
 its write or by reset, so that no register keeps its value through a mux from its own output.
@@ -487,8 +501,8 @@ and broadcasts to the eight lane collars, so all 24 macros are tested in paralle
 March C- (⇕w0, ⇑r0w1, ⇑r1w0, ⇓r0w1, ⇓r1w0, ⇕r0) over the 32 addresses, first with the solid
 background (``bist_checker`` at 0) and then with the checkerboard (1). Each read or write takes
 one cycle. At the end it sets ``DONE``, and ``PASS`` when the 24-bit fail map (bit 3i + m for
-macro m of lane i) is zero. A start clears the fail map. A start with ``mbist_mode`` at 0 is
-ignored.
+macro m of lane i) is zero. A start clears ``DONE``, ``PASS`` and the fail map. A start with
+``mbist_mode`` at 0 is ignored.
 
 Top-level clock gates
 ~~~~~~~~~~~~~~~~~~~~~
@@ -527,6 +541,7 @@ transfer of its domain at once and drives synchronous resets in the logic.
        configuration, so every lane runs its clear sequence and every port goes OFF.
    * - lane off
      - Acts as ``rx_rst_n`` and a core reset of that lane alone, after the clear sequence.
+       The lane's counts are kept.
 
 Latency and throughput
 ----------------------
@@ -535,6 +550,52 @@ Latency and throughput
   entry (limit 4).
 - Lane output register to ``adP_valid``: 2 core cycles when no correction is under way.
 - Each lane takes one word per recovered cycle, and each port reads one entry per slot.
+
+Rate matching budget
+--------------------
+
+In USB modes every slot reads one entry, so SKP adds must make up what the slots take beyond
+the line. At 20 Gbps (USB4, ``rx_clk`` at 2.0 ns) a block arrives every 7.0125 core cycles,
+and at 10 Gbps (USB 3.2, 4.0 ns) every 14.025. With ``CADENCE`` 7 and 14 the slots outrun the
+nominal line by 7.0125 / 7 - 1 = 1,786 ppm of its blocks, and a line slower by the fraction x
+needs 1.001786 / (1 - x) - 1 added entries per block. The port adds at most one entry per
+three marker periods, which is 1 / (3P) per block at a period of P blocks (8,333 ppm at 40
+blocks, 2,083 ppm at 160). The longest period at which the adds keep up is therefore
+10^6 / (3 x ppm needed):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Line against the core clock
+     - Adds needed
+     - Longest period
+   * - 300 ppm slow
+     - 2,086 ppm
+     - 159 blocks
+   * - 300 ppm slow, spread-spectrum mean (2,500 ppm lower)
+     - 4,600 ppm
+     - 72 blocks
+   * - 300 ppm slow, spread-spectrum low point (5,000 ppm lower)
+     - 7,122 ppm
+     - 46 blocks
+
+With spread-spectrum clocking the adds must keep up with the mean, so the marker period must
+be at most 72 blocks. Up to 46 blocks they follow even the low point. Between the two the
+level sinks below T while the line is low and recovers while it is high. At 72 blocks the
+adds fall short for half of each cycle, by up to 2,492 ppm, which takes 3.1 entries at
+30 kHz (5,050 blocks a cycle at 20 Gbps, half as many at 10 Gbps). That comes on top of the
+swing of the level loop itself, since an add is requested only once the level is below T and
+lands up to four marker periods later, in which the level falls by about 1.3 entries more at
+the add rate. T must hold both, and the 32-entry FIFO limits it to 31.
+
+The slots stay ahead of any line less than 1,786 ppm fast, so a USB line needs no drop, and
+the level stays within one entry above T. USB ports must therefore run at ``CADENCE`` 7
+(20 Gbps) and 14 (10 Gbps). One step faster (13 at 10 Gbps) would need 7.9% in adds, and one
+step slower (8 or 15) leaves the slots 12% or 6.5% behind the line, while a drop brings one
+slot only floor(N / 4) cycles early (2 of 8, 3 of 15), at most once per three marker periods.
+
+These bounds are derived, not simulated. The bench has no spread-spectrum line and no USB
+marker period above 40 blocks.
 
 Timing budgets
 --------------
