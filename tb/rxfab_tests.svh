@@ -665,7 +665,9 @@ endtask
 // IRQ_STATUS bits 3 and 4 set and enabled, the first presetn with bit 3 set and enabled, and
 // the second core reset with both bits clear and enabled. Then presetn falls inside a core
 // reset, after which both ports must stay OFF, and port 1 comes back flipped onto lanes 7
-// and 6. Last, BIST runs between two core resets with the lines running.
+// and 6. BIST then runs between two core resets with the lines running. Last, with both
+// ports tracking, a core reset of 500 ns and core resets of one to three core cycles.
+// Before the lines start, accesses meet a core reset that asserts just before their setup.
 localparam logic [31:0] RESETS_PORT_1 = {8'b0, 8'd255, 8'd7, 5'b0, 1'b0, MODE_USB4};
 
 task automatic configure_resets_run();
@@ -837,11 +839,128 @@ task automatic both_resets();
   set_resync(1, 0);
 endtask
 
+// The reset asserts after_edge_ns past the rising edge of pclk before the one that takes
+// the setup phase of the access, which must end with PSLVERR.
+task automatic access_at_core_reset(bit write, logic [11:0] address, real after_edge_ns);
+  logic [31:0] data;
+  bit          slave_error;
+
+  @(posedge pclk);
+  fork
+    begin
+      #(after_edge_ns);
+      core_rst_n = 1'b0;
+    end
+    begin
+      @(negedge pclk);
+      apb_transfer(write, address, 32'h1, data, slave_error);
+    end
+  join
+  check(slave_error, $sformatf("%s %h with core_rst_n asserted %0.1f ns after the edge before its setup was served",
+                               write ? "write to" : "read of", address, after_edge_ns));
+  #20;
+  @(negedge pclk);
+  core_rst_n = 1'b1;
+  wait_registers_ready(1000.0);
+endtask
+
+// Held for 500 ns, the reset outlasts the time the lines take to fill every FIFO.
+task automatic long_core_reset();
+  lane_status_t lane;
+  int           lanes [6] = '{0, 1, 2, 3, 6, 7};
+
+  set_resync(0, 1);
+  set_resync(1, 1);
+  assert_core_reset(0);
+  #500;
+  @(negedge pclk);
+  core_rst_n = 1'b1;
+  ports[0].quiet = 0;
+  ports[1].quiet = 0;
+  wait_registers_ready(1000.0);
+  wait_port_state(0, TRACK, 3000.0);
+  wait_port_state(1, TRACK, 3000.0);
+  #200;
+  expect_port(0, TRACK, 4'hF, 0);
+  expect_port(1, TRACK, 4'hC, 0);
+  foreach (lanes[j]) begin
+    read_lane_status(lanes[j], lane);
+    check(lane.lock && lane.up && lane.header_errors == 0 && lane.code_errors == 0 && lane.lock_losses == 0,
+          $sformatf("lane %0d after a core reset of 500 ns: LOCK %b UP %b HDR_ERRORS %0d CODE_ERRORS %0d LOCK_LOSSES %0d",
+                    lanes[j], lane.lock, lane.up, lane.header_errors, lane.code_errors, lane.lock_losses));
+  end
+  set_resync(0, 0);
+  set_resync(1, 0);
+endtask
+
+// A realignment of port 0 sets IRQ_STATUS bit 0 two pclk edges after the status capture
+// that carries it. The status handshake then repeats every six pclk cycles until a reset, so
+// the reset can be placed after_edge_ns past the edge before a later capture, where the
+// core side restarts its transfer while the capture is due. The first transfer after the
+// reset must make no event, and the ports must track again with every count at 0.
+localparam int STATUS_ROUND_EDGES = 6;
+
+task automatic short_core_reset(int width_cycles, real after_edge_ns);
+  logic [31:0] data;
+  longint      capture;
+  realtime     deadline;
+
+  set_resync(0, 1);
+  set_resync(1, 1);
+  apb_write(IRQ_STATUS_ADDRESS, 32'h1F);
+  expect_irq(0, "before a realignment of port 0");
+  irq_after_edge.delete();
+  irq_recording = 1;
+  rx_rst_n[2] = 1'b0;
+  #20;
+  rx_rst_n[2] = 1'b1;
+  deadline = $realtime + 1000.0;
+  while (apb_irq !== 1'b1 && $realtime < deadline)
+    @(negedge pclk);
+  @(negedge pclk);
+  irq_recording = 0;
+  check(apb_irq === 1'b1, "no interrupt after a realignment of port 0");
+  capture = 0;
+  foreach (irq_after_edge[edge_number])
+    if (irq_after_edge[edge_number] && capture == 0)
+      capture = edge_number;
+  capture -= 2;
+
+  wait_port_state(0, TRACK, 3000.0);
+  expect_port(0, TRACK, 4'hF, 1);
+  apb_write(IRQ_STATUS_ADDRESS, 32'h1F);
+  expect_irq(0, "after clearing IRQ_STATUS");
+  apb_read(IRQ_STATUS_ADDRESS, data);
+  check(data[4:0] == 5'b0, $sformatf("IRQ_STATUS %h before a short core reset", data));
+
+  capture += STATUS_ROUND_EDGES * ((pclk_edges + 2 - capture) / STATUS_ROUND_EDGES + 1);
+  wait (pclk_edges == capture - 1);
+  #(after_edge_ns);
+  core_rst_n = 1'b0;
+  $display("core_rst_n low for %0d core cycles from %0.1f ns, status capture due at %0.1f ns", width_cycles,
+           $realtime, $realtime - after_edge_ns + 5.0);
+  #(width_cycles * core_period_ns);
+  core_rst_n = 1'b1;
+
+  wait_registers_ready(1000.0);
+  wait_port_state(0, TRACK, 3000.0);
+  wait_port_state(1, TRACK, 3000.0);
+  apb_read(IRQ_STATUS_ADDRESS, data);
+  check(data[4:0] == 5'b0, $sformatf("IRQ_STATUS %h after a core reset of %0d core cycles, %0.1f ns after a pclk edge",
+                                     data, width_cycles, after_edge_ns));
+  check(apb_irq === 1'b0, $sformatf("apb_irq after a core reset of %0d core cycles", width_cycles));
+  expect_port(0, TRACK, 4'hF, 0);
+  expect_port(1, TRACK, 4'hC, 0);
+  set_resync(0, 0);
+  set_resync(1, 0);
+endtask
+
 task automatic test_resets();
   logic [31:0]  data;
   bit           slave_error;
   int           none [4] = '{0, 0, 0, 0};
   lane_status_t lane;
+  real          access_phases [3] = '{0.1, 2.5, 4.9};
 
   watchdog_ns = 36000.0;
   power_on_reset();
@@ -860,6 +979,13 @@ task automatic test_resets();
   apb_write(lane_address(7, 4), 32'hAABB_CCDD, 0, 4'b0101);
   apb_read(lane_address(7, 4) | 12'h3, data);
   check(data == 32'h4DBB_A5DD, $sformatf("LANE7_MARKER %h after a write with strobes 0101", data));
+
+  // Accesses that meet the assertion of core_rst_n
+  foreach (access_phases[j]) begin
+    access_at_core_reset(1'b1, CTRL_ADDRESS, access_phases[j]);
+    access_at_core_reset(1'b0, port_status_address(j % 2), access_phases[j]);
+    access_at_core_reset(1'b0, lane_address(3 * j, 8), access_phases[j]);
+  end
   configure_resets_run();
 
   // rx_rst_n of lane 2 alone: port 0 realigns, port 1 goes on untouched
@@ -983,6 +1109,18 @@ task automatic test_resets();
   expect_port(1, TRACK, 4'hC, 0);
   for (int p = 0; p < 2; p++)
     check(core_cycles - ports[p].last_valid_cycle < 50, $sformatf("port %0d not delivering at the end", p));
+
+  // Core resets with both ports tracking
+  long_core_reset();
+  apb_write(IRQ_ENABLE_ADDRESS, 32'h1);
+  short_core_reset(1, 0.3);
+  short_core_reset(2, 0.9);
+  short_core_reset(3, 0.3);
+  short_core_reset(1, 1.5);
+  short_core_reset(2, 0.3);
+  apb_write(IRQ_ENABLE_ADDRESS, 32'h0);
+  for (int p = 0; p < 2; p++)
+    check(core_cycles - ports[p].last_valid_cycle < 50, $sformatf("port %0d not delivering after the core resets", p));
 endtask
 
 // PROTOCOL CHANGE
@@ -1252,10 +1390,9 @@ task automatic test_bist();
   for (int p = 0; p < 2; p++)
     expect_port(p, OFF, 4'hF, 0, 0, 0);
 
-  // A core reset flushes the full FIFOs although no port reads them. Writing resumes at a
-  // marker into an empty FIFO, so no write is dropped for 32 blocks. The writes that meet
-  // the full FIFO between the end of the core side's settling and the flush reaching the
-  // recovered side still count, which has been two.
+  // A core reset flushes the full FIFOs although no port reads them. The recovered side
+  // stops writing from the assertion, and resumes at a marker into an empty FIFO, so no
+  // write is dropped for 32 blocks.
   core_rst_n = 1'b0;
   #50;
   core_rst_n = 1'b1;
@@ -1263,7 +1400,7 @@ task automatic test_bist();
   wait_registers_ready(1000.0);
   for (int i = 0; i < 8; i++) begin
     read_lane_status(i, lane);
-    check(lane.header_errors <= 2,
+    check(lane.header_errors == 0,
           $sformatf("lane %0d %0.1f ns after core reset: HDR_ERRORS %0d", i, $realtime - released, lane.header_errors));
   end
   $display("lane status read %0.1f ns after the core reset", $realtime - released);
