@@ -424,8 +424,13 @@ and each copy has half a cycle of hold against ``pclk``'s 150 ps of hold uncerta
 that carries it.
 
 Status runs the other way under its own request and acknowledge, repeated without pause, so
-the ``pclk`` side always reloads the full status. The held status word is 314 bits wide (313
-in release 1.0), and its top bit, 313, is the lock-loss flag described under Interrupts.
+the ``pclk`` side always reloads the full status. Either reset holds the ``pclk`` side's
+acknowledge up until that side has seen the request low after the reset, and the core side
+starts its first transfer after a reset only once it has seen the acknowledge up and then
+low. No request from before a reset is then captured, however short the reset, and the
+held word is never taken again while a capture is due. The held status word is 314 bits
+wide (313 in release 1.0), and its top bit, 313, is the lock-loss flag described under
+Interrupts.
 Counters are 8 bits, saturate, and clear on ``core_rst_n`` and on the ``CTRL.CLEAR`` command.
 
 Commands (``CTRL.CLEAR``, ``CTRL.BIST_START``) travel in the configuration words as toggle

@@ -203,17 +203,27 @@ module rxfab_cfg_cdc #(
   logic                    status_lane_clk;
   logic [1:0]              status_event_q;
   logic [STATUS_WIDTH-1:0] status_source;
+  logic                    status_armed_q;       // acknowledge seen up since the reset
 
   assign status_source_reset_n = core_reset_n && apb_reset_core_n;
-  assign status_start          = status_source_reset_n && !status_request_q && !status_acknowledge_sync;
+  assign status_start          = status_source_reset_n && status_armed_q && !status_request_q && !status_acknowledge_sync;
 
+  // After either reset the source waits for the acknowledge that the reset holds up on the
+  // pclk side, and starts once it falls, so it never takes the word again while a capture of
+  // a request from before the reset is due.
   always_ff @(posedge core_clk) begin
     if (!status_source_reset_n) begin
       status_request_q <= 1'b0;
-    end else if (status_start) begin
-      status_request_q <= 1'b1;
-    end else if (status_acknowledge_sync) begin
-      status_request_q <= 1'b0;
+      status_armed_q   <= 1'b0;
+    end else begin
+      if (status_start) begin
+        status_request_q <= 1'b1;
+      end else if (status_acknowledge_sync) begin
+        status_request_q <= 1'b0;
+      end
+      if (status_acknowledge_sync) begin
+        status_armed_q <= 1'b1;
+      end
     end
   end
 
@@ -275,6 +285,7 @@ module rxfab_cfg_cdc #(
   logic status_request_sync;
   logic status_capture;
   logic status_preset_q;                // no capture yet since presetn
+  logic core_down_q;
   logic status_words_clk;
 
   cdc_sync #(
@@ -288,9 +299,12 @@ module rxfab_cfg_cdc #(
 
   assign status_capture = apb_reset_n && status_request_sync && !status_acknowledge_q;
 
+  // Either reset holds the acknowledge up, and it falls only once the request is seen low
+  // after the reset. A request from before the reset, which a short reset can leave in the
+  // synchroniser, is therefore never captured.
   always_ff @(posedge pclk) begin
     if (!apb_reset_n) begin
-      status_acknowledge_q <= 1'b0;
+      status_acknowledge_q <= 1'b1;
       status_preset_q      <= 1'b1;
       status_loaded        <= 1'b0;
       status_first         <= 1'b0;
@@ -298,11 +312,13 @@ module rxfab_cfg_cdc #(
       if (status_capture) begin
         status_acknowledge_q <= 1'b1;
         status_preset_q      <= 1'b0;
+      end else if (!core_reset_apb_n) begin
+        status_acknowledge_q <= 1'b1;
       end else if (!status_request_sync) begin
         status_acknowledge_q <= 1'b0;
       end
       status_loaded <= status_capture;
-      status_first  <= status_preset_q || core_down;
+      status_first  <= status_preset_q || core_down_q;
     end
   end
 
@@ -317,14 +333,19 @@ module rxfab_cfg_cdc #(
     status_words <= status_held_q;
   end
 
-  // The core side's request is cleared at the next core edge after core_rst_n asserts, so a
-  // capture made once the synchronised reset has released carries post-reset status.
+  // The synchronised reset asserts asynchronously, and core_down follows it at once, so an
+  // access whose setup is taken after the assertion is refused.
   always_ff @(posedge pclk) begin
     if (!core_reset_apb_n) begin
-      core_down <= 1'b1;
+      core_down_q <= 1'b1;
     end else if (status_capture) begin
-      core_down <= 1'b0;
+      core_down_q <= 1'b0;
     end
   end
+
+  assign core_down = core_down_q || !core_reset_apb_n;
+
+  // ASSERTIONS
+  status_held_stable : assert property (@(posedge pclk) status_capture |-> $stable(status_held_q));
 
 endmodule

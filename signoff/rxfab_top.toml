@@ -119,7 +119,7 @@ reason = "four-phase request and acknowledge of the configuration and status tra
 [[crossing]]
 scheme = "qualified"
 from = ["u_cfg_cdc.cfg_held_q", "u_cfg_cdc.status_held_q"]
-reason = "held words, stable while the synchronised request that takes them is up"
+reason = "held words, stable while the synchronised request that takes them is up, and after either reset the status word is taken again only once the acknowledge that the reset holds up has fallen"
 
 # SCAN
 # A lane reads its scan inputs only while scan_en is 1, which the lane's own equivalence

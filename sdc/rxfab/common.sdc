@@ -163,9 +163,9 @@ set_max_delay -ignore_clock_latency 941 -from $config_words -to [get_clocks core
 set_false_path -hold -from $config_words -to [get_clocks core_clk]
 
 set status_words [get_cells -hierarchical *status_held_q*]
-# The status word is held from the edge that raises the request, which reaches pclk through two stages, so one pclk period bounds it.
+# The status word is held from half a core cycle before the request rises until the acknowledge returns, and pclk captures it two edges after its synchroniser first sees the request. After either reset the core side takes the word again only once the acknowledge, which the reset holds up, has fallen, so no capture meets a word being taken again, and one pclk period bounds it.
 set_max_delay -ignore_clock_latency 5000 -from $status_words -to [get_clocks pclk]
-# The held status word has no hold relation with pclk.
+# The held status word changes only while no capture is due, so it has no hold relation with pclk.
 set_false_path -hold -from $status_words -to [get_clocks pclk]
 
 # Reset ports are asserted asynchronously and reach only the reset synchronisers (and, in scan, the bypass) within 800 ps.
