@@ -277,7 +277,8 @@ read pointer while both sides see the flush, then drops the request, and the rec
 resumes writing at the next marker. The marker counts of both sides restart at zero. Both pointers are cleared only while both sides see the
 flush, so no multi-bit pointer change crosses. A flush is started by ``bond_flush`` (a pulse
 of at least one cycle), by the core side seeing the recovered side's lock loss or reset, by
-lane off and by ``core_rst_n``.
+lane off and by ``core_rst_n``. A core reset raises the request at its first core clock edge
+and holds it up, so the recovered side stops writing while the core side is in reset.
 
 Clock gating
 ~~~~~~~~~~~~

@@ -99,9 +99,7 @@ module rxlane_fifo (
 
   // FLUSH, RECOVERED SIDE
   // Writing resumes only once the request has dropped and the read pointer is seen at
-  // zero. A core reset that drops a request before the read pointer was cleared therefore
-  // keeps the write side stopped until the next flush, and the pointer has crossed before
-  // any write.
+  // zero, so the cleared pointer has crossed before any write.
   logic flush_hold;
 
   cdc_sync u_sync_flush_request (
@@ -142,12 +140,13 @@ module rxlane_fifo (
 
   assign flush_clear = flush_request && flush_ack_core;
 
-  // A core reset leaves a flush pending, because the write side kept its pointer. The
-  // handshake waits until the acknowledge synchroniser again shows the far side's level.
+  // A core reset holds the request up, so the recovered side stops writing at once and
+  // clears its pointer. The read pointer is cleared once the acknowledge synchroniser, which
+  // restarts at 0, shows the far side's acknowledge again.
   always_ff @(posedge core_clk) begin
     if (core_rst) begin
-      flush_pending <= 1'b1;
-      flush_request <= 1'b0;
+      flush_pending <= 1'b0;
+      flush_request <= 1'b1;
       flush_drop    <= 1'b0;
     end else begin
       if (flush_start) begin
