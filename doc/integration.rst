@@ -53,9 +53,10 @@ given in the specification (section Resets).
 
 A reset acts only while its clock runs, because every flop but the reset synchronisers has
 a synchronous reset. The root clock gates stay open for at least 4 cycles after a reset
-asserts. The specification gives no minimum reset width. The shortest resets in the bench
-are 50 ns of ``core_rst_n`` (53 core cycles) and 100 ns of ``presetn`` (20 ``pclk``
-cycles), and no run has tried a shorter one.
+asserts. The specification gives no minimum reset width. The bench holds ``core_rst_n``
+low for as little as one core cycle (resets of one, two and three core cycles at several
+phases against ``pclk``) and ``presetn`` for as little as 100 ns (20 ``pclk`` cycles), and no
+run has tried a shorter ``presetn``.
 
 Modes
 -----
