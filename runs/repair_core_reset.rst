@@ -84,7 +84,8 @@ The ``resets`` run goes from 18 to 25 us of simulated time. Its wall time in the
 went from 2.37 s to 3.02 s, and run back to back on the same machine from 2.06 s to 3.19 to
 3.28 s. The twelve runs together took 17.0 s at 1e718db and 17.7 s after the repair, on a
 machine shared with other runs. ``--only coverage`` on the repaired tree passes with 99.67%
-of lines and 98.58% of branches, and no uncovered point is in the changed code.
+of lines and 98.58% of branches, and no uncovered point is in the changed code. The
+four-state reset check on the RTL (``make four-state``) passes.
 
 Not run
 -------
