@@ -289,7 +289,8 @@ read pointer while both sides see the flush, then drops the request, and the rec
 resumes writing at the next marker. The marker counts of both sides restart at zero. Both pointers are cleared only while both sides see the
 flush, so no multi-bit pointer change crosses. A flush is started by ``bond_flush`` (a pulse
 of at least one cycle), by the core side seeing the recovered side's lock loss or reset, by
-lane off and by ``core_rst_n``.
+lane off and by ``core_rst_n``. A core reset raises the request at its first core clock edge
+and holds it up, so the recovered side stops writing while the core side is in reset.
 
 Clock gating
 ~~~~~~~~~~~~
@@ -438,8 +439,13 @@ and each copy has half a cycle of hold against ``pclk``'s 150 ps of hold uncerta
 that carries it.
 
 Status runs the other way under its own request and acknowledge, repeated without pause, so
-the ``pclk`` side always reloads the full status. The held status word is 314 bits wide (313
-in release 1.0), and its top bit, 313, is the lock-loss flag described under Interrupts.
+the ``pclk`` side always reloads the full status. Either reset holds the ``pclk`` side's
+acknowledge up until that side has seen the request low after the reset, and the core side
+starts its first transfer after a reset only once it has seen the acknowledge up and then
+low. No request from before a reset is then captured, however short the reset, and the
+held word is never taken again while a capture is due. The held status word is 314 bits
+wide (313 in release 1.0), and its top bit, 313, is the lock-loss flag described under
+Interrupts.
 Counters are 8 bits, saturate, and clear on ``core_rst_n`` and on the ``CTRL.CLEAR`` command.
 
 Commands (``CTRL.CLEAR``, ``CTRL.BIST_START``) travel in the configuration words as toggle
