@@ -3,7 +3,8 @@ SEED       ?= 1
 PERIOD_NS  ?= 0.9412
 RUNS       ?= workload idle partial skp_add skp_drop legacy bonding drift markers resets protocol bist
 KIT_CELLS  ?= $(addprefix /opt/orfs/flow/platforms/asap7/verilog/stdcell/asap7sc7p5t_, \
-                SEQ_RVT_TT_220101.v AO_RVT_TT_201020.v INVBUF_RVT_TT_201020.v)
+                SEQ_RVT_TT_220101.v AO_RVT_TT_201020.v INVBUF_RVT_TT_201020.v \
+                SIMPLE_RVT_TT_201020.v)
 
 SIM_SOURCES = rtl/rxfab_pkg.sv model/fakeregfile_32x46.sv \
               $(filter-out rtl/rxfab_pkg.sv,$(wildcard rtl/*.sv)) \
