@@ -168,7 +168,7 @@ set_max_delay -ignore_clock_latency 5000 -from $status_words -to [get_clocks pcl
 # The held status word changes only while no capture is due, so it has no hold relation with pclk.
 set_false_path -hold -from $status_words -to [get_clocks pclk]
 
-# Reset ports are asserted asynchronously and reach only the reset synchronisers (and, in scan, the bypass) within 800 ps.
+# Reset ports are asserted asynchronously and reach the reset synchronisers (and, in scan, the bypass) within 800 ps. The pclk copy of core_rst_n refuses register accesses from its assertion, so its path through the synchroniser's clear to PSLVERR is bounded the same way.
 set_max_delay -ignore_clock_latency 800 -from [get_ports {core_rst_n presetn}]
 # Reset assertion has no hold relation with any clock.
 set_false_path -hold -from [get_ports {core_rst_n presetn}]
