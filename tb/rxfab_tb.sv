@@ -622,14 +622,21 @@ module rxfab_tb;
     return 4 * p + (flip ? 3 - k : k);
   endfunction
 
+  // Line offsets in bits that a test sets in place of the random ones, -1 for random
+  int line_offset [8] = '{default: -1};
+
   // A SKP spacing of 0 sends one SKP block a marker period, halfway through it. A spacing N
   // sends one at entry 1 of the period and every N entries after it.
   function automatic void start_line(int i, logic [1:0] proto, int period, int skew_entries,
                                      logic [31:0] marker = MARKER_RESET, int skp_spacing = 0);
     int skp_position;
+    int offset_bits;
     skp_position = (proto == PROTO_DP8B10B) ? -1 : (skp_spacing > 0 ? 1 : period / 2);
+    offset_bits  = bench_random.below(40);
+    if (line_offset[i] >= 0)
+      offset_bits = line_offset[i];
     tx[i] = new(i, proto, marker, period, skp_position, seed * 16 + longint'(i) + 1,
-                bench_random.below(40), skew_entries);
+                offset_bits, skew_entries);
     if (skp_spacing > 0)
       tx[i].skp_spacing = skp_spacing;
     phy_rxelecidle[i] = 1'b0;

@@ -508,6 +508,42 @@ task automatic test_bonding();
     check(fixes == 0, $sformatf("port %0d DRIFT_FIXES %0d", p, fixes));
   end
   expect_lanes_clean(8'hFF);
+
+  mixed_targets();
+endtask
+
+// MIXED TARGETS
+// Both ports go off, lane 1 of port 0 gets TARGET 12 and lane 6 of port 1 TARGET 4, beside 8
+// on the other lanes, and each port comes back with FLIP changed. The FIFOs fill while the
+// ports are off, so header errors are counted from the new alignment on. Both ports must
+// track, port 0 with a fill of 12 slots and port 1 with 8, the largest TARGET of each port.
+task automatic mixed_targets();
+  int fixes;
+
+  for (int p = 0; p < 2; p++)
+    apb_write(port_config_address(p), {8'b0, 8'd255, 8'd7, 5'b0, 1'(p), MODE_OFF});
+  wait_port_state(0, OFF, 1000.0);
+  wait_port_state(1, OFF, 1000.0);
+  #50;
+  apb_write(lane_address(1, 0), {24'b0, 5'd12, PROTO_DP128, 1'b1});
+  apb_write(lane_address(6, 0), {24'b0, 5'd4, PROTO_DP128, 1'b1});
+  for (int p = 0; p < 2; p++) begin
+    apb_write(port_config_address(p), {8'b0, 8'd255, 8'd7, 5'b0, 1'(1 - p), MODE_DP});
+    watch_port(p, MODE_DP, 1 - p, 7);
+    ports[p].fills.delete();
+  end
+  wait_port_state(0, TRACK, 2000.0);
+  wait_port_state(1, TRACK, 2000.0);
+  snapshot_lanes(8'hFF);
+  #1000;
+  for (int p = 0; p < 2; p++) begin
+    expect_port(p, TRACK, 4'hF, 0);
+    read_drift_fixes(p, fixes);
+    check(fixes == 0, $sformatf("port %0d DRIFT_FIXES %0d with mixed targets", p, fixes));
+  end
+  check_fill(0, 12);
+  check_fill(1, 8);
+  expect_lanes_clean(8'hFF);
 endtask
 
 // DRIFT
@@ -542,11 +578,84 @@ task automatic drift_step(int lane_0, int lane_1, int slip_0, int slip_1, bit re
   end
 endtask
 
+// RECOVERED CLOCK DRIFT
+// Both ports restart on fresh lines at 16 Gbps, read every 8 core cycles, with the clocks of
+// lanes 2 and 5 set 4.5 ns late against the other lanes of their port. Once the ports track,
+// lane 2 runs 1% slow and lane 5 1% fast until each has moved the blocks of drift that the
+// window depth follows, then at the nominal rate, and then the other way to the same drift
+// on the other side. The lanes are read in the same slots, so the words stay paired and only
+// the FIFO levels move: no port may realign or count a drift fix. A target captured at the
+// release lies up to an entry off the lane's mean level, and one of the two directions meets
+// that error whatever its sign.
+localparam int HALF_CYCLES_PER_BLOCK = 660;  // 3.3 cycles of 40 bits at 1%
+
+task automatic shift_recovered_clock(int i, int half_cycles, bit late);
+  real nominal_ns;
+  nominal_ns      = rx_period_ns[i];
+  rx_period_ns[i] = nominal_ns * (late ? 1.01 : 0.99);
+  repeat (half_cycles) @(rx_clk[i]);
+  rx_period_ns[i] = nominal_ns;
+endtask
+
+task automatic recovered_clock_drift(int slow_lane, int fast_lane, int blocks);
+  int fixes;
+
+  for (int p = 0; p < 2; p++)
+    apb_write(port_config_address(p), {8'b0, 8'd255, 8'd8, 5'b0, 1'b0, MODE_OFF});
+  wait_port_state(0, OFF, 1000.0);
+  wait_port_state(1, OFF, 1000.0);
+  #50;
+  ports[0].quiet = 1;
+  ports[1].quiet = 1;
+  for (int i = 0; i < 8; i++)
+    apb_write(lane_address(i, 0), {24'b0, 5'd8, PROTO_DP128, 1'b0});
+  set_recovered_clocks(8'hFF, 2.5);
+  fork
+    shift_recovered_clock(slow_lane, 360, 1);
+    shift_recovered_clock(fast_lane, 360, 1);
+  join
+
+  for (int i = 0; i < 8; i++) begin
+    line_offset[i] = 0;
+    start_line(i, PROTO_DP128, 40, 0);
+  end
+  for (int i = 0; i < 8; i++) begin
+    apb_write(lane_address(i, 0), {24'b0, 5'd8, PROTO_DP128, 1'b1});
+    lane_started[i] = $realtime;
+  end
+  for (int p = 0; p < 2; p++) begin
+    apb_write(port_config_address(p), {8'b0, 8'd255, 8'd8, 5'b0, 1'b0, MODE_DP});
+    watch_port(p, MODE_DP, 0, 8);
+  end
+  wait_port_state(0, TRACK, 3000.0);
+  wait_port_state(1, TRACK, 3000.0);
+  #200;
+
+  fork
+    shift_recovered_clock(slow_lane, blocks * HALF_CYCLES_PER_BLOCK, 1);
+    shift_recovered_clock(fast_lane, blocks * HALF_CYCLES_PER_BLOCK, 0);
+  join
+  #800;
+  for (int p = 0; p < 2; p++)
+    expect_port(p, TRACK, 4'hF, 0);
+
+  fork
+    shift_recovered_clock(slow_lane, 2 * blocks * HALF_CYCLES_PER_BLOCK, 0);
+    shift_recovered_clock(fast_lane, 2 * blocks * HALF_CYCLES_PER_BLOCK, 1);
+  join
+  #800;
+  for (int p = 0; p < 2; p++) begin
+    expect_port(p, TRACK, 4'hF, 0);
+    read_drift_fixes(p, fixes);
+    check(fixes == 0, $sformatf("port %0d DRIFT_FIXES %0d after a recovered clock drift", p, fixes));
+  end
+endtask
+
 task automatic test_drift();
   int none [4] = '{0, 0, 0, 0};
   int fixes;
 
-  watchdog_ns = 14000.0;
+  watchdog_ns = 18000.0;
   power_on_reset();
   bring_up_port(0, MODE_DP, PROTO_DP128, 0, 7, 40, none);
   bring_up_port(1, MODE_DP, PROTO_DP128, 0, 7, 40, none);
@@ -573,6 +682,8 @@ task automatic test_drift();
     check(fixes == 0, $sformatf("port %0d DRIFT_FIXES %0d after CLEAR", p, fixes));
     expect_port(p, TRACK, 4'hF, 0);
   end
+
+  recovered_clock_drift(2, 5, 1);
 endtask
 
 // MARKERS
