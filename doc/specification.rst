@@ -237,9 +237,10 @@ are registered:
 
 - ``mk_flag``: the entry at the FIFO head is a marker;
 - ``lvl_low``: bonded and occupancy below T;
-- ``lvl_high``: bonded and occupancy above T + ``cfg_drift`` + 1. The extra entry covers the
+- ``lvl_high``: bonded and occupancy above T + ``cfg_drift`` + 2. One extra entry covers the
   arrival jitter, because blocks arrive 6 or 8 core cycles apart and one slot can see two
-  writes;
+  writes. The other covers the error of T, which is taken from one occupancy sample and can
+  lie an entry off the lane's mean level, either way;
 - ``ofl_warn``: occupancy at least 28.
 
 **Read control.** The FIFO read enable is the register ``rd_en``. Its next value is
@@ -368,8 +369,8 @@ In TRACK:
   per three markers read. When any active lane shows ``rd_short``, the next slot comes
   floor(N / 4) cycles early.
 - The realignment causes are: an active lane not up, ``rd_err`` of an active lane,
-  ``lvl_high`` of an active lane in DisplayPort mode (drift past the window), and a drift
-  window overflow. Each realignment counts in ``REALIGNS`` and in the interrupt.
+  ``lvl_high`` of an active lane in DisplayPort mode (drift past ``cfg_drift`` blocks), and a
+  drift window overflow. Each realignment counts in ``REALIGNS`` and in the interrupt.
 
 The bonding loop therefore starts at the lanes' ``mk_flag`` and ``lvl_low`` registers, passes
 the port's controller, and ends at the ``rd_en`` register and read pointer of every lane of the
@@ -379,12 +380,23 @@ Drift window
 ~~~~~~~~~~~~
 
 Each port has one window per physical lane: a FIFO of ``DRIFT_DEPTH`` entries of 35 bits
-(``lo_mark`` and ``lo_data``) in flops. The functional minimum is 6 (one block of slip, one
-word written ahead and one registered read), and a depth D follows (D - 2) / 4 blocks of
-drift. ``cfg_drift`` to the lanes is floor((D - 2) / 4). The depth is chosen between 6 and 12
-to bring the top nearest its planned 14,000 cells. The first synthesis gave 17,956 own cells
-at a depth of 8, and each step of depth costs about 280 flops and their muxes, so the depth
-is 6. It follows one block of drift, as 8 would.
+(``lo_mark`` and ``lo_data``) in flops. A depth D follows floor((D - 2) / 4) blocks of drift,
+and ``cfg_drift`` to the lanes is that number, so that the windows and the level flags follow
+the same drift. Drift reaches a port in two ways:
+
+- A lane whose line gains or loses blocks against the other lanes (a slip) delivers its
+  markers early or late. The windows of the lanes ahead hold their words until the marks
+  agree, four words a block, with one word written ahead and one registered read. The
+  functional minimum is therefore 6.
+- A lane whose recovered clock runs slow or fast for a while is read in the same slots as
+  the other lanes, so its words stay paired and the windows take no part. Its drift shows in
+  the FIFO levels instead. The port skips slots until its lowest lane is back at its target,
+  so either the drifted lane or the others end up to ``cfg_drift`` entries above their
+  targets, and ``lvl_high`` keeps its two further entries for the jitter and the error of T.
+
+The depth is chosen between 6 and 12 to bring the top nearest its planned 14,000 cells. The
+first synthesis gave 17,956 own cells at a depth of 8, and each step of depth costs about 280
+flops and their muxes, so the depth is 6. It follows one block of drift, as 8 would.
 
 In TRACK each active lane's ``lo_valid`` writes its window. When every active window holds a
 word:

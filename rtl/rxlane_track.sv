@@ -99,9 +99,10 @@ module rxlane_track (
   assign bonded_next = !flushing && (bonded || release_read);
   assign target_next = release_read ? target_capture : target;
 
-  // The high limit sits one entry above the drift window. Blocks arrive 6 or 8 core cycles
-  // apart, so a slot can see two writes, and that jitter alone must not realign the port.
-  assign high_limit = {2'b00, target_next} + {5'd0, cfg_drift} + 7'd1;
+  // The high limit sits two entries above the drift window. Blocks arrive 6 or 8 core cycles
+  // apart, so a slot can see two writes, and T comes from one occupancy sample at the release,
+  // so it can lie an entry off the lane's mean level. Neither may realign the port.
+  assign high_limit = {2'b00, target_next} + {5'd0, cfg_drift} + 7'd2;
 
   always_ff @(posedge clk) begin
     if (rst) begin
