@@ -232,8 +232,10 @@ on the core side at the read pointer, qualified by the synchronised write pointe
 **Occupancy and level flags.** Occupancy is the number of entries between the synchronised
 write pointer and the read pointer. The lane is bonded from the cycle in which its port
 releases the hold (``bond_hold`` falls while the head carries a marker) until the next flush.
-At the release it captures its target ``T = TARGET + occupancy - 1`` (limited to 31). The flags
-are registered:
+At the release it captures its target ``T = cfg_target + occupancy - 1`` (limited to 31). The
+top drives ``cfg_target`` of every lane of a port with the largest ``TARGET`` of the port's
+active lanes, from a register. The port reads all its lanes in the same slots, so they must
+all fill by the same number of entries. The flags are registered:
 
 - ``mk_flag``: the entry at the FIFO head is a marker;
 - ``lvl_low``: bonded and occupancy below T;
@@ -543,6 +545,10 @@ transfer of its domain at once and drives synchronous resets in the logic.
 Latency and throughput
 ----------------------
 
+- Lane FIFO: after the release the port skips TARGET slots, within two, and then holds
+  every lane near its target T. A block of the port's latest lane then waits about TARGET
+  block periods in the FIFO (7.0 core cycles each at 20 Gbps), and a block of an earlier lane
+  longer by that lane's skew. TARGET is the largest of the port's active lanes.
 - FIFO read enable to the lane output register: 3 core cycles for the first word of an
   entry (limit 4).
 - Lane output register to ``adP_valid``: 2 core cycles when no correction is under way.

@@ -262,6 +262,7 @@ module rxfab
   assign {core_lane_marker, core_lane_target, core_lane_proto, core_lane_enable, core_port_timeout, core_port_cadence, core_port_flip, core_port_mode} = core_cfg_words;
 
   // LANES
+  logic [9:0]   port_target;              // cfg_target of the lanes of each port
   logic [7:0]   lane_rd_slot;
   logic [7:0]   lane_bond_hold;
   logic [7:0]   lane_bond_flush;
@@ -302,7 +303,7 @@ module rxfab
     .core_rst_n     (core_rst_n),
     .cfg_lane_en    (core_lane_enable[0]),
     .cfg_proto      (core_lane_proto[1:0]),
-    .cfg_target     (core_lane_target[4:0]),
+    .cfg_target     (port_target[4:0]),
     .cfg_marker     (core_lane_marker[31:0]),
     .cfg_drift      (CFG_DRIFT),
     .rd_slot        (lane_rd_slot[0]),
@@ -348,7 +349,7 @@ module rxfab
     .core_rst_n     (core_rst_n),
     .cfg_lane_en    (core_lane_enable[1]),
     .cfg_proto      (core_lane_proto[3:2]),
-    .cfg_target     (core_lane_target[9:5]),
+    .cfg_target     (port_target[4:0]),
     .cfg_marker     (core_lane_marker[63:32]),
     .cfg_drift      (CFG_DRIFT),
     .rd_slot        (lane_rd_slot[1]),
@@ -394,7 +395,7 @@ module rxfab
     .core_rst_n     (core_rst_n),
     .cfg_lane_en    (core_lane_enable[2]),
     .cfg_proto      (core_lane_proto[5:4]),
-    .cfg_target     (core_lane_target[14:10]),
+    .cfg_target     (port_target[4:0]),
     .cfg_marker     (core_lane_marker[95:64]),
     .cfg_drift      (CFG_DRIFT),
     .rd_slot        (lane_rd_slot[2]),
@@ -440,7 +441,7 @@ module rxfab
     .core_rst_n     (core_rst_n),
     .cfg_lane_en    (core_lane_enable[3]),
     .cfg_proto      (core_lane_proto[7:6]),
-    .cfg_target     (core_lane_target[19:15]),
+    .cfg_target     (port_target[4:0]),
     .cfg_marker     (core_lane_marker[127:96]),
     .cfg_drift      (CFG_DRIFT),
     .rd_slot        (lane_rd_slot[3]),
@@ -486,7 +487,7 @@ module rxfab
     .core_rst_n     (core_rst_n),
     .cfg_lane_en    (core_lane_enable[4]),
     .cfg_proto      (core_lane_proto[9:8]),
-    .cfg_target     (core_lane_target[24:20]),
+    .cfg_target     (port_target[9:5]),
     .cfg_marker     (core_lane_marker[159:128]),
     .cfg_drift      (CFG_DRIFT),
     .rd_slot        (lane_rd_slot[4]),
@@ -532,7 +533,7 @@ module rxfab
     .core_rst_n     (core_rst_n),
     .cfg_lane_en    (core_lane_enable[5]),
     .cfg_proto      (core_lane_proto[11:10]),
-    .cfg_target     (core_lane_target[29:25]),
+    .cfg_target     (port_target[9:5]),
     .cfg_marker     (core_lane_marker[191:160]),
     .cfg_drift      (CFG_DRIFT),
     .rd_slot        (lane_rd_slot[5]),
@@ -578,7 +579,7 @@ module rxfab
     .core_rst_n     (core_rst_n),
     .cfg_lane_en    (core_lane_enable[6]),
     .cfg_proto      (core_lane_proto[13:12]),
-    .cfg_target     (core_lane_target[34:30]),
+    .cfg_target     (port_target[9:5]),
     .cfg_marker     (core_lane_marker[223:192]),
     .cfg_drift      (CFG_DRIFT),
     .rd_slot        (lane_rd_slot[6]),
@@ -624,7 +625,7 @@ module rxfab
     .core_rst_n     (core_rst_n),
     .cfg_lane_en    (core_lane_enable[7]),
     .cfg_proto      (core_lane_proto[15:14]),
-    .cfg_target     (core_lane_target[39:35]),
+    .cfg_target     (port_target[9:5]),
     .cfg_marker     (core_lane_marker[255:224]),
     .cfg_drift      (CFG_DRIFT),
     .rd_slot        (lane_rd_slot[7]),
@@ -732,6 +733,31 @@ module rxfab
     );
 
     assign core_port_state[3*p +: 3] = state;
+
+    // PORT TARGET
+    // The port reads its lanes in the same slots, so every lane fills to the largest TARGET of
+    // the port's active lanes.
+    logic [4:0] active_target [4];
+    logic [4:0] target_01;
+    logic [4:0] target_23;
+    logic [4:0] target_q;
+
+    for (genvar i = 0; i < 4; i++) begin : g_target
+      assign active_target[i] = lane_active[i] ? core_lane_target[20*p + 5*i +: 5] : 5'd0;
+    end
+
+    assign target_01 = (active_target[0] > active_target[1]) ? active_target[0] : active_target[1];
+    assign target_23 = (active_target[2] > active_target[3]) ? active_target[2] : active_target[3];
+
+    always_ff @(posedge core_clk) begin
+      if (!core_reset_n) begin
+        target_q <= 5'd0;
+      end else begin
+        target_q <= (target_01 > target_23) ? target_01 : target_23;
+      end
+    end
+
+    assign port_target[5*p +: 5] = target_q;
 
     // The gate closes only once the windows are empty and the valid register is 0, so
     // adP_valid never freezes at 1.
