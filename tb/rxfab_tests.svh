@@ -513,7 +513,7 @@ task automatic test_bonding();
 endtask
 
 // MIXED TARGETS
-// Both ports go off, lane 1 of port 0 gets TARGET 12 and lane 6 of port 1 TARGET 4, beside 8
+// Both ports go off, lane 2 of port 0 gets TARGET 12 and lane 6 of port 1 TARGET 4, beside 8
 // on the other lanes, and each port comes back with FLIP changed. The FIFOs fill while the
 // ports are off, so header errors are counted from the new alignment on. Both ports must
 // track, port 0 with a fill of 12 slots and port 1 with 8, the largest TARGET of each port.
@@ -525,7 +525,7 @@ task automatic mixed_targets();
   wait_port_state(0, OFF, 1000.0);
   wait_port_state(1, OFF, 1000.0);
   #50;
-  apb_write(lane_address(1, 0), {24'b0, 5'd12, PROTO_DP128, 1'b1});
+  apb_write(lane_address(2, 0), {24'b0, 5'd12, PROTO_DP128, 1'b1});
   apb_write(lane_address(6, 0), {24'b0, 5'd4, PROTO_DP128, 1'b1});
   for (int p = 0; p < 2; p++) begin
     apb_write(port_config_address(p), {8'b0, 8'd255, 8'd7, 5'b0, 1'(1 - p), MODE_DP});
