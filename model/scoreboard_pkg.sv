@@ -132,8 +132,8 @@ package scoreboard_pkg;
 
       // SKP UNIT ADDED BEHIND A SKP BLOCK
       if (after_skp && word_index == 0 && w === {2'b11, skp_word}) begin
-        if (markers_since_adjust < 2)
-          return "SKP units adjusted less than two markers apart";
+        if (markers_since_adjust < 3)
+          return "SKP units adjusted less than three markers apart";
         current              = '{after_skp_id, 4, 1'b1};
         after_skp            = 0;
         markers_since_adjust = 0;
@@ -145,8 +145,8 @@ package scoreboard_pkg;
 
       // SKP UNIT DROPPED FROM A SKP BLOCK
       if (usb && tx.sent[0].skp && word_index == 3 && tx.sent.size() > 1 && word_matches(w, tx.sent[1], 0)) begin
-        if (markers_since_adjust < 2)
-          return "SKP units adjusted less than two markers apart";
+        if (markers_since_adjust < 3)
+          return "SKP units adjusted less than three markers apart";
         markers_since_adjust = 0;
         adjusted.push_back(tx.sent[0].id);
         drops++;

@@ -317,6 +317,73 @@ task automatic partial_skip_requests();
   expect_port(1, TRACK, 4'h3, at_start[1].realigns);
 endtask
 
+// SKIP BLOCKS LATE IN THE PERIOD
+// Port 0 restarts as a USB4 port whose second lane is six blocks behind the first, with one
+// SKIP block a period, eight entries after its marker, and a target of 6. The recovered
+// clocks run 2000 ppm slow for adds or 8000 ppm fast for drops. When the port reads the third
+// marker after a request, the lane ahead has written the SKIP block that applies it and the
+// lane behind has not, and the port asks again at once because the lane behind has not yet
+// adjusted. Both lanes must apply every request at the same SKIP block, and consecutive
+// adjustments must be at least three marker periods apart.
+localparam int SKP_LATE_SKEW = 6;
+localparam int SKP_LATE_POSITION = 8;
+localparam int SKP_LATE_PERIOD = 40;
+
+task automatic skp_late_blocks(bit drops);
+  int           skews [4] = '{0, SKP_LATE_SKEW, SKP_LATE_SKEW, 0};
+  bit [7:0]     lanes;
+  int           first;
+  int           second;
+  int           fixes [2];
+  longint       blocks [$];
+  string        listed;
+  string        kind;
+  port_status_t at_start;
+  realtime      deadline;
+
+  if (drops)
+    kind = "drops";
+  else
+    kind = "adds";
+  first  = slot_lane(0, 0, drops);
+  second = slot_lane(0, 1, drops);
+  lanes  = (8'h01 << first) | (8'h01 << second);
+  ports[0].check_adjustments();
+  set_resync(0, 1);
+  apb_write(port_config_address(0), {8'b0, 8'd255, 8'd7, 5'b0, drops, MODE_OFF});
+  wait_port_state(0, OFF, 2000.0);
+  ports[0].quiet = 1;
+  tx[first]  = null;
+  tx[second] = null;
+  set_recovered_clocks(lanes, 2.0 / (1.0 + (drops ? 8000.0 : -2000.0) * 1.0e-6));
+  bring_up_port(0, MODE_USB4, PROTO_USB4, drops, 7, SKP_LATE_PERIOD, skews, 6);
+  tx[first].skp_position  = SKP_LATE_POSITION;
+  tx[second].skp_position = SKP_LATE_POSITION;
+  wait_port_state(0, TRACK, 3000.0);
+  set_resync(0, 0);
+  snapshot_lanes(lanes);
+  read_port_status(0, at_start);
+  read_drift_fixes(0, fixes[0]);
+
+  deadline = $realtime + 6000.0;
+  while (ports[0].slot[0].adjusted.size() < 4 && $realtime < deadline)
+    #200;
+  #300;
+  read_drift_fixes(0, fixes[1]);
+  blocks = ports[0].slot[0].adjusted;
+  listed = "";
+  foreach (blocks[j])
+    listed = {listed, $sformatf(" %0d", blocks[j])};
+  $display("port 0: lanes %0d and %0d skewed by %0d blocks, SKIP block %0d entries after the marker, %0d adjustments paired, slot 0 after blocks%s",
+           first, second, SKP_LATE_SKEW, SKP_LATE_POSITION, ports[0].paired_adjustments(), listed);
+  check(ports[0].paired_adjustments() >= 4, "port 0, late SKIP blocks: fewer than four SKP adjustments made by both lanes together");
+  check(fewest_adjustments(0, drops) >= 4, $sformatf("port 0, late SKIP blocks: too few SKP %s", kind));
+  check(fixes[1] == fixes[0], $sformatf("port 0, late SKIP blocks: DRIFT_FIXES moved from %0d to %0d", fixes[0], fixes[1]));
+  ports[0].check_adjustments();
+  expect_lanes_clean(lanes);
+  expect_port(0, TRACK, drops ? 4'hC : 4'h3, at_start.realigns, 0, -1);
+endtask
+
 // SKP ADD AND DROP
 // Port 0 runs USB4 on two lanes, port 1 USB 3.2 on one. For adds the recovered clocks are
 // slow (-2000 and -5000 ppm), so reads at cadence 7 and 14 outrun arrivals. A drop needs
@@ -328,7 +395,8 @@ endtask
 // must still add or drop at the same block, which the port checker sees as words paired
 // across the lanes. +inject=skp_offset moves the SKIP blocks of the second lane by one entry.
 // Last, a reset of the second lane realigns the port while a request may be pending, and for
-// drops a lock loss flushes port 1 while a request waits for its SKP block.
+// drops a lock loss flushes port 1 while a request waits for its SKP block. Port 0 then runs
+// the late SKIP blocks above.
 localparam int SKP_SPACING = 3;
 
 task automatic test_skp(bit drops);
@@ -342,7 +410,7 @@ task automatic test_skp(bit drops);
   lane_status_t lane;
   longint       delivered;
 
-  watchdog_ns = 20000.0;
+  watchdog_ns = 30000.0;
   usb4_ppm  = drops ? 6000.0 : -2000.0;
   usb32_ppm = drops ? 8000.0 : -5000.0;
   lanes     = drops ? 8'h8C : 8'h13;
@@ -422,6 +490,8 @@ task automatic test_skp(bit drops);
     check(lane.lock && lane.lock_losses == lane_snapshot[7].lock_losses + 1,
           $sformatf("lane 7 after seven header errors: LOCK %b LOCK_LOSSES %0d", lane.lock, lane.lock_losses));
   end
+
+  skp_late_blocks(drops);
 endtask
 
 // LEGACY DISPLAYPORT
