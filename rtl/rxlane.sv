@@ -263,7 +263,6 @@ module rxlane
     .entry_valid     (entry_valid),
     .entry_phase     (entry[137:135]),
     .entry_count     (entry[134:133]),
-    .entry_marker    (entry[132]),
     .rx_clk          (rx_gated_clk),
     .rx_rst          (rx_rst),
     .rx_skip_done    (rx_skip_done),

@@ -30,7 +30,6 @@ module rxlane_track (
   input  logic       entry_valid,
   input  logic [2:0] entry_phase,
   input  logic [1:0] entry_count,
-  input  logic       entry_marker,
 
   // SKIP REQUEST, RECOVERED SIDE
   input  logic       rx_clk,
@@ -146,25 +145,35 @@ module rxlane_track (
   end
 
   // MARKER COUNT
+  // A marker counts at its read, the cycle in which the bonding controller counts it too.
   logic [1:0] markers_read;
 
   always_ff @(posedge clk) begin
     if (rst || flushing) begin
       markers_read <= '0;
-    end else if (entry_valid && entry_marker) begin
+    end else if (rd_en && head_marker) begin
       markers_read <= markers_read + 2'd1;
     end
   end
 
   // SKIP REQUEST, CORE SIDE
+  // A request that meets the previous one in its handshake waits in the queue with the
+  // marker number of its own cycle, so every lane of the port names the same marker.
   logic       skip_request;
   logic       skip_op_drop;
   logic [1:0] skip_marker;
   logic       skip_ack_core;
   logic       skip_ack;
   logic       skip_accept;
+  logic       skip_busy;
+  logic       skip_start;
+  logic       queued;
+  logic       queued_drop;
+  logic [1:0] queued_marker;
 
-  assign skip_accept = (sk_add || sk_drop) && bonded && !flushing && !skip_request && !skip_ack_core;
+  assign skip_busy   = skip_request || skip_ack_core;
+  assign skip_accept = (sk_add || sk_drop) && bonded && !flushing && !(skip_busy && queued);
+  assign skip_start  = !skip_busy && (queued || skip_accept);
 
   cdc_sync u_sync_skip_ack (
     .clk (clk),
@@ -177,7 +186,7 @@ module rxlane_track (
   always_ff @(posedge clk) begin
     if (rst || flushing) begin
       skip_request <= 1'b0;
-    end else if (skip_accept) begin
+    end else if (skip_start) begin
       skip_request <= 1'b1;
     end else if (skip_ack_core) begin
       skip_request <= 1'b0;
@@ -185,10 +194,33 @@ module rxlane_track (
   end
 
   always_ff @(posedge clk) begin
+    if (rst || flushing) begin
+      queued <= 1'b0;
+    end else if (skip_accept && (skip_busy || queued)) begin
+      queued <= 1'b1;
+    end else if (skip_start) begin
+      queued <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      queued_drop   <= 1'b0;
+      queued_marker <= '0;
+    end else if (skip_accept) begin
+      queued_drop   <= sk_drop;
+      queued_marker <= markers_read + 2'd2;
+    end
+  end
+
+  always_ff @(posedge clk) begin
     if (rst) begin
       skip_op_drop <= 1'b0;
       skip_marker  <= '0;
-    end else if (skip_accept) begin
+    end else if (skip_start && queued) begin
+      skip_op_drop <= queued_drop;
+      skip_marker  <= queued_marker;
+    end else if (skip_start) begin
       skip_op_drop <= sk_drop;
       skip_marker  <= markers_read + 2'd2;
     end
