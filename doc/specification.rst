@@ -251,11 +251,10 @@ one more modulo 8). ``rd_short`` pulses when the entry read holds three words.
 
 The lane counts the markers it has read since the last flush, modulo 4 (M), in the cycle of
 ``rd_en``, which is the cycle in which the bonding controller counts them. On ``sk_add`` or
-``sk_drop`` it forwards the request with the marker number M + 2 to the recovered side. A
-request that comes while the previous one is still in its handshake waits in a queue of one,
-with the marker number of the cycle it came in, and is forwarded when the handshake ends, so
-every lane of the port applies it at the same SKP block. Requests are ignored while the queue
-is full or while the lane is not bonded.
+``sk_drop`` it forwards the request with the marker number M + 2 to the recovered side. The
+request waits in a queue of one entry, with the marker number of the cycle it came in, until
+the previous request has finished its handshake, so every lane of the port applies it at the
+same SKP block. Requests are ignored while the queue is full or while the lane is not bonded.
 
 **Unpack and output.** The read data register takes the entry in the cycle after the macro
 read. The unpack then puts its words, one per cycle, into the lane output register

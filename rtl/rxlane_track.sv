@@ -157,8 +157,9 @@ module rxlane_track (
   end
 
   // SKIP REQUEST, CORE SIDE
-  // A request that meets the previous one in its handshake waits in the queue with the
-  // marker number of its own cycle, so every lane of the port names the same marker.
+  // Every request passes a queue of one entry, which takes the marker number of the request's
+  // own cycle and starts once no handshake runs, so every lane of the port names the same
+  // marker however far its previous handshake has gone.
   logic       skip_request;
   logic       skip_op_drop;
   logic [1:0] skip_marker;
@@ -173,7 +174,7 @@ module rxlane_track (
 
   assign skip_busy   = skip_request || skip_ack_core;
   assign skip_accept = (sk_add || sk_drop) && bonded && !flushing && !(skip_busy && queued);
-  assign skip_start  = !skip_busy && (queued || skip_accept);
+  assign skip_start  = !skip_busy && queued;
 
   cdc_sync u_sync_skip_ack (
     .clk (clk),
@@ -182,21 +183,10 @@ module rxlane_track (
     .q   (skip_ack_core)
   );
 
-  // A flush abandons the request. The recovered side drops its own on the same flush.
-  always_ff @(posedge clk) begin
-    if (rst || flushing) begin
-      skip_request <= 1'b0;
-    end else if (skip_start) begin
-      skip_request <= 1'b1;
-    end else if (skip_ack_core) begin
-      skip_request <= 1'b0;
-    end
-  end
-
   always_ff @(posedge clk) begin
     if (rst || flushing) begin
       queued <= 1'b0;
-    end else if (skip_accept && (skip_busy || queued)) begin
+    end else if (skip_accept) begin
       queued <= 1'b1;
     end else if (skip_start) begin
       queued <= 1'b0;
@@ -213,16 +203,24 @@ module rxlane_track (
     end
   end
 
+  // A flush abandons the request. The recovered side drops its own on the same flush.
+  always_ff @(posedge clk) begin
+    if (rst || flushing) begin
+      skip_request <= 1'b0;
+    end else if (skip_start) begin
+      skip_request <= 1'b1;
+    end else if (skip_ack_core) begin
+      skip_request <= 1'b0;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (rst) begin
       skip_op_drop <= 1'b0;
       skip_marker  <= '0;
-    end else if (skip_start && queued) begin
+    end else if (skip_start) begin
       skip_op_drop <= queued_drop;
       skip_marker  <= queued_marker;
-    end else if (skip_start) begin
-      skip_op_drop <= sk_drop;
-      skip_marker  <= markers_read + 2'd2;
     end
   end
 
