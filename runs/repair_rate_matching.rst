@@ -21,11 +21,12 @@ Fix
 ---
 
 The lane counts a marker on ``rd_en`` with ``head_marker``, in the cycle in which the
-controller counts it, so a request names exactly M + 2. A request that meets a running
-handshake waits in a queue of one entry (four flops a lane) with the marker number of its
-own cycle, and starts when the handshake ends. Every lane of the port takes the same number
-in the same cycle, so every lane applies the request at the same SKP block, whenever its own
-handshake ends. The bonding controller is unchanged, because it no longer needs to know when
+controller counts it, so a request names exactly M + 2. Every request is written into a
+queue of one entry (four flops a lane) with the marker number of its own cycle, and starts
+once no handshake runs. Every lane of the port takes the same number in the same cycle, so
+every lane applies the request at the same SKP block, whenever its own handshake ends. Since
+requests always pass the queue, ``sk_add`` and ``sk_drop`` reach only an OR, an AND and the
+queue's enables inside the lane, as deep as before the repair. The bonding controller is unchanged, because it no longer needs to know when
 the lanes finish. The operation and marker number that cross to the recovered side still
 change only between handshakes, so their crossing entry and constraints stand as written.
 The specification's Read control now states the count at the read and the queue.
@@ -46,11 +47,14 @@ the port does not realign. The port checker sees out-of-step slots.
 The values were chosen by a sweep of an earlier form of the sequence, which took the skew,
 the SKIP position and the clock offset from the command line. On 1e718db it failed for adds
 at 2000 ppm at SKIP positions 6 to 10 (skew 4) and 6 to 12 (skew 6), with slots out of step,
-and at 4000 ppm with adjustments two markers apart. On the repaired RTL it passed at skews of
+and at 4000 ppm with adjustments two markers apart. On the first form of the repair, which
+started a request at once when no handshake ran, it passed at skews of
 4 and 6 blocks, SKIP positions 2 to 34 and offsets of 2000 to 10000 ppm (adds) and 4000 to
-8000 ppm (drops), except that 4000 ppm gave only three drops within the wait. A skew of 8
-blocks never reached TRACK at TARGET 6, which is a limit of the alignment and not of rate
-matching.
+8000 ppm (drops), except that 4000 ppm gave only three drops within the wait. On the final
+form the same sweep at skews of 2, 4 and 6 blocks, SKIP positions 2 to 34, 2000, 4000 and
+10000 ppm slow (adds) and 6000 and 8000 ppm fast (drops) passed in all 120 runs. A skew of 8
+blocks never reached TRACK at TARGET 6, on 1e718db as on the repair, which is a limit of the
+alignment and not of rate matching.
 
 Results
 -------
@@ -72,9 +76,12 @@ skp_drop   BENCH FAIL: 12 errors. ``slot 0 lane 3: SKP units adjusted     BENCH 
 others     BENCH PASS                                                     BENCH PASS
 =========  =============================================================  ===================================================
 
-In the new sequence every adjustment is three marker periods after the one before. The
-sign-off coverage check on the repaired commit gives 99.68% of lines (1230 of 1234) and
-98.77% of branches (561 of 568), with every line and branch of the new queue covered. All 12
+In the new sequence every adjustment is three marker periods after the one before. A
+temporary print in the tracker, removed again, showed that the lane behind queued three of
+the four adds behind a running handshake while the lane ahead did not, and one of the four
+drops; no request found the queue full in any run. The sign-off coverage check gives 99.675%
+of lines (1227 of 1231) and 98.765% of branches (560 of 567), with every line and branch of
+the queue covered. All 12
 runs also pass in the simulator. Its make include does not list the kit's file with the tie
 cells, so that file was added to the cell list on the command line.
 
@@ -83,18 +90,19 @@ Wall times of the sign-off bench, on a shared machine:
 ==========  ==============  ==============
 Run         1e718db bench   Repaired bench
 ==========  ==============  ==============
-skp_add     0.778 s, 9 us   0.959 s, 15 us
-skp_drop    1.007 s, 16 us  1.332 s, 21 us
-12 runs     16.7 s          18.0 s
+skp_add     0.778 s, 9 us   0.995 s, 15 us
+skp_drop    1.007 s, 16 us  1.378 s, 21 us
+12 runs     16.7 s          18.5 s
 ==========  ==============  ==============
 
-The two runs gain 0.51 s and 11 us of simulated time together. The other runs moved by load
-alone (bonding 3.571 and 3.378 s, drift 1.319 and 1.777 s).
+The two runs gain 0.59 s and 11 us of simulated time together. The other runs moved by load
+alone (bonding from 3.571 to 3.660 s, bist from 2.051 to 2.364 s).
 
 Not run
 -------
 
-Mutants, gate-level simulation, synthesis and layout were not run. The directed sequence is
+Mutants, gate-level simulation, synthesis, equivalence and layout were not run, nor the
+lane's rtl, structure and crossings checks, which need the lane's layout. The directed sequence is
 one phase, skew and SKIP position. Lines that break the specification (no SKP block in a
 period, a period below 40 entries) may fill the queue, and a request that finds it full is
 ignored by that lane.
