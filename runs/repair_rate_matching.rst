@@ -24,12 +24,13 @@ The lane counts a marker on ``rd_en`` with ``head_marker``, in the cycle in whic
 controller counts it, so a request names exactly M + 2. Every request is written into a
 queue of one entry (four flops a lane) with the marker number of its own cycle, and starts
 once no handshake runs. Every lane of the port takes the same number in the same cycle, so
-every lane applies the request at the same SKP block, whenever its own handshake ends. Since
-requests always pass the queue, ``sk_add`` and ``sk_drop`` reach only an OR, an AND and the
-queue's enables inside the lane, as deep as before the repair. The bonding controller is unchanged, because it no longer needs to know when
-the lanes finish. The operation and marker number that cross to the recovered side still
-change only between handshakes, so their crossing entry and constraints stand as written.
-The specification's Read control now states the count at the read and the queue.
+every lane applies the request at the same SKP block, whenever its own handshake ends.
+Since requests always pass the queue, ``sk_add`` and ``sk_drop`` reach an OR, an AND and the
+queue's enables inside the lane, the same logic as before the repair. The bonding controller
+is unchanged, because it no longer needs to know when the lanes finish. The operation and
+marker number that cross to the recovered side still change only between handshakes, so
+their crossing entry and constraints stand as written. The specification's Read control now
+states the count at the read and the queue.
 
 Test
 ----
@@ -48,9 +49,9 @@ The values were chosen by a sweep of an earlier form of the sequence, which took
 the SKIP position and the clock offset from the command line. On 1e718db it failed for adds
 at 2000 ppm at SKIP positions 6 to 10 (skew 4) and 6 to 12 (skew 6), with slots out of step,
 and at 4000 ppm with adjustments two markers apart. On the first form of the repair, which
-started a request at once when no handshake ran, it passed at skews of
-4 and 6 blocks, SKIP positions 2 to 34 and offsets of 2000 to 10000 ppm (adds) and 4000 to
-8000 ppm (drops), except that 4000 ppm gave only three drops within the wait. On the final
+started a request at once when no handshake ran, it passed at skews of 4 and 6 blocks, SKIP
+positions 2 to 34 and offsets of 2000 to 10000 ppm (adds) and 4000 to 8000 ppm (drops),
+except that 4000 ppm gave only three drops within the wait. On the final
 form the same sweep at skews of 2, 4 and 6 blocks, SKIP positions 2 to 34, 2000, 4000 and
 10000 ppm slow (adds) and 6000 and 8000 ppm fast (drops) passed in all 120 runs. A skew of 8
 blocks never reached TRACK at TARGET 6, on 1e718db as on the repair, which is a limit of the
@@ -81,9 +82,9 @@ temporary print in the tracker, removed again, showed that the lane behind queue
 the four adds behind a running handshake while the lane ahead did not, and one of the four
 drops; no request found the queue full in any run. The sign-off coverage check gives 99.675%
 of lines (1227 of 1231) and 98.765% of branches (560 of 567), with every line and branch of
-the queue covered. All 12
-runs also pass in the simulator. Its make include does not list the kit's file with the tie
-cells, so that file was added to the cell list on the command line.
+the queue covered. All 12 runs also pass in the simulator. Its make include does not list
+the kit's file with the tie cells, so that file was added to the cell list on the command
+line.
 
 Wall times of the sign-off bench, on a shared machine:
 
@@ -102,7 +103,7 @@ Not run
 -------
 
 Mutants, gate-level simulation, synthesis, equivalence and layout were not run, nor the
-lane's rtl, structure and crossings checks, which need the lane's layout. The directed sequence is
-one phase, skew and SKIP position. Lines that break the specification (no SKP block in a
-period, a period below 40 entries) may fill the queue, and a request that finds it full is
-ignored by that lane.
+lane's rtl, structure and crossings checks, which need the lane's layout. The directed
+sequence in the bench is one phase, skew and SKIP position. Lines that break the
+specification (no SKP block in a period, a period below 40 entries) may fill the queue, and
+a request that finds it full is ignored by that lane.
