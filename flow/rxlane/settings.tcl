@@ -61,12 +61,15 @@ set SPARE_RX_MODULES {u_rx.u_aligner u_rx.u_gearbox}
 set REPAIR_MODES {mbist}
 set HOLD_CORNERS {SS FF}          ;# slow view first; hold binds at FF
 set HOLD_MARGIN 0               ;# ps; the ECO stage repairs on extracted wires, with the lane's margin for flat timing
-# Sign-off's setup goal is +20.4 ps, and the router reads the lane's worst path about 15.7 ps
-# under sign-off (release 1.2: +4.7 against +20.4 ps).
-set SETUP_MARGIN 6              ;# ps
+# Sign-off's setup goal is +20.4 ps, and the router reads the lane's worst path 12 to 16 ps
+# under sign-off (release 1.2: +4.7 against +20.4 ps; the repaired lane at a margin of 6 ps:
+# +6.9 against +19.1 ps, at the mk_flag output).
+set SETUP_MARGIN 10             ;# ps
 
 # THRESHOLD-VOLTAGE SWAP
 # On release 1.2's lane the stage read no endpoint within 100 ps of the guard over sign-off
-# (0.3 to 20 ps under it), so the guard is the setup goal itself.
-set SWAP_SETUP_GUARD 20.4       ;# ps at SS
+# (0.3 to 20 ps under it). On the repaired lane it took the lvl_low output to +20.55 ps,
+# which sign-off read at +19.9 ps in mbist and +20.8 ps in func, so the guard keeps 1.1 ps
+# over the setup goal.
+set SWAP_SETUP_GUARD 21.5       ;# ps at SS
 set SWAP_HOLD_FLOOR 9.0         ;# ps, the lane's hold goal
