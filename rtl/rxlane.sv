@@ -70,6 +70,7 @@ module rxlane
   logic         rx_run;
   logic [1:0]   rx_proto;
   logic [31:0]  rx_marker;
+  logic [1:0]   core_proto;
   logic         core_rst;
   logic         core_ready;
   logic         flush_start;
@@ -107,6 +108,7 @@ module rxlane
     .rx_run         (rx_run),
     .rx_proto       (rx_proto),
     .rx_marker      (rx_marker),
+    .core_proto     (core_proto),
     .core_rst       (core_rst),
     .core_ready     (core_ready),
     .flush_start    (flush_start),
@@ -226,7 +228,7 @@ module rxlane
     .rst          (core_rst),
     .scan_en      (scan_en),
     .mbist_mode   (mbist_mode),
-    .cfg_proto    (cfg_proto),
+    .cfg_proto    (core_proto),
     .rd_en        (rd_en),
     .read_data    (read_data),
     .entry        (entry),

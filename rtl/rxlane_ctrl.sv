@@ -33,6 +33,7 @@ module rxlane_ctrl (
   output logic        rx_run,
   output logic [1:0]  rx_proto,
   output logic [31:0] rx_marker,
+  output logic [1:0]  core_proto,
   output logic        core_rst,
   output logic        core_ready,
   output logic        flush_start,
@@ -48,12 +49,18 @@ module rxlane_ctrl (
 );
 
   logic clear_done;
+  logic config_request;
+  logic held_restart;
+  logic [1:0] held_proto;
+  logic [31:0] held_marker;
 
   // RECOVERED CLOCK RESET AND WAKE, ungated recovered clock
   logic rx_rst_n_sync;
   logic lane_enable_rx;
   logic idle_rx;
   logic clear_done_rx;
+  logic config_valid;
+  logic config_restart;
   logic rx_gate_open;
 
   rst_sync u_sync_rx_reset (
@@ -86,8 +93,8 @@ module rxlane_ctrl (
     .q   (clear_done_rx)
   );
 
-  assign rx_run = lane_enable_rx && !idle_rx;
-  assign rx_unit_rst = rx_rst || !lane_enable_rx;
+  assign rx_run = lane_enable_rx && !idle_rx && config_valid;
+  assign rx_unit_rst = rx_rst || !lane_enable_rx || config_restart;
 
   // The clear-done copy restarts at zero with the reset, which keeps the gate open for
   // the reset and for at least two cycles after its release.
@@ -107,22 +114,34 @@ module rxlane_ctrl (
   );
 
   // CONFIGURATION CAPTURE
-  // Protocol and marker are taken once, on the first recovered cycle that sees the lane
-  // enabled. They are written together with the enable, and have been stable for a full
-  // cycle by then.
-  logic lane_enable_last;
+  // The core side's held copy stays put from its load until the acknowledge has dropped, so
+  // it is taken here on the first cycle of the synchronised request. A copy that differs from
+  // the one in use, or that asks for a restart, resets the recovered pipeline for a cycle.
+  logic config_request_rx;
+  logic config_ack;
   logic capture;
   logic config_clk;
 
+  cdc_sync u_sync_config_request (
+    .clk (rx_clk),
+    .rst (rx_rst),
+    .d   (config_request),
+    .q   (config_request_rx)
+  );
+
+  assign capture = config_request_rx && !config_ack;
+
   always_ff @(posedge rx_clk) begin
     if (rx_rst) begin
-      lane_enable_last <= 1'b0;
+      config_ack     <= 1'b0;
+      config_valid   <= 1'b0;
+      config_restart <= 1'b0;
     end else begin
-      lane_enable_last <= lane_enable_rx;
+      config_ack     <= config_request_rx;
+      config_valid   <= config_valid || capture;
+      config_restart <= capture && (held_restart || held_proto != rx_proto || held_marker != rx_marker);
     end
   end
-
-  assign capture = lane_enable_rx && !lane_enable_last;
 
   clk_gate u_cg_config (
     .clk     (rx_clk),
@@ -136,8 +155,8 @@ module rxlane_ctrl (
       rx_proto  <= '0;
       rx_marker <= '0;
     end else if (capture) begin
-      rx_proto  <= cfg_proto;
-      rx_marker <= cfg_marker;
+      rx_proto  <= held_proto;
+      rx_marker <= held_marker;
     end
   end
 
@@ -196,6 +215,7 @@ module rxlane_ctrl (
   );
 
   // RECOVERED SIDE STATE, gated core clock
+  logic lock_sync;
   logic lock_core;
   logic rx_reset_core;
 
@@ -203,7 +223,7 @@ module rxlane_ctrl (
     .clk (core_gated_clk),
     .rst (core_rst),
     .d   (rx_locked),
-    .q   (lock_core)
+    .q   (lock_sync)
   );
 
   cdc_sync u_sync_rx_in_reset (
@@ -243,6 +263,80 @@ module rxlane_ctrl (
   assign rx_reset_rise = rx_reset_core && !rx_reset_last;
   assign lane_run_fall = lane_run_last && !lane_run;
   assign flush_start = bond_flush_rise || lock_fall || rx_reset_rise || lane_run_fall;
+
+  // CONFIGURATION HANDSHAKE, ungated core clock
+  // The held copy is loaded with a new PROTO or MARKER, after lane off or electrical idle,
+  // after a core reset and while the recovered side has none since its reset. A restart
+  // reaches the recovered side however late its clock returns, and the lock it showed
+  // before is ignored until the handshake has ended.
+  logic config_ack_core;
+  logic config_valid_core;
+  logic config_busy;
+  logic config_changed;
+  logic config_sent;
+  logic rearm_pending;
+  logic config_load;
+  logic held_clk;
+
+  cdc_sync u_sync_config_ack (
+    .clk (core_clk),
+    .rst (core_rst),
+    .d   (config_ack),
+    .q   (config_ack_core)
+  );
+
+  cdc_sync u_sync_config_valid (
+    .clk (core_clk),
+    .rst (core_rst),
+    .d   (config_valid),
+    .q   (config_valid_core)
+  );
+
+  assign config_busy = config_request || config_ack_core;
+  assign config_load = core_ready && !config_busy &&
+                       (config_changed || rearm_pending || !config_sent || !config_valid_core);
+
+  always_ff @(posedge core_clk) begin
+    if (core_rst) begin
+      config_changed <= 1'b0;
+      config_request <= 1'b0;
+      config_sent    <= 1'b0;
+      rearm_pending  <= 1'b0;
+    end else begin
+      config_changed <= (cfg_proto != held_proto) || (cfg_marker != held_marker);
+      if (config_load) begin
+        config_request <= 1'b1;
+      end else if (config_ack_core) begin
+        config_request <= 1'b0;
+      end
+      config_sent <= config_sent || config_load;
+      if (lane_run_fall) begin
+        rearm_pending <= 1'b1;
+      end else if (config_load) begin
+        rearm_pending <= 1'b0;
+      end
+    end
+  end
+
+  clk_gate u_cg_held (
+    .clk     (core_clk),
+    .en      (config_load),
+    .test_en (scan_en),
+    .gclk    (held_clk)
+  );
+
+  // The copy keeps its value through a core reset, so that the recovered side keeps its
+  // alignment when the reloaded configuration is the same.
+  always_ff @(posedge held_clk) begin
+    if (config_load) begin
+      held_proto   <= cfg_proto;
+      held_marker  <= cfg_marker;
+      held_restart <= rearm_pending || !lane_run || (config_changed && config_sent);
+    end
+  end
+
+  assign lock_core = lock_sync && !(config_busy && held_restart);
+  assign core_proto = held_proto;
 
   // LANE STATE
   assign lane_up_next = lane_run && lock_core && !rx_reset_core && !flushing && !flush_start;

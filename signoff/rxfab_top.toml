@@ -85,7 +85,7 @@ reason = "raw core reset of each lane partition, synchronised inside the lane"
 scheme = "other"
 from = ["u_cfg_cdc.cfg_core"]
 to = ["u_lane_*.cfg_*"]
-reason = "held configuration words, loaded into the recovered side by a synchronised enable inside the lane"
+reason = "held configuration words. Inside the lane the enable is synchronised, and protocol and marker reach the recovered side from the lane's own held copy under a synchronised request"
 
 [[crossing]]
 scheme = "reset"

@@ -131,10 +131,15 @@ from = ["u_rx.u_framer.locked", "u_ctrl.event_toggle"]
 reason = "lock state and the toggles of the error events, counted on the core side"
 
 [[crossing]]
+scheme = "synchroniser"
+from = ["u_ctrl.config_request", "u_ctrl.config_ack", "u_ctrl.config_valid"]
+reason = "request and acknowledge levels of the configuration handshake, and the level that tells the core side the recovered side holds a copy"
+
+[[crossing]]
 scheme = "qualified"
-from = ["cfg_proto", "cfg_marker"]
-to = ["u_ctrl.rx_proto", "u_ctrl.rx_marker"]
-reason = "protocol and marker are captured once, on the first recovered cycle that sees the synchronised lane enable"
+from = ["u_ctrl.held_proto", "u_ctrl.held_marker", "u_ctrl.held_restart"]
+to = ["u_ctrl.rx_proto", "u_ctrl.rx_marker", "u_ctrl.config_restart"]
+reason = "the held copy changes only at a load, which no handshake overlaps, and is taken on the first recovered cycle of the synchronised request"
 
 [[crossing]]
 scheme = "qualified"

@@ -175,7 +175,7 @@ set_false_path -hold -from [get_ports {core_rst_n presetn}]
 
 # LANE PINS
 set lane_config_pins [get_pins -hierarchical */cfg_*]
-# Configuration words reach the lanes' recovered side held, as at the lane, so one rx period bounds them there.
+# Of the configuration pins only the lane enable reaches a lane's recovered side, at its synchroniser, and the held words change only at the end of a transfer, so one rx period bounds it.
 set_max_delay -ignore_clock_latency 2000 -through $lane_config_pins -to $rx_clocks
 # The held configuration has no hold relation with the recovered clocks.
 set_false_path -hold -through $lane_config_pins -to $rx_clocks

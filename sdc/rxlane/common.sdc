@@ -143,10 +143,16 @@ set_max_delay -ignore_clock_latency 2000 -from $skip_words -to [get_clocks rx_cl
 # The skip words have no hold relation with rx_clk.
 set_false_path -hold -from $skip_words -to [get_clocks rx_clk]
 
-# Configuration words are held for at least two rx cycles before their synchronised enable is used, so one rx period bounds them.
-set_max_delay -ignore_clock_latency 2000 -from [get_ports cfg_*] -to [get_clocks rx_clk]
-# A held configuration word has no hold relation with rx_clk.
-set_false_path -hold -from [get_ports cfg_*] -to [get_clocks rx_clk]
+# The held protocol, marker and restart bit change only at a load, which no handshake overlaps, and are taken two rx cycles after the synchronised request that the load raises, so one rx period bounds them.
+set held_config [get_cells -hierarchical {*.held_proto* *.held_marker* *.held_restart*}]
+set_max_delay -ignore_clock_latency 2000 -from $held_config -to [get_clocks rx_clk]
+# The held copy has no hold relation with rx_clk.
+set_false_path -hold -from $held_config -to [get_clocks rx_clk]
+
+# Of the configuration ports only the lane enable reaches rx_clk, at its synchroniser. It is a level of the held configuration words, so one rx period bounds it.
+set_max_delay -ignore_clock_latency 2000 -from [get_ports cfg_lane_en] -to [get_clocks rx_clk]
+# The lane enable has no hold relation with rx_clk.
+set_false_path -hold -from [get_ports cfg_lane_en] -to [get_clocks rx_clk]
 
 # Reset ports are asserted asynchronously and reach only the reset synchronisers (and, in scan, the bypass) within 800 ps.
 set_max_delay -ignore_clock_latency 800 -from [get_ports {rx_rst_n core_rst_n}]
