@@ -651,17 +651,29 @@ module rxfab_tb;
     ports[p].drift_ok  = 0;
   endfunction
 
-  // Starts the lines of the port's active lanes, then programs lanes and port.
+  // Starts the lines of the port's active lanes, then programs lanes and port. With
+  // marker_last every line starts first, so that the lines stay in step, and each lane's
+  // MARKER follows its LANEi_CFG write in a transfer of its own.
   task automatic bring_up_port(int p, logic [1:0] mode, logic [1:0] proto, bit flip, int cadence,
                                int period, int skews [4], int target = 8, int timeout = 255,
-                               logic [31:0] marker = MARKER_RESET, int skp_spacing = 0);
+                               logic [31:0] marker = MARKER_RESET, int skp_spacing = 0,
+                               bit marker_last = 0);
     int lane;
-    for (int k = 0; k < active_slots(mode); k++) begin
+    for (int k = 0; k < active_slots(mode) && marker_last; k++) begin
       lane = slot_lane(p, k, flip);
       start_line(lane, proto, period, skews[lane % 4], marker, skp_spacing);
-      if (marker != MARKER_RESET)
+    end
+    for (int k = 0; k < active_slots(mode); k++) begin
+      lane = slot_lane(p, k, flip);
+      if (!marker_last)
+        start_line(lane, proto, period, skews[lane % 4], marker, skp_spacing);
+      if (marker != MARKER_RESET && !marker_last)
         apb_write(lane_address(lane, 4), marker);
       apb_write(lane_address(lane, 0), {24'b0, 5'(target), proto, 1'b1});
+      if (marker_last) begin
+        wait_configuration_taken(1000.0);
+        apb_write(lane_address(lane, 4), marker);
+      end
       lane_started[lane] = $realtime;
     end
     apb_write(port_config_address(p), {8'b0, 8'(timeout), 8'(cadence), 5'b0, flip, mode});

@@ -85,7 +85,7 @@ task automatic test_idle();
   port_status_t status;
   lane_status_t lane;
 
-  watchdog_ns = 12000.0;
+  watchdog_ns = 14000.0;
   power_on_reset();
   bring_up_port(0, MODE_USB4, PROTO_USB4, 0, 7, 40, none);
   bring_up_port(1, MODE_DP, PROTO_DP128, 0, 7, 40, none);
@@ -154,6 +154,72 @@ task automatic test_idle();
     check(core_cycles - ports[p].last_valid_cycle < 50, $sformatf("port %0d did not resume after idle", p));
     expect_port(p, TRACK, p == 0 ? 4'h3 : 4'hF, 1);
   end
+
+  idle_clock_stopped();
+endtask
+
+// ELECTRICAL IDLE WITH THE RECOVERED CLOCK STOPPED
+// A port's lanes enter idle together, eight entries after a marker, and their recovered
+// clocks stop right after the rising edge of the port's latest clock, so that no edge
+// samples the idle. The lanes of port 0 get their clock back while still idle, those of
+// port 1 only after the idle has fallen. Each line resumes with its word boundary moved.
+// Entering idle well after a marker lets every lane of a port lock on the same marker.
+// LOCK must read 0 through the idle, and the wake must start a fresh search that counts
+// nothing and raises no lock-loss interrupt.
+task automatic idle_clock_stopped();
+  bit [7:0]     early = 8'h03;
+  int           last [2] = '{1, 7};
+  lane_status_t lane;
+
+  snapshot_lanes(8'hF3);
+  apb_write(IRQ_STATUS_ADDRESS, 32'h1F);
+  for (int p = 0; p < 2; p++) begin
+    do
+      @(posedge rx_clk[last[p]]);
+    while ((tx[last[p]].next_id - tx[last[p]].marker_offset) % tx[last[p]].period != 8);
+    foreach (tx[i])
+      if (tx[i] != null && i / 4 == p) begin
+        phy_rxelecidle[i] = 1;
+        rx_running[i]     = 0;
+        tx[i].idle        = 1;
+      end
+  end
+  #300;
+  foreach (tx[i])
+    if (tx[i] != null) begin
+      read_lane_status(i, lane);
+      check(lane.idle && !lane.lock && !lane.up,
+            $sformatf("lane %0d idle with its clock stopped: LOCK %b IDLE %b UP %b", i, lane.lock, lane.idle, lane.up));
+    end
+
+  foreach (tx[i])
+    if (tx[i] != null && early[i])
+      rx_running[i] = 1;
+  #60;
+  foreach (tx[i])
+    if (tx[i] != null) begin
+      if (early[i]) begin
+        tx[i].append_bits(132'h5, 3 + 4 * i);
+        tx[i].idle = 0;
+      end
+      phy_rxelecidle[i] = 0;
+      lane_started[i]   = $realtime;
+    end
+  #80;
+  foreach (tx[i])
+    if (tx[i] != null && !early[i]) begin
+      tx[i].append_bits(132'h5, 3 + 4 * i);
+      tx[i].idle      = 0;
+      rx_running[i]   = 1;
+      lane_started[i] = $realtime;
+    end
+
+  expect_lock_in_time(8'hF3);
+  wait_port_state(0, TRACK, 3000.0);
+  wait_port_state(1, TRACK, 3000.0);
+  #300;
+  expect_lanes_clean(8'hF3);
+  expect_lock_lost(2'b00, "after waking from idle with the recovered clocks stopped");
 endtask
 
 // PARTIAL
@@ -655,6 +721,19 @@ task automatic test_markers();
   apb_read(IRQ_STATUS_ADDRESS, data);
   check(data[2:0] == 3'b011, $sformatf("IRQ_STATUS %h after CLEAR zeroed REALIGNS", data));
   check(apb_irq === 1'b1, "no interrupt after CLEAR zeroed REALIGNS");
+
+  // MARKER WRITTEN AFTER ENABLE
+  // Port 1 goes off and its lines change to another marker word. Each lane, still enabled,
+  // takes its LANEi_CFG and then its new MARKER in a later transfer, and the port is set last.
+  apb_write(port_config_address(1), {8'b0, 8'd255, 8'd7, 5'b0, 1'b0, MODE_OFF});
+  wait_port_state(1, OFF, 1000.0);
+  bring_up_port(1, MODE_DP, PROTO_DP128, 0, 7, 40, none, 8, 255, 32'h1234_ABCD, 0, 1);
+  expect_lock_in_time(8'hF0);
+  wait_port_state(1, TRACK, 3000.0);
+  #300;
+  check(core_cycles - ports[1].last_valid_cycle < 20, "port 1 does not deliver after the marker change");
+  read_port_status(1, status);
+  check(status.lanes_up == 4'hF, $sformatf("port 1 after the marker change: LANES_UP %h", status.lanes_up));
 endtask
 
 // RESETS
@@ -1073,6 +1152,21 @@ task automatic test_protocol();
         lane.lock_losses == lane_snapshot[5].lock_losses,
         $sformatf("lane 5 at the end: LOCK %b HDR_ERRORS %0d LOCK_LOSSES %0d", lane.lock, lane.header_errors,
                   lane.lock_losses));
+
+  // PROTOCOL WRITTEN TO ENABLED LANES
+  // Port 1 goes off, its lines change to 8b/10b at HBR3 (202.5 MHz, cadence 15), every
+  // LANEi_CFG of the port takes PROTO 1 with ENABLE kept at 1, and the port is set to
+  // DisplayPort again.
+  apb_write(port_config_address(1), {8'b0, 8'd255, 8'd7, 5'b0, 1'b0, MODE_OFF});
+  wait_port_state(1, OFF, 1000.0);
+  set_recovered_clocks(8'hF0, 1000.0 / 202.5);
+  bring_up_port(1, MODE_DP, PROTO_DP8B10B, 0, 15, 40, none);
+  expect_lock_in_time(8'hF0);
+  wait_port_state(1, TRACK, 3000.0);
+  #300;
+  check(core_cycles - ports[1].last_valid_cycle < 20, "port 1 does not deliver after the change to 8b/10b");
+  read_port_status(1, status);
+  check(status.lanes_up == 4'hF, $sformatf("port 1 after the change to 8b/10b: LANES_UP %h", status.lanes_up));
 endtask
 
 // MEMORY BIST
