@@ -131,6 +131,19 @@ the bench runs of commit 7286ef3 and later, as run by the sign-off bench check.
      - reset run checking that valid drops; four-state run from unknown state
      - closed: run ``resets`` asserts core_rst_n just after the first word of a block and
        checks that both ports' valid falls within 4 cycles; the four-state check passes
+   * - S4
+     - A lane in TRACK enters electrical idle and its recovered clock stops before two edges
+       have sampled the idle. The recovered side stays LOCKED, LOCK reads 1 through the idle,
+       and a clock that returns after the idle has fallen resumes on the old alignment, with
+       errors and a lock loss counted.
+     - medium
+     - Lane off and electrical idle start a configuration handshake, which restarts the
+       recovered side from SEARCH when its clock returns, and the core side shows no lock
+       until the handshake has ended.
+     - idle run with the recovered clocks stopped at once, back before and after the idle
+       falls, and the word boundary moved
+     - closed: run ``idle`` reads LOCK 0 through the idle and no count or lock-loss interrupt
+       after the wake
 
 Release 1.1
 -----------

@@ -66,6 +66,9 @@ to 0 there.
 
 - Functional modes and idle are selected by registers (``PORTn_CFG``, ``LANEi_CFG``). After a
   configuration write, poll ``CTRL.CFG_BUSY`` until it reads 0 before relying on the change.
+- Electrical idle: ``rx_clk_i`` may stop at any time while ``phy_rxelecidle_i`` is 1, and may
+  return before or after it falls. ``LANEi_STATUS.LOCK`` reads 0 through the idle, and the
+  lane searches afresh once both the clock and the line are back.
 - Scan: ``scan_mode`` at 1 throughout, ``scan_en`` at 1 to shift and 0 to capture, and every
   clock at 100 MHz in shift. There are 16 chains from ``scan_in[i]`` to ``scan_out[i]``.
   ``scan_mode`` passes the raw resets around the reset synchronisers, so that the tester

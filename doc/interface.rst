@@ -225,7 +225,9 @@ answers PSLVERR while core clock logic is in reset (see Races below).
 
 Status fields show the core side's values as of the last status transfer, a few ``pclk``
 cycles old. Configuration takes effect in the core side when the transfer completes
-(``CFG_BUSY`` back to 0). The core side acts on no command in the first transfer after
+(``CFG_BUSY`` back to 0). A new ``PROTO`` or ``MARKER`` reaches the lane's recovered side a
+few recovered clock cycles later, in whatever order the fields are written, and an enabled
+lane then searches again. The core side acts on no command in the first transfer after
 either reset, so a reset never issues a stray ``CLEAR`` or ``BIST_START``.
 
 Interrupts

@@ -136,6 +136,19 @@ Recovered clock side
 The pipeline runs in this order: input register, aligner, 8b/10b decoder, gearbox with header
 check, marker and phase tags, skip elasticity, FIFO write.
 
+**Configuration.** ``PROTO`` and ``MARKER`` reach the recovered side from a copy held on the
+core side, under a request and acknowledge. The core side loads the copy and raises the
+request when either field changes, after lane off or electrical idle, after a core reset,
+and while the recovered side has held no copy since its own reset. The copy does not change
+again until the acknowledge has dropped, and the recovered side takes it on the first cycle
+of the synchronised request. The recovered side runs only once it holds a copy. A copy that
+differs from the one in use, or that follows lane off or electrical idle, resets the
+recovered pipeline for one cycle, so the lane starts again from SEARCH. The core side then
+shows the lane unlocked until the handshake has ended, and so flushes the FIFO. The unpack
+uses the held ``PROTO``, so both sides change protocol with the same handshake, in whatever
+order the fields are written. A core reset leaves the copy as it is, and the reload that
+follows restarts nothing when the configuration is unchanged.
+
 **Aligner.** The aligner keeps the last two words (80 bits) and looks for the sync pattern at
 all 40 bit offsets. In 128b/132b modes the pattern is the first 36 bits of a marker block
 (``HDR_CTRL`` and the marker word). In 8b/10b mode it is K28.5 in either disparity. It then
@@ -294,8 +307,11 @@ open:
 Before a root gate closes for lane off or electrical idle, the lane runs a clear sequence
 with its clocks on: writes stop, alignment and the gearbox clear, and the FIFO is flushed.
 On wake the aligner starts from SEARCH. ``phy_rxelecidle`` is synchronised into both lane
-domains. The macros' write clock passes a clock mux (``rx_clk``, or ``core_clk`` when
-``mbist_mode`` is 1) whose ``core_clk`` input is not behind the lane's core root gate.
+domains. The recovered clock may stop before its synchroniser has seen the idle. The
+configuration handshake that the idle starts then restarts the recovered side when its clock
+returns, before or after the idle has ended, and the lane shows no lock until then. The
+macros' write clock passes a clock mux (``rx_clk``, or ``core_clk`` when ``mbist_mode`` is 1)
+whose ``core_clk`` input is not behind the lane's core root gate.
 
 BIST collar
 ~~~~~~~~~~~
@@ -520,7 +536,8 @@ transfer of its domain at once and drives synchronous resets in the logic.
        the outputs drop valid, and the recovered sides keep alignment. Registers on ``pclk``
        keep their contents and are reloaded into the core side after the release. The core
        side's copy of the configuration is reset by ``presetn`` alone (synchronised into
-       ``core_clk``), so the lanes stay enabled through a core reset.
+       ``core_clk``), so the lanes stay enabled through a core reset. The lanes' held copies
+       of ``PROTO`` and ``MARKER`` keep their values through it as well.
    * - ``presetn``
      - The register file returns to its reset values (ports and lanes off), and the APB port
        accepts nothing while it is held. After the release the core side loads the reset
