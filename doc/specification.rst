@@ -60,9 +60,7 @@ recovered clocks. The timing modes are:
   on ``core_clk``.
 
 ``mbist_mode`` and ``scan_mode`` may change only while ``core_rst_n`` is asserted. The
-configuration registers may be written at any time. A lane's recovered side takes ``PROTO``
-and ``MARKER`` only when the lane is enabled or leaves ``rx_rst_n``, so they must be set while
-the lane is off (``PROTO`` may also be set in the write that enables the lane).
+configuration registers may be written at any time.
 
 Line coding
 -----------
