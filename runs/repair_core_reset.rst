@@ -1,7 +1,7 @@
 Core reset repairs: PSLVERR at the assertion, short resets, header errors after a long one
 ==========================================================================================
 
-Three faults of ``core_rst_n`` found on commit 1e718db, repaired on branch repair/reset. The
+Three faults of ``core_rst_n`` found on commit 1e718db, and their repair. The
 new sequences sit in the ``resets`` run, and one check of the ``bist`` run is tightened. The
 figures come from ``signoff run signoff/rxfab.toml --only design,bench -j 2`` (Verilator) on
 the repaired tree and on a copy of 1e718db with the new tests, and from the simulator's twelve
