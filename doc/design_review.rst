@@ -116,12 +116,15 @@ the bench runs of commit 7286ef3 and later, as run by the sign-off bench check.
      - Bonded USB4 lanes act on one add request at different SKIP ordered sets when the
        request arrives between them, and the words in between pair wrongly.
      - high
-     - Each lane numbers the markers it writes and reads since the last flush; a request
-       names the second marker after the last one read, so every lane changes the same SKIP
-       block.
+     - Each lane numbers the markers it writes and reads since the last flush, counting a
+       marker in the cycle that reads it as the bonding controller does; a request names the
+       second marker after the last one read, and a lane whose previous handshake is still
+       running queues it, so every lane changes the same SKIP block.
      - USB run with skewed lanes and forced adds and drops
      - closed: runs ``skp_add`` and ``skp_drop`` skew the two USB4 lanes by four blocks, with
-       a SKIP block every third entry, and check that every adjustment pairs across the lanes
+       a SKIP block every third entry, and by six blocks with the SKIP block late in the
+       period and requests at the three-marker limit; they check that every adjustment pairs
+       across the lanes and that adjustments are at least three markers apart
    * - S3
      - Top-level clock gates block the synchronous reset, so ``adP_valid`` can stay at 1
        after ``core_rst_n`` and the BIST sequencer starts from an unknown state.
