@@ -13,6 +13,7 @@ package lane_model_pkg;
     bit           marker;
     bit           skp;
     bit           bad_code;        // 8b/10b: symbol 4 goes out as an invalid code group
+    bit           bad_pair;        // 8b/10b: symbols 4 and 5 go out as invalid code groups
   } entry_t;
 
   // RANDOM SOURCE
@@ -231,6 +232,7 @@ package lane_model_pkg;
     int           code_errors;         // 8b/10b data entries still to send with a bad code group
     int           code_error_gap;
     int           code_error_wait;
+    bit           code_error_pairs;    // each code error entry carries two, in symbols 4 and 5
     bit           corrupt_next;        // flip a payload bit on the line only
     bit           lose_next;           // record a data block but leave it off the line
 
@@ -290,10 +292,11 @@ package lane_model_pkg;
       header_error_wait = 0;
     endfunction
 
-    function void inject_code_errors(int count, int gap);
-      code_errors     = count;
-      code_error_gap  = gap;
-      code_error_wait = 0;
+    function void inject_code_errors(int count, int gap, bit pairs = 0);
+      code_errors      = count;
+      code_error_gap   = gap;
+      code_error_wait  = 0;
+      code_error_pairs = pairs;
     endfunction
 
     // LINE
@@ -340,10 +343,13 @@ package lane_model_pkg;
       end
 
       // The invalid group has six and four ones, so the decoder leaves the running
-      // disparity positive after it, and the line goes on from there.
+      // disparity positive after it, and the line goes on from there. An invalid pair is
+      // D10 with an alternate 7 of each disparity, which leaves the running disparity as it was.
       if (symbols()) begin
         for (int j = 0; j < 12; j++)
-          if (entry.bad_code && j == 4) begin
+          if (entry.bad_pair && (j == 4 || j == 5)) begin
+            codes[10*j +: 10] = reverse_code({6'b010101, (disparity_plus == (j == 4)) ? 4'b1000 : 4'b0111});
+          end else if (entry.bad_code && j == 4) begin
             codes[10*j +: 10] = 10'b11_1111_1111;
             disparity_plus    = 1;
           end else begin
@@ -388,6 +394,7 @@ package lane_model_pkg;
       entry.marker        = 0;
       entry.skp           = 0;
       entry.bad_code      = 0;
+      entry.bad_pair      = 0;
       entry.control_known = 1;
       entry.payload       = '0;
       if (symbols()) begin
@@ -465,6 +472,7 @@ package lane_model_pkg;
         entry.control_known = 1;
         entry.marker        = 0;
         entry.bad_code      = 0;
+        entry.bad_pair      = 0;
         entry.skp           = (proto == PROTO_USB4 || proto == PROTO_USB32);
         entry.payload       = {4{skp_word}};
         return entry;
@@ -475,8 +483,11 @@ package lane_model_pkg;
       // A code error decodes to K30.7
       if (symbols() && code_errors > 0) begin
         if (code_error_wait == 0) begin
-          entry.bad_code       = 1;
+          entry.bad_code       = !code_error_pairs;
+          entry.bad_pair       = code_error_pairs;
           entry.payload[44:36] = 9'h1FE;
+          if (code_error_pairs)
+            entry.payload[53:45] = 9'h1FE;
           entry.control[1]     = 1;
           code_errors--;
           code_error_wait = code_error_gap - 1;

@@ -427,12 +427,13 @@ endtask
 // LEGACY DISPLAYPORT
 // 8b/10b on both ports: HBR3 (8.1 Gbps, 202.5 MHz, cadence 15) on port 0 and RBR
 // (1.62 Gbps, 40.5 MHz, cadence 78, target 4) on port 1, which is flipped. Then lane 0 takes
-// three code errors, which are counted and delivered as K30.7 with lock kept, and lane 1
-// seven in a row, which drop its lock and realign port 0.
+// three code errors, which are counted and delivered as K30.7 with lock kept, then two in
+// one word, and lane 1 seven in a row, which drop its lock and realign port 0.
 task automatic test_legacy();
   int           none [4] = '{0, 0, 0, 0};
   int           skewed [4] = '{1, 0, 2, 0};
   lane_status_t lane;
+  lane_status_t earlier;
 
   watchdog_ns = 16000.0;
   set_recovered_clocks(8'h0F, 1000.0 / 202.5);
@@ -467,6 +468,16 @@ task automatic test_legacy();
                   lane.code_errors, lane.lock_losses));
   expect_port(0, TRACK, 4'hF, 0);
 
+  // Symbols 4 and 5 of one entry, both in its second word, are two code errors
+  read_lane_status(0, earlier);
+  tx[0].inject_code_errors(1, 1, 1);
+  #300;
+  read_lane_status(0, lane);
+  check(lane.lock && lane.code_errors == earlier.code_errors + 2 && lane.lock_losses == earlier.lock_losses,
+        $sformatf("lane 0 after two code errors in one word: LOCK %b CODE_ERRORS %0d, expected %0d", lane.lock,
+                  lane.code_errors, earlier.code_errors + 2));
+  expect_port(0, TRACK, 4'hF, 0);
+
   set_resync(0, 1);
   tx[1].inject_code_errors(7, 1);
   #300;
@@ -483,13 +494,22 @@ endtask
 
 // BONDING
 // Lanes skewed by 0 to 3 blocks (plus a random bit offset each) stay bonded for 20 us, which
-// holds more than three slot skips of the port.
+// holds more than three slot skips of the port. Then lanes 0 to 2 slip into step and lane 3
+// to 14 blocks behind them, the specification's skew limit, with TARGET 11, the largest it
+// allows there. The port realigns, and six FLIP changes start new alignments at flushes 7
+// blocks apart, which sweep the marker period, so that some lanes restart on the next
+// marker. Every alignment must reach TRACK with all slots on the same block, after at most
+// one overflow abort.
 task automatic test_bonding();
-  int skews_0 [4] = '{0, 1, 2, 3};
-  int skews_1 [4] = '{3, 2, 0, 1};
-  int fixes;
+  int           skews_0 [4] = '{0, 1, 2, 3};
+  int           skews_1 [4] = '{3, 2, 0, 1};
+  int           fixes;
+  bit           flip;
+  int           behind [4];
+  int           overflows;
+  port_status_t status;
 
-  watchdog_ns = 26000.0;
+  watchdog_ns = 32000.0;
   power_on_reset();
   bring_up_port(0, MODE_DP, PROTO_DP128, 0, 7, 40, skews_0);
   bring_up_port(1, MODE_DP, PROTO_DP128, 1, 7, 40, skews_1, 8, 255, 32'h3C5A_96E1);
@@ -508,6 +528,47 @@ task automatic test_bonding();
     check(fixes == 0, $sformatf("port %0d DRIFT_FIXES %0d", p, fixes));
   end
   expect_lanes_clean(8'hFF);
+
+  // SKEW OF 14 BLOCKS
+  ports[0].close_window();
+  ports[1].close_window();
+  set_resync(0, 1);
+  read_port_status(0, status);
+  overflows = status.overflows;
+  for (int i = 0; i < 4; i++)
+    apb_write(lane_address(i, 0), {24'b0, 5'd11, PROTO_DP128, 1'b1});
+  for (int i = 0; i < 4; i++)
+    behind[i] = int'(tx[0].next_id - tx[i].next_id);
+  $display("port 0: lanes 1 to 3 %0d, %0d and %0d blocks behind lane 0", behind[1], behind[2], behind[3]);
+  tx[0].slip(behind[2]);
+  tx[1].slip(behind[2] - behind[1]);
+  tx[3].slip(behind[2] + 14 - behind[3]);
+  #700;
+  wait_port_state(0, TRACK, 2000.0);
+  flip = 0;
+  for (int a = 1; a <= 7; a++) begin
+    read_port_status(0, status);
+    $display("port 0, lane 3 14 blocks late: alignment %0d took %0d overflow aborts", a, status.overflows - overflows);
+    check(status.overflows <= overflows + 1,
+          $sformatf("port 0 took %0d overflow aborts in alignment %0d", status.overflows - overflows, a));
+    overflows = status.overflows;
+    if (a == 7)
+      break;
+
+    while (tx[0].next_id % 40 != 7 * (a - 1))
+      #1;
+    flip = !flip;
+    apb_write(port_config_address(0), {8'b0, 8'd255, 8'd7, 5'b0, flip, MODE_DP});
+    wait_configuration_taken(1000.0);
+    watch_port(0, MODE_DP, flip, 7);
+    #150;  // PORT0_STATUS lags by up to a status transfer
+    wait_port_state(0, TRACK, 1500.0);
+    #200;
+    check(fewest_entries(0) >= 15, $sformatf("port 0 delivered %0d blocks after alignment %0d with lane 3 14 blocks late",
+                                             fewest_entries(0), a + 1));
+  end
+  expect_port(0, TRACK, 4'hF, 1, 0, -1);
+  expect_lanes_clean(8'h0F);
 endtask
 
 // DRIFT
