@@ -126,6 +126,9 @@ marker is the comma K28.5 (``K_BC``). The transmitter must send a marker every 1
 
 A code group that is not in the code table, or whose disparity is wrong, is a code error. It
 decodes to K30.7 (9'h1FE) and the running disparity is taken from the received code group.
+Every code error counts in ``CODE_ERRORS``, also when one word holds several. The recovered
+side passes them to the core side one per recovered cycle, so the count of a word with four
+errors is complete three cycles later.
 
 Lane partition
 --------------

@@ -245,16 +245,27 @@ module rxlane_framer
   end
 
   // OUTPUT EVENTS
+  // A word can carry up to four code errors, but code_err crosses one a cycle, so the rest
+  // wait in code_backlog. Its 255 matches the saturation of the lane's counter.
+  logic [2:0] code_new;
+  logic [8:0] code_total;
+  logic [7:0] code_backlog;
+
+  assign code_new = (word_event && !search) ? symbol_errors : 3'd0;
+  assign code_total = {1'b0, code_backlog} + 9'(code_new);
+
   always_ff @(posedge clk) begin
     if (rst) begin
       wr_en <= 1'b0;
       hdr_err <= 1'b0;
       code_err <= 1'b0;
+      code_backlog <= '0;
       lock_loss <= 1'b0;
     end else begin
       wr_en <= write_block || write_word || write_extra;
       hdr_err <= (block_event && header_error && !search) || skip_error;
-      code_err <= word_event && (|symbol_error) && !search;
+      code_err <= code_total != 9'd0;
+      code_backlog <= (code_total > 9'd256) ? 8'd255 : (code_total == 9'd0) ? 8'd0 : 8'(code_total - 9'd1);
       lock_loss <= lose_event;
     end
   end
