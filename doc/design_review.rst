@@ -131,6 +131,17 @@ the bench runs of commit 7286ef3 and later, as run by the sign-off bench check.
      - reset run checking that valid drops; four-state run from unknown state
      - closed: run ``resets`` asserts core_rst_n just after the first word of a block and
        checks that both ports' valid falls within 4 cycles; the four-state check passes
+   * - S5
+     - Lanes of a port skewed by the marker period less 28 entries or more can restart on
+       different markers after a flush and bond one period apart, so every word leaves
+       misordered and nothing counts it.
+     - high
+     - The hold aborts at 19 entries, so lanes on different markers abort and the retry
+       restarts them on the same marker. The skew limit of 14 entries and the TARGET range
+       that goes with it are stated.
+     - bonding run with one lane 14 blocks behind the other three at a period of 40 and
+       TARGET 11, and six FLIP changes that sweep the flush over the period
+     - closed: run ``bonding`` passes
 
 Release 1.1
 -----------

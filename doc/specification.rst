@@ -111,9 +111,8 @@ first of the word on the line.
 
 The transmitter sends an alignment marker on every lane of a port at the same time. The
 marker period must be at least 40 entries in every mode, and in USB modes at most 160 blocks,
-with at least one SKP block in every marker period. The lower bound matters after a flush:
-lanes that restart on different markers then overflow the hold (28 entries), and the port
-retries, where a short period would let them bond one period apart.
+with at least one SKP block in every marker period. The lower bound sets the lane skew that a
+port absorbs (see Bonding controller).
 
 8b/10b symbols
 ~~~~~~~~~~~~~~
@@ -243,7 +242,7 @@ are registered:
 - ``lvl_high``: bonded and occupancy above T + ``cfg_drift`` + 1. The extra entry covers the
   arrival jitter, because blocks arrive 6 or 8 core cycles apart and one slot can see two
   writes;
-- ``ofl_warn``: occupancy at least 28.
+- ``ofl_warn``: occupancy at least 19.
 
 **Read control.** The FIFO read enable is the register ``rd_en``. Its next value is
 ``rd_slot and not bond_hold and FIFO not empty and lane up``. ``rd_en`` and the read pointer
@@ -361,6 +360,23 @@ One controller per port on ``core_clk``.
 
 N is the port's ``CADENCE`` (values below 7 act as 7). The slot counter issues ``rd_slot`` to
 every active lane of the port in the same cycle. Data read in ALIGN is discarded.
+
+A port absorbs a lane-to-lane skew of up to 14 entries (blocks, or entries of 12 symbols in
+8b/10b mode). After a flush every lane restarts writing at its own next marker, so a flush
+that ends between the markers of the early and the late lanes starts them on different
+markers. The lanes on the earlier marker then reach 19 entries in the hold (``ofl_warn``)
+before the marker of the others arrives, because the period is at least 40 entries, and the
+overflow abort retries. The retry ends its flush before the next marker of any lane, so every
+lane restarts on the same marker, and an alignment takes at most one overflow abort.
+
+Skew and target share the FIFO. After the release the leading lane holds S more entries than
+the latest one, S being the skew in whole entries (rounded down), so its T is about TARGET + S. TARGET must be
+between 1 and 24, and TARGET + S at most 25. TARGET 0 lets the FIFO run empty.
+
+A larger skew may make every alignment abort, which ``OVERFLOWS`` counts. A skew of more than
+the period less 19 entries looks like a skew below 19 entries the other way and bonds the
+lanes one period apart, because no alignment on markers that are alike on every lane can tell
+the two apart. The system must keep the skew within the limit.
 
 In TRACK:
 

@@ -111,7 +111,7 @@ module rxlane_track (
     end else begin
       lvl_low  <= bonded_next && ({1'b0, occupancy} < {2'b00, target_next});
       lvl_high <= bonded_next && ({1'b0, occupancy} > high_limit);
-      ofl_warn <= occupancy >= 6'd28;
+      ofl_warn <= occupancy >= 6'd19;  // held this long, the lane is on an earlier marker than the rest
     end
   end
 
