@@ -29,17 +29,27 @@ over the period. The port checker compares the blocks of all slots in every vali
 each alignment must reach TRACK, deliver 15 blocks in 200 ns, and take at most one overflow
 abort.
 
-================================  ===================================================
-1e718db                           repaired
-================================  ===================================================
-``slot 1 holds block 3440 word    ``alignment 2 took 1 overflow aborts``,
-0 but slot 0 holds block 3400``   ``alignment 3 took 1 overflow aborts``, the other
-(141 errors)                      five 0
-``REALIGNS 3, expected 1``        REALIGNS 1
-``lane 3 HDR_ERRORS moved from    no counter moved
-0 to 20``
-``BENCH FAIL: 141 errors``        ``BENCH PASS``
-================================  ===================================================
+On 1e718db the run fails in the second alignment::
+
+    BENCH ERROR port 0 at core cycle 24500 (23060.3 ns): slot 1 holds block 3440 word 0 but slot 0 holds block 3400 word 0
+    BENCH ERROR at 26070.0 ns: port 0 REALIGNS 3, expected 1
+    BENCH ERROR at 26130.0 ns: lane 3 HDR_ERRORS moved from 0 to 20
+    BENCH FAIL: 141 errors
+
+With the repair it passes::
+
+    port 0, lane 3 14 blocks late: alignment 2 took 1 overflow aborts
+    port 0, lane 3 14 blocks late: alignment 3 took 1 overflow aborts
+    BENCH PASS
+
+==========================  ===========  ========
+Figure                      1e718db      repaired
+==========================  ===========  ========
+bench errors                141          0
+REALIGNS                    3            1
+OVERFLOWS, 7 alignments     2            2
+lane 3 header errors        20           0
+==========================  ===========  ========
 
 Two earlier forms of the sequence are not in the bench. They kept the lanes' own spacing of
 about 3 blocks, since the lines start one register write apart. With lane 3 slipped by 11 it
@@ -64,12 +74,12 @@ The legacy run now sends symbols 4 and 5 of one entry on lane 0 as D10 with an a
 each disparity, two invalid groups that keep the running disparity, and requires CODE_ERRORS to
 step by 2 with the lock kept.
 
-====================================================  ===============
-1e718db                                               repaired
-====================================================  ===============
-``lane 0 after two code errors in one word: LOCK 1    ``BENCH PASS``
-CODE_ERRORS 4, expected 5``
-====================================================  ===============
+On 1e718db::
+
+    BENCH ERROR at 10265.0 ns: lane 0 after two code errors in one word: LOCK 1 CODE_ERRORS 4, expected 5
+    BENCH FAIL: 1 errors
+
+With the repair the run ends in ``BENCH PASS``, CODE_ERRORS stepping from 3 to 5.
 
 Run times
 ---------
