@@ -4,7 +4,7 @@ Design review
 The plan of the receive fabric was reviewed before design work in three independent passes,
 each looking across the whole design for one kind of failure: ordinary operation; limits,
 errors and mode changes; budgets. A second reading of the plan and the requirements added
-cases S1 to S3. Each finding below held for the plan. The fix is in the specification, and a
+cases S1 to S5. Each finding below held for the plan. The fix is in the specification, and a
 finding stays open until the test or run that covers it exists and passes. The status gives
 the bench runs of commit 7286ef3 and later, as run by the sign-off bench check.
 
@@ -147,6 +147,17 @@ the bench runs of commit 7286ef3 and later, as run by the sign-off bench check.
        falls, and the word boundary moved
      - closed: run ``idle`` reads LOCK 0 through the idle and no count or lock-loss interrupt
        after the wake
+   * - S5
+     - Lanes of a port skewed by the marker period less 28 entries or more can restart on
+       different markers after a flush and bond one period apart, so every word leaves
+       misordered and nothing counts it.
+     - high
+     - The hold aborts at 19 entries, so lanes on different markers abort and the retry
+       restarts them on the same marker. The skew limit of 14 entries and the TARGET range
+       that goes with it are stated.
+     - bonding run with one lane 14 blocks behind the other three at a period of 40 and
+       TARGET 11, and six FLIP changes that sweep the flush over the period
+     - closed: run ``bonding`` passes
 
 Release 1.1
 -----------
