@@ -328,6 +328,17 @@ On the first hand-off build the check of commit 2e393cb gave 94 passed and 0 fai
 the bad-input case failed 16 checks as it must. Sizes, times and the slacks that the check
 printed are in the run record (Hand-off views, first build).
 
+Release 1.4
+-----------
+
+Release 1.4 is a full-layer revision of both levels with 1.3's registers, ``ID``, pins and
+outlines, so the floorplan, bump and pin rules above hold as for 1.3. Its lanes and top have
+new cells and placement, and every hand-off view is new (``make views``). For an integrator it
+differs from 1.3 in the repairs that the specification lists under Releases. Two rules of
+the Modes section come with them: a recovered clock may stop at any time during electrical
+idle, and the configuration registers may be written at any time, ``PROTO`` and ``MARKER`` of
+an enabled lane among them.
+
 Release 1.3
 -----------
 

@@ -2,7 +2,7 @@ Receive fabric interface
 ========================
 
 This note gives what is seen at the ports and registers of ``rxfab`` releases 1.3 and 1.4,
-which have the same register interface in different layouts, and at the pins of the lane
+which have the same register interface, and at the pins of the lane
 partition ``rxlane``. Behaviour behind them is in the Receive fabric specification. Releases
 1.0, 1.1 and 1.2 differ only in the registers listed at the end.
 

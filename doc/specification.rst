@@ -18,11 +18,12 @@ The design has two levels:
   register file and the memory BIST sequencer.
 
 Ports and registers are listed in the Receive fabric interface. Clocks, pins and mode entry
-are in the integration notes. This specification describes release 1.2. It has the lane
-lock-loss interrupt natively, which release 1.1 added to release 1.0 as an ECO, and its ``ID``
-revision comes from tie cells. Release 1.3 is a metal-only change of 1.2 that splits that
-interrupt by port. Its registers are given in the interface note, and how it is made under
-Releases. Release 1.4 has 1.3's function in its RTL and is built in full layers.
+are in the integration notes. This specification describes release 1.4, a full-layer
+revision with the registers and pins of release 1.3 and repairs in the lanes, the bonding
+controller and the register file's crossing. Release 1.2 has the lane lock-loss interrupt
+natively, which release 1.1 added to release 1.0 as an ECO, and its ``ID`` revision comes
+from tie cells. Release 1.3 is a metal-only change of 1.2 that splits that interrupt by port.
+How the releases are made is given under Releases.
 
 Clocks and modes
 ----------------
@@ -917,12 +918,17 @@ Releases
        lanes 4 to 7), as a metal-only change of 1.2's layout with its spare cells
      - 0x4C43_5804
    * - 1.4
-     - the function of 1.3 in a full-layer revision for leakage and area (regular-Vt
-       synthesis, a threshold-voltage swap after the ECO stage, hold repair only where ends
-       miss, lane balance after the top's routing), with the same registers and pins
+     - the registers and pins of 1.3 with repairs of USB rate matching on bonded lanes,
+       bonding of skewed lanes, the drift window's high level, lanes of one port with
+       different ``TARGET``, ``PROTO`` and ``MARKER`` changes on an enabled lane, electrical
+       idle with a stopped recovered clock, the core reset's refusal, interrupt and header
+       errors, and the count of code errors; a full-layer revision in regular-Vt synthesis,
+       with a threshold-voltage swap after the ECO stage, hold repair only where ends miss
+       and lane balance after the top's routing
      - 0x4C43_5804
 
-Nothing else changes at the ports, in the lanes or in the other registers. In release 1.0
+Nothing else changes at the ports or in the other registers. Releases 1.0 to 1.3 do not have
+1.4's repairs. In release 1.0
 ``IRQ_STATUS`` and ``IRQ_ENABLE`` bit 3 read 0 and ignore writes, and the status word has no
 bit 313. Release 1.1 behaves as 1.2 but for ``ID``, whose revision byte is a constant of its
 RTL there.
