@@ -39,20 +39,20 @@ rxfab_eco,timed_endpoints,30236
 rxfab_eco,wire_length_um,151705
 rxlane,bench_core_cycles_per_block,7.0103
 rxlane,bench_idle_sram_duty_pct,0
-rxlane,bench_power_from_ns,2190
-rxlane,bench_power_to_ns,6690
-rxlane,bench_workload_from_ns,2190
-rxlane,bench_workload_to_ns,6690
-rxlane,cell_area_um2,1221.76
-rxlane,core_area_um2,3022.73
-rxlane,die_area_um2,3280.5
-rxlane,excepted_endpoints,1008
-rxlane,exceptions,25
-rxlane,hold_slack_ns,0.009477
+rxlane,bench_power_from_ns,2205
+rxlane,bench_power_to_ns,6705
+rxlane,bench_workload_from_ns,2205
+rxlane,bench_workload_to_ns,6705
+rxlane,cell_area_um2,1283.65
+rxlane,core_area_um2,3193.02
+rxlane,die_area_um2,3457.79
+rxlane,excepted_endpoints,1236
+rxlane,exceptions,27
+rxlane,hold_slack_ns,0.010978
 rxlane,max_delays_ns,5.123
 rxlane,period_ns,0.9412
-rxlane,power_mw,15.283
-rxlane,setup_slack_ns,0.020409
-rxlane,synth_cells,7693
-rxlane,timed_endpoints,7931
-rxlane,wire_length_um,46439.3
+rxlane,power_mw,15.3882
+rxlane,setup_slack_ns,0.022211
+rxlane,synth_cells,8131
+rxlane,timed_endpoints,8288
+rxlane,wire_length_um,49439.5

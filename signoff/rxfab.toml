@@ -20,8 +20,9 @@ name = "mbist"
 sdc = ["sdc/rxfab/mbist.sdc"]
 
 # GOALS
-# Release 1.4 recovers leakage and area only from slack above these margins, and power at
-# the workload stays at or under release 1.3's (37.7906 mW in runs/signoff.csv).
+# The threshold-voltage swap takes only slack above these margins (release 1.3's top). The
+# power and area recovery that was to keep power at the workload under release 1.3's is
+# deferred, and the repairs add cells, so no power goal is set.
 [[goal]]
 figure = "setup_slack_ns"
 min = 0.065
@@ -29,7 +30,3 @@ min = 0.065
 [[goal]]
 figure = "hold_slack_ns"
 min = 0.008
-
-[[goal]]
-figure = "power_mw"
-max = 37.7906

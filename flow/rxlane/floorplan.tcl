@@ -48,7 +48,7 @@ set core_need [expr {($cell_area + $scan_growth + $spare_area + $macro_area) / $
 set m $CORE_MARGIN
 set a $DIE_ASPECT
 set width [expr {(2.0 * $m * (1.0 + $a) + sqrt(pow(2.0 * $m * (1.0 + $a), 2) - 4.0 * $a * (4.0 * $m * $m - $core_need))) / (2.0 * $a)}]
-set width [expr {ceil($width / $DIE_STEP) * $DIE_STEP}]
+set width [expr {min(ceil($width / $DIE_STEP) * $DIE_STEP, $DIE_WIDTH_MAX)}]
 set height [expr {$width * $DIE_ASPECT}]
 initialize_floorplan -site $PLACE_SITE \
   -die_area [list 0 0 $width $height] \
