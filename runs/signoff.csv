@@ -1,23 +1,23 @@
 name,figure,value
 rxfab,bench_core_cycles_per_block,7.0103
 rxfab,bench_idle_sram_duty_pct,0
-rxfab,bench_power_from_ns,2190
-rxfab,bench_power_to_ns,6690
-rxfab,bench_workload_from_ns,2190
-rxfab,bench_workload_to_ns,6690
-rxfab,cell_area_um2,3248.99
-rxfab,core_area_um2,39575.4
-rxfab,die_area_um2,40607.6
-rxfab,excepted_endpoints,11888
+rxfab,bench_power_from_ns,2205
+rxfab,bench_power_to_ns,6705
+rxfab,bench_workload_from_ns,2205
+rxfab,bench_workload_to_ns,6705
+rxfab,cell_area_um2,3239.6
+rxfab,core_area_um2,39774.2
+rxfab,die_area_um2,40807.7
+rxfab,excepted_endpoints,10300
 rxfab,exceptions,22
-rxfab,hold_slack_ns,0.008782
+rxfab,hold_slack_ns,0.0083
 rxfab,max_delays_ns,8.741
 rxfab,period_ns,0.9412
-rxfab,power_mw,37.7839
-rxfab,setup_slack_ns,0.071629
-rxfab,synth_cells,14164
-rxfab,timed_endpoints,30206
-rxfab,wire_length_um,148622
+rxfab,power_mw,37.8346
+rxfab,setup_slack_ns,0.070813
+rxfab,synth_cells,13991
+rxfab,timed_endpoints,30305
+rxfab,wire_length_um,150295
 rxfab_eco,bench_core_cycles_per_block,7.0103
 rxfab_eco,bench_idle_sram_duty_pct,0
 rxfab_eco,bench_power_from_ns,2190
@@ -43,16 +43,16 @@ rxlane,bench_power_from_ns,2205
 rxlane,bench_power_to_ns,6705
 rxlane,bench_workload_from_ns,2205
 rxlane,bench_workload_to_ns,6705
-rxlane,cell_area_um2,1283.65
-rxlane,core_area_um2,3193.02
-rxlane,die_area_um2,3457.79
-rxlane,excepted_endpoints,1236
+rxlane,cell_area_um2,1288.46
+rxlane,core_area_um2,3022.73
+rxlane,die_area_um2,3280.5
+rxlane,excepted_endpoints,1234
 rxlane,exceptions,27
-rxlane,hold_slack_ns,0.010978
+rxlane,hold_slack_ns,0.010806
 rxlane,max_delays_ns,5.123
 rxlane,period_ns,0.9412
-rxlane,power_mw,15.3882
-rxlane,setup_slack_ns,0.022211
+rxlane,power_mw,15.4217
+rxlane,setup_slack_ns,0.024203
 rxlane,synth_cells,8131
 rxlane,timed_endpoints,8288
-rxlane,wire_length_um,49439.5
+rxlane,wire_length_um,48928.2
