@@ -1063,9 +1063,15 @@ task automatic expect_lock_lost_armed(bit armed, string when);
 endtask
 
 task automatic core_reset_alone(int aligned_port, bit armed = 0);
-  logic [31:0] data;
-  bit          slave_error;
+  logic [31:0]  data;
+  bit           slave_error;
+  bit [7:0]     locked;
+  lane_status_t lane;
 
+  for (int i = 0; i < 8; i++) begin
+    read_lane_status(i, lane);
+    locked[i] = lane.lock;
+  end
   set_resync(0, 1);
   set_resync(1, 1);
   assert_core_reset(aligned_port);
@@ -1086,6 +1092,12 @@ task automatic core_reset_alone(int aligned_port, bit armed = 0);
   ports[0].quiet = 0;
   ports[1].quiet = 0;
   wait_registers_ready(1000.0);
+
+  // The reload after a core reset carries the same configuration, so no lane restarts.
+  for (int i = 0; i < 8; i++) begin
+    read_lane_status(i, lane);
+    check(!locked[i] || lane.lock, $sformatf("lane %0d unlocked after a core reset", i));
+  end
   wait_port_state(0, TRACK, 3000.0);
   wait_port_state(1, TRACK, 3000.0);
   expect_port(0, TRACK, 4'hF, 0);
