@@ -14,7 +14,7 @@ workload = "test=workload"
 # stage's bump list (build/rxfab/bumps.tsv, for the 370.44 x 109.62 um die) and move with the
 # die height. Each bump's 16 um pad lands on the M9 strap of its net, fed here at five points
 # 3 um apart along that strap.
-# A lane counts with its standard cells' power in its own workload run (2.26 mW on the lane's
+# A lane counts with its standard cells' power in its own workload run (2.40 mW on the lane's
 # routed layout) and its three register files at the specification's 0.6 mW each at full
 # access; make lane-power derives the figure from the lane's current run and fails when this
 # one is more than 1% away. The lane's own run counts the macros' stand-in Liberty instead
@@ -23,7 +23,7 @@ workload = "test=workload"
 workload = "$workload"
 from_ns = "power_from_ns"
 to_ns = "power_to_ns"
-macro_mw.rxlane = 4.06
+macro_mw.rxlane = 4.20
 sources.VDD = [["M9", 33.420, 24.350], ["M9", 33.420, 27.350], ["M9", 33.420, 30.350], ["M9", 33.420, 33.350], ["M9", 33.420, 36.350], ["M9", 83.420, 74.350], ["M9", 83.420, 77.350], ["M9", 83.420, 80.350], ["M9", 83.420, 83.350], ["M9", 83.420, 86.350], ["M9", 133.420, 24.350], ["M9", 133.420, 27.350], ["M9", 133.420, 30.350], ["M9", 133.420, 33.350], ["M9", 133.420, 36.350], ["M9", 183.420, 74.350], ["M9", 183.420, 77.350], ["M9", 183.420, 80.350], ["M9", 183.420, 83.350], ["M9", 183.420, 86.350], ["M9", 233.420, 24.350], ["M9", 233.420, 27.350], ["M9", 233.420, 30.350], ["M9", 233.420, 33.350], ["M9", 233.420, 36.350], ["M9", 283.420, 74.350], ["M9", 283.420, 77.350], ["M9", 283.420, 80.350], ["M9", 283.420, 83.350], ["M9", 283.420, 86.350], ["M9", 333.420, 24.350], ["M9", 333.420, 27.350], ["M9", 333.420, 30.350], ["M9", 333.420, 33.350], ["M9", 333.420, 36.350]]
 sources.VSS = [["M9", 37.020, 74.350], ["M9", 37.020, 77.350], ["M9", 37.020, 80.350], ["M9", 37.020, 83.350], ["M9", 37.020, 86.350], ["M9", 87.020, 24.350], ["M9", 87.020, 27.350], ["M9", 87.020, 30.350], ["M9", 87.020, 33.350], ["M9", 87.020, 36.350], ["M9", 137.020, 74.350], ["M9", 137.020, 77.350], ["M9", 137.020, 80.350], ["M9", 137.020, 83.350], ["M9", 137.020, 86.350], ["M9", 187.020, 24.350], ["M9", 187.020, 27.350], ["M9", 187.020, 30.350], ["M9", 187.020, 33.350], ["M9", 187.020, 36.350], ["M9", 237.020, 74.350], ["M9", 237.020, 77.350], ["M9", 237.020, 80.350], ["M9", 237.020, 83.350], ["M9", 237.020, 86.350], ["M9", 287.020, 24.350], ["M9", 287.020, 27.350], ["M9", 287.020, 30.350], ["M9", 287.020, 33.350], ["M9", 287.020, 36.350], ["M9", 337.020, 74.350], ["M9", 337.020, 77.350], ["M9", 337.020, 80.350], ["M9", 337.020, 83.350], ["M9", 337.020, 86.350]]
 
