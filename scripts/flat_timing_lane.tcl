@@ -37,6 +37,9 @@ proc lane_constraints {lane rx_name memory_test} {
   set skip_words [get_cells [list $lane/*.skip_op_drop* $lane/*.skip_marker*]]
   set_max_delay -ignore_clock_latency 2000 -from $skip_words -to $rx_clock
   set_false_path -hold -from $skip_words -to $rx_clock
+  set held_config [get_cells [list $lane/*.held_proto* $lane/*.held_marker* $lane/*.held_restart*]]
+  set_max_delay -ignore_clock_latency 2000 -from $held_config -to $rx_clock
+  set_false_path -hold -from $held_config -to $rx_clock
 
   # ASYNCHRONOUS INPUTS
   # The top bounds the wire to the lane pin by 800 ps and the lane bounds its own path from the

@@ -6,9 +6,10 @@ set DIE_ASPECT 2.0              ;# height over width
 set CORE_MARGIN 1.08
 set DIE_STEP 0.54               ;# die width snaps up to this
 # The repaired lane needs a die of 41.58 x 83.16 um at 48%, over the die-area goal of
-# 3,408.4 um2, so the width stops at the outline of releases 1.0 to 1.3, which the top's
-# floorplan and the lane's pins also keep. The lane then fills its core to about 49.4%.
-set DIE_WIDTH_MAX 40.50         ;# um
+# 3,408.4 um2, so the width stops at the widest step under the goal (41.04 x 82.08 um,
+# 3,368.6 um2). At release 1.3's 40.50 um the placed lane filled 51.6% of its core, over the
+# floorplan check's three points above 48%.
+set DIE_WIDTH_MAX 41.04         ;# um
 set MACRO_HALO_X 1.08
 set MACRO_HALO_Y 0.54
 set MACRO_ROW_FRACTION [expr {2.0 / 3.0}]   ;# south edge of the macro row, over the die height
