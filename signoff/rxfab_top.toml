@@ -24,8 +24,8 @@ workload = "$workload"
 from_ns = "power_from_ns"
 to_ns = "power_to_ns"
 macro_mw.rxlane = 4.20
-sources.VDD = [["M9", 33.420, 24.350], ["M9", 33.420, 27.350], ["M9", 33.420, 30.350], ["M9", 33.420, 33.350], ["M9", 33.420, 36.350], ["M9", 83.420, 74.350], ["M9", 83.420, 77.350], ["M9", 83.420, 80.350], ["M9", 83.420, 83.350], ["M9", 83.420, 86.350], ["M9", 133.420, 24.350], ["M9", 133.420, 27.350], ["M9", 133.420, 30.350], ["M9", 133.420, 33.350], ["M9", 133.420, 36.350], ["M9", 183.420, 74.350], ["M9", 183.420, 77.350], ["M9", 183.420, 80.350], ["M9", 183.420, 83.350], ["M9", 183.420, 86.350], ["M9", 233.420, 24.350], ["M9", 233.420, 27.350], ["M9", 233.420, 30.350], ["M9", 233.420, 33.350], ["M9", 233.420, 36.350], ["M9", 283.420, 74.350], ["M9", 283.420, 77.350], ["M9", 283.420, 80.350], ["M9", 283.420, 83.350], ["M9", 283.420, 86.350], ["M9", 333.420, 24.350], ["M9", 333.420, 27.350], ["M9", 333.420, 30.350], ["M9", 333.420, 33.350], ["M9", 333.420, 36.350]]
-sources.VSS = [["M9", 37.020, 74.350], ["M9", 37.020, 77.350], ["M9", 37.020, 80.350], ["M9", 37.020, 83.350], ["M9", 37.020, 86.350], ["M9", 87.020, 24.350], ["M9", 87.020, 27.350], ["M9", 87.020, 30.350], ["M9", 87.020, 33.350], ["M9", 87.020, 36.350], ["M9", 137.020, 74.350], ["M9", 137.020, 77.350], ["M9", 137.020, 80.350], ["M9", 137.020, 83.350], ["M9", 137.020, 86.350], ["M9", 187.020, 24.350], ["M9", 187.020, 27.350], ["M9", 187.020, 30.350], ["M9", 187.020, 33.350], ["M9", 187.020, 36.350], ["M9", 237.020, 74.350], ["M9", 237.020, 77.350], ["M9", 237.020, 80.350], ["M9", 237.020, 83.350], ["M9", 237.020, 86.350], ["M9", 287.020, 24.350], ["M9", 287.020, 27.350], ["M9", 287.020, 30.350], ["M9", 287.020, 33.350], ["M9", 287.020, 36.350], ["M9", 337.020, 74.350], ["M9", 337.020, 77.350], ["M9", 337.020, 80.350], ["M9", 337.020, 83.350], ["M9", 337.020, 86.350]]
+sources.VDD = [["M9", 35.580, 24.350], ["M9", 35.580, 27.350], ["M9", 35.580, 30.350], ["M9", 35.580, 33.350], ["M9", 35.580, 36.350], ["M9", 85.580, 74.350], ["M9", 85.580, 77.350], ["M9", 85.580, 80.350], ["M9", 85.580, 83.350], ["M9", 85.580, 86.350], ["M9", 135.580, 24.350], ["M9", 135.580, 27.350], ["M9", 135.580, 30.350], ["M9", 135.580, 33.350], ["M9", 135.580, 36.350], ["M9", 185.580, 74.350], ["M9", 185.580, 77.350], ["M9", 185.580, 80.350], ["M9", 185.580, 83.350], ["M9", 185.580, 86.350], ["M9", 235.580, 24.350], ["M9", 235.580, 27.350], ["M9", 235.580, 30.350], ["M9", 235.580, 33.350], ["M9", 235.580, 36.350], ["M9", 285.580, 74.350], ["M9", 285.580, 77.350], ["M9", 285.580, 80.350], ["M9", 285.580, 83.350], ["M9", 285.580, 86.350], ["M9", 335.580, 24.350], ["M9", 335.580, 27.350], ["M9", 335.580, 30.350], ["M9", 335.580, 33.350], ["M9", 335.580, 36.350]]
+sources.VSS = [["M9", 39.180, 74.350], ["M9", 39.180, 77.350], ["M9", 39.180, 80.350], ["M9", 39.180, 83.350], ["M9", 39.180, 86.350], ["M9", 89.180, 24.350], ["M9", 89.180, 27.350], ["M9", 89.180, 30.350], ["M9", 89.180, 33.350], ["M9", 89.180, 36.350], ["M9", 139.180, 74.350], ["M9", 139.180, 77.350], ["M9", 139.180, 80.350], ["M9", 139.180, 83.350], ["M9", 139.180, 86.350], ["M9", 189.180, 24.350], ["M9", 189.180, 27.350], ["M9", 189.180, 30.350], ["M9", 189.180, 33.350], ["M9", 189.180, 36.350], ["M9", 239.180, 74.350], ["M9", 239.180, 77.350], ["M9", 239.180, 80.350], ["M9", 239.180, 83.350], ["M9", 239.180, 86.350], ["M9", 289.180, 24.350], ["M9", 289.180, 27.350], ["M9", 289.180, 30.350], ["M9", 289.180, 33.350], ["M9", 289.180, 36.350], ["M9", 339.180, 74.350], ["M9", 339.180, 77.350], ["M9", 339.180, 80.350], ["M9", 339.180, 83.350], ["M9", 339.180, 86.350]]
 
 # MACROS
 [[macro]]
