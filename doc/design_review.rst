@@ -399,12 +399,15 @@ and ran the project's own checks on it.
        ``u_regs.irq`` among them, resting on 64 random runs of 20,000 cycles rather than a
        proof, and the equivalence check passed with every register paired.
 
-Release 1.4 re-implements release 1.3 in full layers with the same function, register map,
-``ID``, outlines and pins, to recover the leakage of free low-Vt use and the top's hold cells.
-Its plan was reviewed against the requirements, the locked limits and the released design
-before it was built. Its findings I1 to I8 follow the same rule. The status gives the runs of
-the 1.4 flow on the main line (Release 1.4 route record) and the baseline measured on release
-1.3's layouts (Power recovery 1).
+Release 1.4 was planned to re-implement release 1.3 in full layers with the same function,
+register map, ``ID``, outlines and pins, to recover the leakage of free low-Vt use and the
+top's hold cells. Its plan was reviewed against the requirements, the locked limits and the
+released design before it was built. Its findings I1 to I8 follow the same rule. Release 1.4
+as built carries the receive repairs (rows S2, S4 and S5 above among them) with the same
+flow, and the recovery's own goals of power, leakage and hold cells are deferred. The status
+gives the 1.4 builds of the main line (Lane route 6, Top route 7), the layouts of the repaired
+RTL (Lane route 7, Top route 8) and the baseline measured on release 1.3's layouts (Power
+recovery 1).
 
 .. list-table::
    :header-rows: 1
@@ -492,8 +495,9 @@ the 1.4 flow on the main line (Release 1.4 route record) and the baseline measur
        +4.7 ps for 1.2's lane, so the rebuild was kept; the route and ECO stages repair setup
        to a margin of 6 ps, and the swap's guard is the goal.
      - the lane's sign-off setup against its goal
-     - closed: the 1.4 lane's whole sign-off read setup +22.4 ps at SS (func; mbist +25.8 ps)
-       against the goal of +20.4 ps.
+     - open: the lane's whole sign-off read setup +22.4 ps before the repairs (Lane route 6)
+       and +24.2 ps on the repaired lane at 1.3's outline, but +12.2 ps at the ``mk_flag``
+       output on the repaired lane at its 41.04 um die (Lane route 7), against +20.4 ps.
    * - I7
      - Swapping single cells on a routed database leaves narrow implant islands, and sign-off's
        drc runs on a sample of windows.

@@ -40,3 +40,6 @@ power_recovery_1_rxfab_eco,rxfab_eco,release 1.3 baseline (sign-off slack and po
 rxlane_route_6,rxlane,whole sign-off of the 1.4 lane (commit c88e24a; goals fail on power),22.4,0.0,9.8,0,0,3280.5
 rxfab_route_7a,rxfab,whole sign-off of 1.4 top build A (commit 9331d09; goals fail on setup and power),55.3,0.0,10.0,0,0,40607.6
 rxfab_route_7b,rxfab,sign-off slack and power checks of 1.4 top build B (commit 8bc7f05),68.9,0.0,9.1,0,,40607.6
+rxlane_route_7_b3,rxlane,whole sign-off of the repaired lane at 1.3's outline (commit 69094cc; floorplan check fails on utilization),24.2,0.0,10.8,0,0,3280.5
+rxfab_route_8_b3,rxfab,whole sign-off of the repaired top (commit 69094cc),70.8,0.0,8.3,0,0,40807.7
+rxlane_route_7_b4,rxlane,whole sign-off of the repaired lane at 41.04 um (commit 4bf98f9; goals fail on setup),12.2,0.0,14.7,0,0,3368.6

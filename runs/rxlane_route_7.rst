@@ -82,3 +82,23 @@ Not run
 
 The own leakage run at SS 100 C and ``make vt-mix leakage-split`` were not made on this lane.
 The lane's flat timing in the top is covered by the top's record (Top route 8).
+
+Build 4: the lane at the widest step under the die-area goal
+------------------------------------------------------------
+
+Build 3's placed lane filled 51.6% of its core, and the floorplan check, which holds it to
+48% within three points, failed on it. The die width now stops at the widest step whose die
+lies under the goal, 41.04 x 82.08 um (3,368.6 um2), where the floorplan reads 48.0% and the
+floorplan check passes. The whole run on build 4 (commit 4bf98f9, layout of commit 9bc36b2)
+failed its setup goal::
+
+    FAIL  goals
+            setup_slack_ns 0.012175 (at least 0.0204)
+    output_setup/mbist/SS 0.012175 ns, u_fifo.head_marker$_SDFF_PP0_/QN to mk_flag
+    figures: die_area_um2=3368.6 power_mw=15.362 setup_slack_ns=0.012175 hold_slack_ns=0.014685
+    SIGNOFF FAIL rxlane (not signed off): 27 passed; failed: goals
+
+Every other check passed (mutants 28 of 30 and 17 of 20). Over the builds of this record the
+lane's sign-off setup read +12.2 to +26.3 ps, most often at the ``mk_flag`` or ``lvl_low``
+output, the bonding loop's legs. Build 4 is 12.2 ps over the locked limit of 0 and 8.2 ps
+under the goal. This was not mended.
