@@ -41,14 +41,14 @@ wall time together in the top's whole run (the sign-off bench allows 40 s).
 Coverage and mutants
 --------------------
 
-==============================  =====================  =====================
-Figure                          1.3 (release record)   1.4 (commit 69094cc)
-==============================  =====================  =====================
-coverage, lane (lines/branches) 99.72% / 98.51%        99.74% / 97.77%
-coverage, top (lines/branches)  99.67% / 98.75%        99.69% / 98.33%
-mutants, lane (all/control)     28 of 30 / 19 of 20    28 of 30 / 16 of 20 (17 after)
-mutants, top (all/control)      29 of 30 / 17 of 20    29 of 30 / 17 of 20
-==============================  =====================  =====================
+================================  =====================  ==============================
+Figure                            1.3 (release record)   1.4 (commit 69094cc)
+================================  =====================  ==============================
+coverage, lane (lines/branches)   99.72% / 98.51%        99.74% / 97.77%
+coverage, top (lines/branches)    99.67% / 98.75%        99.69% / 98.33%
+mutants, lane (all/control)       28 of 30 / 19 of 20    28 of 30 / 16 of 20 (17 after)
+mutants, top (all/control)        29 of 30 / 17 of 20    29 of 30 / 17 of 20
+================================  =====================  ==============================
 
 Survivors of the earlier record keep their numbers' logic under new numbers: lane 14, 28 and
 99 are 1.3's lane 13, 29 and 97, and top 20, 100, 103 and 108 are 1.3's top 20, 99, 102 and

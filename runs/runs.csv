@@ -43,3 +43,4 @@ rxfab_route_7b,rxfab,sign-off slack and power checks of 1.4 top build B (commit 
 rxlane_route_7_b3,rxlane,whole sign-off of the repaired lane at 1.3's outline (commit 69094cc; floorplan check fails on utilization),24.2,0.0,10.8,0,0,3280.5
 rxfab_route_8_b3,rxfab,whole sign-off of the repaired top (commit 69094cc),70.8,0.0,8.3,0,0,40807.7
 rxlane_route_7_b4,rxlane,whole sign-off of the repaired lane at 41.04 um (commit 4bf98f9; goals fail on setup),12.2,0.0,14.7,0,0,3368.6
+rxfab_route_8_b4,rxfab,whole sign-off of the top on 41.04 um lanes (commit 4bf98f9; goals fail on setup and hold; levels fails with the lane),46.9,0.0,7.5,0,0,41486

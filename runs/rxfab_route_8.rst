@@ -86,3 +86,23 @@ Not run
 -------
 
 The spare-tie trial and the own leakage run at SS 100 C were not made on this top.
+
+Build 4: the top on lanes of 41.04 um
+-------------------------------------
+
+With the lanes at 41.04 x 82.08 um (Lane route 7, build 4) the top is 374.76 x 110.70 um, and
+the IR sources moved 2.16 um east with the bumps. The router read +57.0 ps of setup in the
+final stage, again on the half-cycle path into the held status word's gate, and 1,905 hold
+cells. The whole run (commit 4bf98f9)::
+
+    FAIL  levels       fail rxlane: no run of its own has judged this GDS
+    FAIL  goals        fail setup_slack_ns: 0.046908 (at least 0.065)
+                       fail hold_slack_ns: 0.007546 (at least 0.008)
+    figures: die_area_um2=41486 power_mw=39.023 setup_slack_ns=0.046908 hold_slack_ns=0.007546
+    SIGNOFF FAIL rxfab (not signed off): 27 passed; failed: levels, goals
+
+The levels check fails because the lane's own run failed its goals. Flat timing of build 4
+passes in every mode (lanes -2.9 to +8.4 ps from the top registers' mean at SS), with one hold
+buffer of each lane on the bonding loop. The half-cycle path read +47.4, +66.5, +70.2 and
++57.0 ps at the router in builds 1 to 4, so its launcher's leaf, not the repairs' logic,
+decides the top's margin; it was not mended.

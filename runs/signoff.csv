@@ -5,19 +5,19 @@ rxfab,bench_power_from_ns,2205
 rxfab,bench_power_to_ns,6705
 rxfab,bench_workload_from_ns,2205
 rxfab,bench_workload_to_ns,6705
-rxfab,cell_area_um2,3239.6
-rxfab,core_area_um2,39774.2
-rxfab,die_area_um2,40807.7
-rxfab,excepted_endpoints,10300
+rxfab,cell_area_um2,3229.73
+rxfab,core_area_um2,40442
+rxfab,die_area_um2,41485.9
+rxfab,excepted_endpoints,10298
 rxfab,exceptions,22
-rxfab,hold_slack_ns,0.0083
+rxfab,hold_slack_ns,0.007546
 rxfab,max_delays_ns,8.741
 rxfab,period_ns,0.9412
-rxfab,power_mw,37.8346
-rxfab,setup_slack_ns,0.070813
-rxfab,synth_cells,13991
-rxfab,timed_endpoints,30305
-rxfab,wire_length_um,150295
+rxfab,power_mw,39.0225
+rxfab,setup_slack_ns,0.046908
+rxfab,synth_cells,14020
+rxfab,timed_endpoints,30302
+rxfab,wire_length_um,149031
 rxfab_eco,bench_core_cycles_per_block,7.0103
 rxfab_eco,bench_idle_sram_duty_pct,0
 rxfab_eco,bench_power_from_ns,2190
@@ -43,16 +43,16 @@ rxlane,bench_power_from_ns,2205
 rxlane,bench_power_to_ns,6705
 rxlane,bench_workload_from_ns,2205
 rxlane,bench_workload_to_ns,6705
-rxlane,cell_area_um2,1288.46
-rxlane,core_area_um2,3022.73
-rxlane,die_area_um2,3280.5
+rxlane,cell_area_um2,1283.7
+rxlane,core_area_um2,3107.29
+rxlane,die_area_um2,3368.56
 rxlane,excepted_endpoints,1234
 rxlane,exceptions,27
-rxlane,hold_slack_ns,0.010806
+rxlane,hold_slack_ns,0.014685
 rxlane,max_delays_ns,5.123
 rxlane,period_ns,0.9412
-rxlane,power_mw,15.4217
-rxlane,setup_slack_ns,0.024203
+rxlane,power_mw,15.3623
+rxlane,setup_slack_ns,0.012175
 rxlane,synth_cells,8131
 rxlane,timed_endpoints,8288
-rxlane,wire_length_um,48928.2
+rxlane,wire_length_um,49757.4
