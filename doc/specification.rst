@@ -111,15 +111,15 @@ first of the word on the line.
   control blocks.
 
 The transmitter sends an alignment marker on every lane of a port at the same time. The
-marker period must be at least 40 entries in every mode, and in USB modes at most 160 blocks,
-with at least one SKP block in every marker period. The lower bound sets the lane skew that a
-port absorbs (see Bonding controller).
+marker period must be at least 40 entries in every mode, and in USB modes at most 159 blocks,
+or 72 blocks with spread-spectrum clocking, with at least one SKP block in every marker period;
+at those periods rate matching follows a line 300 ppm slow against the core clock. The lower
+bound sets the lane skew that a port absorbs (see Bonding controller).
 
-A USB line may run up to 300 ppm off its nominal rate, and spread-spectrum clocking can take
-it up to 0.5% (5,000 ppm) lower in a triangle at 30 to 33 kHz. The core clock's own error adds
-to the offset. Rate matching keeps up with a line up to 297 ppm slow at the longest marker
-period of 160 blocks (300 ppm at 159 blocks), and with spread-spectrum clocking at periods up
-to 72 blocks, given room below the lane's target (see Rate matching budget).
+The 300 ppm is the line's rate against the core clock, so it holds the line's own tolerance and
+the core clock's error together. Spread-spectrum clocking can take the line up to 0.5%
+(5,000 ppm) lower still, in a triangle at 30 to 33 kHz; rate matching then needs room below
+the lane's target (see Rate matching budget).
 
 8b/10b symbols
 ~~~~~~~~~~~~~~
@@ -310,7 +310,8 @@ resumes writing at the next marker. The marker counts of both sides restart at z
 flush, so no multi-bit pointer change crosses. A flush is started by ``bond_flush`` (a pulse
 of at least one cycle), by the core side seeing the recovered side's lock loss or reset, by
 lane off and by ``core_rst_n``. A core reset raises the request at its first core clock edge
-and holds it up, so the recovered side stops writing while the core side is in reset.
+and holds it up, so the recovered side stops writing a few recovered cycles after the reset
+asserts.
 
 Clock gating
 ~~~~~~~~~~~~
@@ -622,7 +623,7 @@ and at 10 Gbps (USB 3.2, 4.0 ns) every 14.025. With ``CADENCE`` 7 and 14 the slo
 nominal line by 7.0125 / 7 - 1 = 1,786 ppm of its blocks, and a line slower by the fraction x
 needs 1.001786 / (1 - x) - 1 added entries per block. The port adds at most one entry per
 three marker periods, which is 1 / (3P) per block at a period of P blocks (8,333 ppm at 40
-blocks, 2,083 ppm at 160). The longest period at which the adds keep up is therefore
+blocks, 2,096 ppm at 159). The longest period at which the adds keep up is therefore
 10^6 / (3 x ppm needed):
 
 .. list-table::
