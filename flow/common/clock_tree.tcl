@@ -178,3 +178,105 @@ proc lane_clock_report {lane_insts lib_file} {
     }
   }
 }
+
+# LAUNCHER LEAVES
+# Mean latency of the launchers, the worst hold from them and the worst setup into them.
+# Scan links are left out of hold here: the chains are ordered by latency after this
+# step, and shift repair mends the links.
+proc launcher_state {names clock} {
+  set pins [get_pins [lmap name $names {string cat $name /CLK}]]
+  set latencies [lmap pin $pins {clock_pin_latency $pin $clock}]
+  set hold 1e6
+  set hold_end none
+  foreach path [find_timing_paths -from $pins -path_delay min -group_path_count 200 -endpoint_path_count 1 -sort_by_slack] {
+    set end [get_property $path endpoint]
+    if {[$end is_top_level_port] || [get_name [get_property $end liberty_port]] ne "SI"} {
+      set hold [get_property $path slack]
+      set hold_end [get_full_name $end]
+      break
+    }
+  }
+  set setup [find_timing_paths -to [get_cells $names] -path_delay max -group_path_count 1 -sort_by_slack]
+  list [expr {[tcl::mathop::+ {*}$latencies] / [llength $latencies]}] $hold \
+    [expr {[llength $setup] > 0 ? [get_property [lindex $setup 0] slack] : 1e6}] $hold_end
+}
+
+# A new leaf buffer for the launchers, fed from the tap; returns the buffer.
+proc build_launcher_leaf {names tap cell name} {
+  set block [ord::get_db_block]
+  set xs {}
+  set ys {}
+  foreach name $names {
+    lassign [inst_center [$block findInst $name]] x y
+    lappend xs $x
+    lappend ys $y
+  }
+  set location [list [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]]
+  set buffer [insert_buffer -buffer_cell $cell -load_pins [get_pins [lmap name $names {string cat $name /CLK}]] \
+    -location $location -buffer_name $name -net_name ${name}_net]
+  if {[catch {get_full_name $buffer} buffer_name]} {
+    set buffer_name [$buffer getName]
+  }
+  set inst [$block findInst $buffer_name]
+  set input [$inst findITerm A]
+  $input disconnect
+  $input connect $tap
+  return $inst
+}
+
+proc remove_launcher_leaf {names leaf buffer} {
+  set block [ord::get_db_block]
+  set output [[$buffer findITerm Y] getNet]
+  foreach name $names {
+    set iterm [[$block findInst $name] findITerm CLK]
+    $iterm disconnect
+    $iterm connect $leaf
+  }
+  odb::dbInst_destroy $buffer
+  odb::dbNet_destroy $output
+}
+
+# Moves launchers off their leaf to a leaf buffer of their own, tapped one or two levels
+# up the tree, with the cell that brings them nearest the aimed latency. A trial is refused
+# unless it is more than the tolerance earlier, with hold from the launchers and setup into
+# them at their floors. Returns the number of buffers added.
+proc launcher_leaf {names leaf clock aim latency tolerance hold_floor setup_floor cells name} {
+  set taps {}
+  set net $leaf
+  for {set level 0} {$level < 2} {incr level} {
+    set driver [net_driver $net]
+    if {$driver eq "" || [llength $driver] == 2 || ![regexp {^BUF} [[[$driver getInst] getMaster] getName]]} {
+      break
+    }
+    set net [[[$driver getInst] findITerm A] getNet]
+    lappend taps $net
+  }
+  set best ""
+  foreach tap $taps {
+    foreach cell $cells {
+      set buffer [build_launcher_leaf $names $tap $cell $name]
+      estimate_parasitics -placement
+      lassign [launcher_state $names $clock] trial_latency trial_hold trial_setup trial_hold_end
+      remove_launcher_leaf $names $leaf $buffer
+      estimate_parasitics -placement
+      puts "clock tree:   tap [$tap getName] $cell: [format %.1f $trial_latency] ps, hold [format %.1f $trial_hold] ps ($trial_hold_end), setup into them [format %.1f $trial_setup] ps"
+      if {$trial_latency >= $latency - $tolerance || $trial_hold < $hold_floor || $trial_setup < $setup_floor} {
+        continue
+      }
+      set error [expr {abs($trial_latency - $aim)}]
+      if {$best eq "" || $error < [lindex $best 0]} {
+        set best [list $error $tap $cell]
+      }
+    }
+  }
+  if {$best eq ""} {
+    puts "clock tree:   no tap kept"
+    return 0
+  }
+  lassign $best error tap cell
+  build_launcher_leaf $names $tap $cell $name
+  estimate_parasitics -placement
+  lassign [launcher_state $names $clock] latency hold setup
+  puts "clock tree:   new leaf $cell from [$tap getName] at [format %.1f $latency] ps, [format %+.1f [expr {$latency - $aim}]] ps from the aim, hold [format %.1f $hold] ps, setup into them [format %.1f $setup] ps"
+  return 1
+}

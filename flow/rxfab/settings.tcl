@@ -100,9 +100,12 @@ set PORT_REFERENCE_ON_WIRES 1
 set OUTPUT_SETUP_GUARD 100.0    ;# ps at SS, of the ports' 488 ps after the 425 ps output budget
 set OUTPUT_LEAF_CELLS {BUFx12_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx4_ASAP7_75t_R}   ;# least delay first
 # Registers that launch a clock gate's enable for the opposite edge get a leaf of their own
-# near the register mean. pclk is left out, since its half period is 2.5 ns.
+# ahead of the register mean. pclk is left out, since its half period is 2.5 ns. The held
+# status word's gate sits at the root of its bank, 164 ps ahead of the mean, and read
+# +46.9 ps at sign-off with its launchers at the mean, against the goal of +65 ps.
 set HALF_CYCLE_CLOCKS {core_clk}
-set HALF_CYCLE_TOLERANCE 3.0    ;# ps over the register mean
+set HALF_CYCLE_LEAD 25.0        ;# ps before the register mean
+set HALF_CYCLE_TOLERANCE 3.0    ;# ps over the aim
 set HALF_CYCLE_CELLS {BUFx2_ASAP7_75t_R BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R}
 set HALF_CYCLE_HOLD_FLOOR 15.0  ;# ps, at the tree's placement estimate
 set REPAIR_MODES {shift}        ;# scan links, at the shift clocks' hold uncertainty

@@ -28,6 +28,38 @@ read_sdc $::env(SDC_FILE)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
+# BOND FLAG LAUNCHERS
+# The bonding loop gives a flag 120 ps from the lane's mean clock arrival to its pin, so a
+# flag register on a late leaf loses that lateness from its setup. Each leaf net that
+# carries flag registers more than BOND_LAUNCH_TOLERANCE after the mean gets a leaf buffer
+# for them alone, as the top does for its half-cycle launchers.
+set block [ord::get_db_block]
+set latencies [lmap item [clock_latencies core_clk] {lindex $item 1}]
+set clock_mean [expr {[tcl::mathop::+ {*}$latencies] / [llength $latencies]}]
+set flag_launchers [dict create]
+foreach start [get_fanin -to [get_ports $BOND_FLAG_PORTS] -startpoints_only -flat] {
+  if {[$start is_top_level_port]} {
+    continue
+  }
+  set inst [sta::sta_to_db_inst [get_property $start instance]]
+  if {[is_register_master [$inst getMaster]]} {
+    dict lappend flag_launchers [[[$inst findITerm CLK] getNet] getName] [$inst getName]
+  }
+}
+set flag_leaf_cells 0
+dict for {leaf_name names} $flag_launchers {
+  set names [lsort -unique $names]
+  lassign [launcher_state $names core_clk] latency hold setup hold_end
+  puts "clock tree: [join $names {, }] on $leaf_name at [format %.1f $latency] ps, [format %+.1f [expr {$latency - $clock_mean}]] ps from the mean, hold [format %.1f $hold] ps ($hold_end), setup into them [format %.1f $setup] ps"
+  if {$latency - $clock_mean <= $BOND_LAUNCH_TOLERANCE} {
+    continue
+  }
+  incr flag_leaf_cells [launcher_leaf $names [$block findNet $leaf_name] core_clk $clock_mean $latency \
+    $BOND_LAUNCH_TOLERANCE [expr {min($hold, $BOND_LAUNCH_HOLD_FLOOR)}] [expr {min($setup, $SETUP_MARGIN)}] \
+    $BOND_LAUNCH_CELLS bond_flag_leaf]
+}
+metric bond_flag_leaf_cells $flag_leaf_cells
+
 # SCAN ORDER
 set moved 0
 for {set k 0} {$k < $SCAN_SEGMENTS} {incr k} {

@@ -66,10 +66,12 @@ set SPARE_RX_MODULES {u_rx.u_aligner u_rx.u_gearbox}
 set REPAIR_MODES {mbist}
 set HOLD_CORNERS {SS FF}          ;# slow view first; hold binds at FF
 set HOLD_MARGIN 0               ;# ps; the ECO stage repairs on extracted wires, with the lane's margin for flat timing
-# Sign-off's setup goal is +20.4 ps, and the router reads the lane's worst path 12 to 16 ps
-# under sign-off (release 1.2: +4.7 against +20.4 ps; the repaired lane at a margin of 6 ps:
-# +6.9 against +19.1 ps, at the mk_flag output).
-set SETUP_MARGIN 10             ;# ps
+# Sign-off's setup goal is +20.4 ps. The router's derates read register-to-register and
+# input paths about 2 ps under sign-off, and output paths 12 to 22 ps under it.
+set SETUP_MARGIN 22             ;# ps
+set BOND_LAUNCH_TOLERANCE 3.0   ;# ps over the core register mean
+set BOND_LAUNCH_CELLS {BUFx2_ASAP7_75t_R BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R}
+set BOND_LAUNCH_HOLD_FLOOR 15.0 ;# ps, at the tree's placement estimate
 
 # THRESHOLD-VOLTAGE SWAP
 # On release 1.2's lane the stage read no endpoint within 100 ps of the guard over sign-off
