@@ -11,10 +11,10 @@ workload = "test=workload"
 
 # POWER
 # The bumps, VDD and VSS alternating at 50 um over the die, are taken from the power grid
-# stage's bump list (build/rxfab/bumps.tsv, for the 370.44 x 109.62 um die) and move with the
+# stage's bump list (build/rxfab/bumps.tsv, for the 374.76 x 110.70 um die) and move with the
 # die height. Each bump's 16 um pad lands on the M9 strap of its net, fed here at five points
 # 3 um apart along that strap.
-# A lane counts with its standard cells' power in its own workload run (2.40 mW on the lane's
+# A lane counts with its standard cells' power in its own workload run (2.34 mW on the lane's
 # routed layout) and its three register files at the specification's 0.6 mW each at full
 # access; make lane-power derives the figure from the lane's current run and fails when this
 # one is more than 1% away. The lane's own run counts the macros' stand-in Liberty instead
@@ -23,7 +23,7 @@ workload = "test=workload"
 workload = "$workload"
 from_ns = "power_from_ns"
 to_ns = "power_to_ns"
-macro_mw.rxlane = 4.20
+macro_mw.rxlane = 4.14
 sources.VDD = [["M9", 35.580, 24.350], ["M9", 35.580, 27.350], ["M9", 35.580, 30.350], ["M9", 35.580, 33.350], ["M9", 35.580, 36.350], ["M9", 85.580, 74.350], ["M9", 85.580, 77.350], ["M9", 85.580, 80.350], ["M9", 85.580, 83.350], ["M9", 85.580, 86.350], ["M9", 135.580, 24.350], ["M9", 135.580, 27.350], ["M9", 135.580, 30.350], ["M9", 135.580, 33.350], ["M9", 135.580, 36.350], ["M9", 185.580, 74.350], ["M9", 185.580, 77.350], ["M9", 185.580, 80.350], ["M9", 185.580, 83.350], ["M9", 185.580, 86.350], ["M9", 235.580, 24.350], ["M9", 235.580, 27.350], ["M9", 235.580, 30.350], ["M9", 235.580, 33.350], ["M9", 235.580, 36.350], ["M9", 285.580, 74.350], ["M9", 285.580, 77.350], ["M9", 285.580, 80.350], ["M9", 285.580, 83.350], ["M9", 285.580, 86.350], ["M9", 335.580, 24.350], ["M9", 335.580, 27.350], ["M9", 335.580, 30.350], ["M9", 335.580, 33.350], ["M9", 335.580, 36.350]]
 sources.VSS = [["M9", 39.180, 74.350], ["M9", 39.180, 77.350], ["M9", 39.180, 80.350], ["M9", 39.180, 83.350], ["M9", 39.180, 86.350], ["M9", 89.180, 24.350], ["M9", 89.180, 27.350], ["M9", 89.180, 30.350], ["M9", 89.180, 33.350], ["M9", 89.180, 36.350], ["M9", 139.180, 74.350], ["M9", 139.180, 77.350], ["M9", 139.180, 80.350], ["M9", 139.180, 83.350], ["M9", 139.180, 86.350], ["M9", 189.180, 24.350], ["M9", 189.180, 27.350], ["M9", 189.180, 30.350], ["M9", 189.180, 33.350], ["M9", 189.180, 36.350], ["M9", 239.180, 74.350], ["M9", 239.180, 77.350], ["M9", 239.180, 80.350], ["M9", 239.180, 83.350], ["M9", 239.180, 86.350], ["M9", 289.180, 24.350], ["M9", 289.180, 27.350], ["M9", 289.180, 30.350], ["M9", 289.180, 33.350], ["M9", 289.180, 36.350], ["M9", 339.180, 74.350], ["M9", 339.180, 77.350], ["M9", 339.180, 80.350], ["M9", 339.180, 83.350], ["M9", 339.180, 86.350]]
 
