@@ -44,3 +44,5 @@ rxlane_route_7_b3,rxlane,whole sign-off of the repaired lane at 1.3's outline (c
 rxfab_route_8_b3,rxfab,whole sign-off of the repaired top (commit 69094cc),70.8,0.0,8.3,0,0,40807.7
 rxlane_route_7_b4,rxlane,whole sign-off of the repaired lane at 41.04 um (commit 4bf98f9; goals fail on setup),12.2,0.0,14.7,0,0,3368.6
 rxfab_route_8_b4,rxfab,whole sign-off of the top on 41.04 um lanes (commit 4bf98f9; goals fail on setup and hold; levels fails with the lane),46.9,0.0,7.5,0,0,41486
+rxlane_route_7_b5,rxlane,whole sign-off of the repaired lane with flag launcher leaves (layout of commit 330551e),23.3,0.0,12.6,0,0,3368.6
+rxfab_route_8_b5,rxfab,whole sign-off of the top with half-cycle launchers ahead of the mean (layout of commit 330551e),66.9,0.0,9.5,0,0,41486

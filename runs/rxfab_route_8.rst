@@ -106,3 +106,49 @@ passes in every mode (lanes -2.9 to +8.4 ps from the top registers' mean at SS),
 buffer of each lane on the bonding loop. The half-cycle path read +47.4, +66.5, +70.2 and
 +57.0 ps at the router in builds 1 to 4, so its launcher's leaf, not the repairs' logic,
 decides the top's margin; it was not mended.
+
+Build 5: the half-cycle launchers ahead of the mean
+---------------------------------------------------
+
+Build 4's half-cycle path, read at sign-off, launched from ``u_core_reset.sync_out`` at
+478 ps, on a leaf 0.9 ps before the register mean, and reached the gate's enable through the
+reset bypass and an AND3x4 with 9.6 fF of wire. The gate's own clock pin sits at the root of
+the held word's bank, 164 ps ahead of the mean, and the ICG's setup was 82.8 ps. Repair in
+the route and ECO stages changed nothing on it, since every cell of the path was already at
+its largest useful size. The scan links at FF read 7.5 ps at sign-off and 9.1 ps in the ECO
+stage.
+
+Three changes went into build 5 (commit 330551e), with the lanes of Lane route 7, build 5:
+
+- The half-cycle launchers aim 25 ps before the register mean. The core reset's group
+  (``u_core_reset.sync_out``, ``u_cfg_cdc.status_request_q``) took a BUFx2 leaf from
+  ``clknet_6_6__f_core_clk`` at 457.3 ps, 21.4 ps ahead of the mean. Every trial for the APB
+  reset's group took hold into ``u_cfg_cdc.status_request_q`` under the 15 ps floor, so that
+  group kept its leaf.
+- The ECO stage's hold margin is 10.5 ps.
+- The lanes' drop figure is 4.14 mW, as ``make lane-power`` derives it from the new lane.
+
+The whole run (commit 915ff56 holds its record; layout of commit 330551e)::
+
+    PASS  levels       1 of 1 items passed
+    PASS  goals        4 of 4 items passed
+    figures: synth_cells=14016 die_area_um2=41486 cell_area_um2=3231.6 power_mw=38.551
+      setup_slack_ns=0.066931 hold_slack_ns=0.009486
+    SIGNOFF PASS rxfab: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+=====================================  ================  ================
+Figure                                 build 4           build 5
+=====================================  ================  ================
+router, final stage, half-cycle path   +57.0 ps          +64.3 ps
+sign-off setup                         +46.9 ps          +66.9 ps
+sign-off hold                          +7.5 ps           +9.5 ps
+hold cells                             1,905             1,687
+power at the workload, sign-off        39.023 mW         38.551 mW
+IR drop, VDD and VSS                   passed            1.40%, 1.47%
+mutants, all and control               29/30, 17/20      29/30, 17/20
+=====================================  ================  ================
+
+The worst setup end is now the same gate's enable from the APB reset's synchroniser
+(``u_apb_reset_core.sync_out``), whose group kept its leaf, at +66.9 ps against the goal of
++65 ps, so the margin rests on that leaf. The next ends read +73.0 ps. The worst hold end is
+``u_cfg_cdc.cfg_core[28]`` to ``u_cfg_cdc.cfg_core[10]`` at FF.

@@ -102,3 +102,44 @@ Every other check passed (mutants 28 of 30 and 17 of 20). Over the builds of thi
 lane's sign-off setup read +12.2 to +26.3 ps, most often at the ``mk_flag`` or ``lvl_low``
 output, the bonding loop's legs. Build 4 is 12.2 ps over the locked limit of 0 and 8.2 ps
 under the goal. This was not mended.
+
+Build 5: flag launchers on a leaf of their own
+----------------------------------------------
+
+Sign-off read build 4's ``mk_flag`` path as below. The bonding loop gives a flag 120 ps from
+the lane's mean clock arrival to its pin, and ``u_fifo.head_marker`` sat on a leaf 11.5 ps
+after the reference register (``u_track.lvl_low``), behind a BUFx4 with fanout 8::
+
+    0.2524 ^ clkbuf_leaf_10__01400_/Y (BUFx8_ASAP7_75t_R)
+    0.2550 ^ u_fifo.head_marker$_SDFF_PP0_/CLK
+    0.3494 ^ mk_flag (out)
+    0.3623   data required time
+    0.0128   slack (MET)
+
+The next end, ``cfg_target[1]`` to ``u_track.lvl_low``, read +16.1 ps at sign-off and
++14.4 ps at the router, over the setup margin of 10 ps, so no stage repaired it. Two changes
+went into build 5 (commit 330551e):
+
+- The clock tree stage gives each leaf that carries a flag register more than 3 ps after the
+  core register mean a leaf buffer for those registers alone, tapped one or two levels up,
+  with the cell that brings them nearest the mean (the procedure the top uses for its
+  half-cycle launchers). ``u_fifo.head_marker`` moved from +12.9 ps to -0.9 ps of the mean
+  on a BUFx2 from ``clknet_1_1__f__01400_``. The other flag registers sat 2.9 ps before the
+  mean and kept their leaves.
+- The setup margin of the route and ECO stages is 22 ps.
+
+=====================================  ==============  ==============
+Figure                                 build 4         build 5
+=====================================  ==============  ==============
+router, final stage, setup             -9.7 ps         +11.0 ps
+sign-off ``mk_flag`` output            +12.8 ps        +31.9 ps
+sign-off ``cfg_target`` to ``lvl_low`` +16.1 ps        +25.2 ps
+sign-off setup, hold                   +12.2, +14.7    +23.3, +12.6 ps
+cell area                              1,590.1 um2     1,592.6 um2
+hold cells                             280             280
+standard cells in the workload run     2.40 mW         2.34 mW
+=====================================  ==============  ==============
+
+The worst setup end is now ``sk_add`` to ``u_track.queued_marker[0]`` (+23.3 ps in func and
+mbist). ``make lane-power`` then derived 4.14 mW for the top's drop analysis, 1.35% under the
+typed 4.20 mW, and the figure was set to 4.14 mW (commit 8f68a24).
