@@ -1,8 +1,8 @@
 Integration notes
 =================
 
-The receive fabric is one hard block, ``rxfab`` (370.44 x 109.62 um), with the eight lane
-partitions ``rxlane`` (40.50 x 81.00 um, instances ``u_lane_0`` to ``u_lane_7``) placed
+The receive fabric is one hard block, ``rxfab`` (374.76 x 110.70 um), with the eight lane
+partitions ``rxlane`` (41.04 x 82.08 um, instances ``u_lane_0`` to ``u_lane_7``) placed
 inside it. It sits along the PHY edge of the die, with the PHY's receive lanes under it and
 the protocol adapters and the APB fabric above it. This note lists the views we hand over
 and the rules that chip integration must keep. Ports and registers are described in the
@@ -167,8 +167,8 @@ The block has one supply pair, ``VDD`` and ``VSS``. The M8 and M9 mesh (1.6 um s
 25 um pitch) is fed by bumps on a 50 um grid centred on the die, VDD and VSS alternating in
 a checkerboard. Each bump's 16 um pad lands on the M9 strap of its own net, 1.8 um west of
 the bump site for VDD and 1.8 um east for VSS. The power grid stage writes the landing
-points (``bumps.tsv``), and sign-off feeds the drop analysis there. For the 370.44 x 110.70
-um die of the first hand-off build they are:
+points (``bumps.tsv``), and sign-off feeds the drop analysis there. For release 1.4's
+374.76 x 110.70 um die they are:
 
 .. list-table::
    :header-rows: 1
@@ -177,11 +177,11 @@ um die of the first hand-off build they are:
      - VDD landings (x)
      - VSS landings (x)
    * - 30.35 um
-     - 33.42, 133.42, 233.42, 333.42 um
-     - 87.02, 187.02, 287.02 um
+     - 35.58, 135.58, 235.58, 335.58 um
+     - 89.18, 189.18, 289.18 um
    * - 80.35 um
-     - 83.42, 183.42, 283.42 um
-     - 37.02, 137.02, 237.02, 337.02 um
+     - 85.58, 185.58, 285.58 um
+     - 39.18, 139.18, 239.18, 339.18 um
 
 The bump pattern moves with the die and must be kept as it is: the static drop limit of
 3% per rail at 1.25 times peak power (2.4% at the workload's power) is split into 1.8% for
@@ -331,9 +331,11 @@ printed are in the run record (Hand-off views, first build).
 Release 1.4
 -----------
 
-Release 1.4 is a full-layer revision of both levels with 1.3's registers, ``ID``, pins and
-outlines, so the floorplan, bump and pin rules above hold as for 1.3. Its lanes and top have
-new cells and placement, and every hand-off view is new (``make views``). For an integrator it
+Release 1.4 is a full-layer revision of both levels with 1.3's registers, ``ID`` and pins.
+The repaired lane is 41.04 x 82.08 um (1.3: 40.50 x 81.00 um), so the top is 374.76 x
+110.70 um (1.3: 370.44 x 109.62 um) and its bump landings lie 2.16 um further east. The
+floorplan, bump and pin rules above hold as for 1.3. Its lanes and top have new cells and
+placement, and every hand-off view is new (``make views``). For an integrator it
 differs from 1.3 in the repairs that the specification lists under Releases. Two rules of
 the Modes section come with them: a recovered clock may stop at any time during electrical
 idle, and the configuration registers may be written at any time, ``PROTO`` and ``MARKER`` of

@@ -757,8 +757,10 @@ lane came to 7,683 cells and 1,014 um2 of cell area against the planned 20,000 c
 sizes and added no logic to reach the old ones.
 
 **Lane.** The core holds the cells (with room for the scan flops), the taps and the three
-macros (3 x 102 um2) at 48% utilization, with the height twice the width. That gives a die of
-40.50 x 81.00 um, against the first estimate of 58 x 116 um.
+macros (3 x 102 um2) at 48% utilization, with the height twice the width, and its width
+stops at 41.04 um, the widest step under the die-area goal. That gives a die of 41.04 x 82.08
+um (40.50 x 81.00 um before the release 1.4 repairs), against the first estimate of 58 x 116
+um.
 
 - The PHY pins (``rx_clk``, ``rx_rst_n``, ``phy_rxdata``, ``phy_rxelecidle``) are on the
   south edge, every other pin on the north edge. The bonding pins sit in the middle 6 um of
@@ -776,12 +778,12 @@ macros (3 x 102 um2) at 48% utilization, with the height twice the width. That g
 
 **Top.** The eight lanes sit in one row along the south edge, port 0 (lanes 0 to 3) west and
 port 1 (lanes 4 to 7) east, with 4 um channels within a port group and 10 um between the
-groups: 8 x 40.50 + 6 x 4 + 10 = 358 um of lanes, plus 6 um side strips, which gives a die
-width of 370.44 um. A fenced strip of 10 um under the lanes holds the PHY input buffers and
+groups: 8 x 41.04 + 6 x 4 + 10 = 362.32 um of lanes, plus 6 um side strips, which gives a
+die width of 374.76 um. A fenced strip of 10 um under the lanes holds the PHY input buffers and
 the cells that repair adds between them and the lanes. The
 band above the lanes holds each port's bonding controller, drift windows, lane mux and
 output registers over its own lanes, and the register file and BIST sequencer in the centre.
-It is sized for 40% utilization, which gives a die of 370.44 x 109.62 um.
+It is sized for 40% utilization, which gives a die of 374.76 x 110.70 um.
 
 - Adapter pins are on the north edge over their port's lanes, the APB, core and test pins
   in the middle 60 um of the north edge, and the PHY pins on the south edge under their lane.
@@ -877,8 +879,8 @@ of the aligner and gearbox (``rx``) and one between the macro row and the north 
 (``core``, 31 cells each), over the east end of the macro row, which the core logic leaves
 empty. Every spare has a TIELO of its own for its inputs, and beside each of the eight tie
 cells of the revision byte lies a spare tie of the other value. The floorplan counts the
-spares and their ties in the area that it sizes the die by: 8.2 um2 in the lane, whose die
-stays 40.50 x 81.00 um at 48%, and 38.7 um2 at the top.
+spares and their ties in the area that it sizes the die by: 8.2 um2 in the lane and 38.7 um2
+at the top.
 
 Test
 ----
