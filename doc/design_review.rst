@@ -407,7 +407,7 @@ as built carries the receive repairs (rows S2, S4 and S5 above among them) with 
 flow, and the recovery's own goals of power, leakage and hold cells are deferred. The status
 gives the 1.4 builds of the main line (Lane route 6, Top route 7), the layouts of the repaired
 RTL (Lane route 7, Top route 8) and the baseline measured on release 1.3's layouts (Power
-recovery 1).
+recovery 1), and the release run of 1.4 (Release 1.4).
 
 .. list-table::
    :header-rows: 1
@@ -433,8 +433,9 @@ recovery 1).
        lane-power``
      - open: the tables exist for 1.3 (Power recovery 1) and for the 1.4 lane and both builds of the top
        (Release 1.4 route records). At TT sign-off reads the lane's standard cells 23.0% and
-       the top's 35.3% (build B) below 1.3's, short of 40%. The own run at SS 100 C and ``make
-       lane-power`` have not been run on 1.4.
+       the top's 35.3% (build B) below 1.3's, short of 40%. ``make lane-power`` derives 4.14 mW
+       on release 1.4's lane, which the top counts; the own run at SS 100 C has not been run
+       on 1.4.
    * - I2
      - A swap judged by setup alone takes clock gates, tree and balance buffers and lockup
        latches, whose slower delay takes hold on every path into their registers. The hold
@@ -447,10 +448,9 @@ recovery 1).
        lane's views are written after its swap, and the top is built on them.
      - sign-off hold at every mode and corner at both levels; flat timing on the post-swap
        views
-     - open until the release run: the lane's whole sign-off read hold +9.8 ps at FF in every
-       mode (goal +9.0), build A of the top +10.0 ps and build B +9.1 ps (goal +8.0), and flat
-       timing of build B on the lanes' post-swap netlists read hold inside the lanes +9.77 ps
-       flat and alone.
+     - closed: the release run of commit 915ff56 read hold +12.6 ps at the lane (goal +9.0)
+       and +9.5 ps at the top (goal +8.0) over every mode and corner, and flat timing on the
+       lanes' post-swap netlists read hold inside the lanes +12.66 ps flat and alone.
    * - I3
      - The router's and sign-off's setup differ by level and by sign (the top's router read
        1.2 at +67.1 ps against sign-off's +71.6 ps). Where the router reads higher, a guard
@@ -461,9 +461,9 @@ recovery 1).
        4.8 ps higher. The swap's guard is the goal at the lane (20.4 ps) and the goal plus
        that 4.8 ps, rounded up, at the top (70.0 ps).
      - the margin goals in each level's sign-off configuration
-     - open until the release run: the lane's whole sign-off read setup +22.4 ps against +20.4 ps,
-       and build B of the top +68.9 ps against +65.0 ps (slack check); build A, before the
-       half-cycle launchers had their leaf, read +55.3 ps and failed the goal.
+     - closed: the release run of commit 915ff56 read setup +23.3 ps at the lane against
+       +20.4 ps and +66.9 ps at the top against +65.0 ps. Builds before the launcher leaves
+       of Lane route 7 and Top route 8 (build 5) read down to +12.2 ps and +46.9 ps.
    * - I4
      - A lane-balance calibration read from an earlier build does not fit 1.4's top, and one
        read from the current build is circular before the top is routed.
@@ -473,8 +473,8 @@ recovery 1).
        chains on the routed top and routes only their nets again, and flat timing reports
        the result.
      - ``make flat-timing`` on a build from a clean clone
-     - open until the release run from a clean clone: in a working folder, flat timing of build B
-       at SS read every lane within -1.6 to +3.8 ps of the top registers' mean (spread 5.4 ps).
+     - closed: flat timing in the release run of commit 915ff56 read every lane within -1.8
+       to +1.0 ps of the top registers' mean at SS (spread 2.8 ps).
    * - I5
      - The plan's first cause of the hold cells was fixed in 1.0 already. The lowest recorded
        count of each class sums to about 1,689, so only the 1.2 rise and the output ports'
@@ -484,9 +484,10 @@ recovery 1).
        the output registers' leaves get a tree target late enough that their ports hold
        without cells. Goal at most 1,500 cells.
      - ``make hold-between`` against the baseline; the output ports' hold at FF in sign-off
-     - open: build B has 1,504 hold cells (121.38 um2) against 1.3's 1,956 (144.55 um2) and the
-       goal of 1,500; the table by startpoint and sink is in the top's route record. The
-       output-leaf target put no buffer in, since every adapter-port leaf already held.
+     - open (deferred): build B had 1,504 hold cells against 1.3's 1,956 and the goal of
+       1,500, and release 1.4 has 1,687; the table by startpoint and sink of build B is in Top
+       route 7. The output-leaf target put no buffer in, since every adapter-port leaf
+       already held.
    * - I6
      - The lane's +20.4 ps floor is 1.2's figure, reached with free low Vt, and a lane rebuilt
        in regular Vt may not hold it.
@@ -495,9 +496,9 @@ recovery 1).
        +4.7 ps for 1.2's lane, so the rebuild was kept; the route and ECO stages repair setup
        to a margin of 6 ps, and the swap's guard is the goal.
      - the lane's sign-off setup against its goal
-     - open: the lane's whole sign-off read setup +22.4 ps before the repairs (Lane route 6)
-       and +24.2 ps on the repaired lane at 1.3's outline, but +12.2 ps at the ``mk_flag``
-       output on the repaired lane at its 41.04 um die (Lane route 7), against +20.4 ps.
+     - closed: with the flag registers on leaves of their own and a setup margin of 22 ps,
+       the repaired lane at its 41.04 um die read +23.3 ps in the release run of commit
+       915ff56 (Lane route 7, build 5); build 4 read +12.2 ps at the ``mk_flag`` output.
    * - I7
      - Swapping single cells on a routed database leaves narrow implant islands, and sign-off's
        drc runs on a sample of windows.
@@ -507,9 +508,9 @@ recovery 1).
        rule's minimum width (NSELECT.W.1, 108 nm, in the kit's design rule manual, section
        3.7). ``scripts/vt_runs`` counts the runs narrower than the rule in the final DEF.
      - sign-off's drc on both layouts; ``make vt-runs`` before and after the swap
-     - open until the release run: the swap stage counted 0 narrow runs before and after at both
-       levels; sign-off's drc passed on the 1.4 lane and on build A of the top, and was not run
-       on build B.
+     - closed: the swap stage counted 0 narrow runs before and after at both levels of build 5,
+       and sign-off's drc passed on both layouts in the release run of commit 915ff56, on the
+       windows that it drew.
    * - I8
      - The locked bench keeps ``ID`` 0x4C43_5804, so software cannot tell 1.3 silicon from
        1.4.

@@ -46,3 +46,5 @@ rxlane_route_7_b4,rxlane,whole sign-off of the repaired lane at 41.04 um (commit
 rxfab_route_8_b4,rxfab,whole sign-off of the top on 41.04 um lanes (commit 4bf98f9; goals fail on setup and hold; levels fails with the lane),46.9,0.0,7.5,0,0,41486
 rxlane_route_7_b5,rxlane,whole sign-off of the repaired lane with flag launcher leaves (layout of commit 330551e),23.3,0.0,12.6,0,0,3368.6
 rxfab_route_8_b5,rxfab,whole sign-off of the top with half-cycle launchers ahead of the mean (layout of commit 330551e),66.9,0.0,9.5,0,0,41486
+release_1_4_rxlane,rxlane,release sign-off of release 1.4 from a clean clone (commit 915ff56),23.3,0.0,12.6,0,0,3368.6
+release_1_4_rxfab,rxfab,release sign-off of release 1.4 from a clean clone (commit 915ff56),66.9,0.0,9.5,0,0,41486

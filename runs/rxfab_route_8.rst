@@ -152,3 +152,6 @@ The worst setup end is now the same gate's enable from the APB reset's synchroni
 (``u_apb_reset_core.sync_out``), whose group kept its leaf, at +66.9 ps against the goal of
 +65 ps, so the margin rests on that leaf. The next ends read +73.0 ps. The worst hold end is
 ``u_cfg_cdc.cfg_core[28]`` to ``u_cfg_cdc.cfg_core[10]`` at FF.
+
+The release run of commit 915ff56 rebuilt this layout from a clean clone, with the same final
+DEF, and signed it off (Release 1.4).

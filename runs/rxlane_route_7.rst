@@ -143,3 +143,6 @@ standard cells in the workload run     2.40 mW         2.34 mW
 The worst setup end is now ``sk_add`` to ``u_track.queued_marker[0]`` (+23.3 ps in func and
 mbist). ``make lane-power`` then derived 4.14 mW for the top's drop analysis, 1.35% under the
 typed 4.20 mW, and the figure was set to 4.14 mW (commit 8f68a24).
+
+The release run of commit 915ff56 rebuilt this layout from a clean clone, with the same final
+DEF, and signed it off (Release 1.4).
