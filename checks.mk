@@ -357,7 +357,8 @@ test-vt-mix:
 	  VT_MIX_NETLIST=$(VT_MIX_LANE_DIR)/final.v VT_MIX_OTHER_NETLIST=$(VT_MIX_TOP_DIR)/final.v \
 	  VT_MIX_RVT_LEF=$(firstword $(VT_MIX_LEFS)) VT_MIX_OPTIONS="$(VT_MIX_OPTIONS)" tests/cases/vt_mix/run
 
-test-leakage-split:
+# The cases read vt-mix's table of the lane's cells, so vt-mix runs first.
+test-leakage-split: vt-mix
 	env LEAKAGE_CASE_DIR=$(CHECK_BAD_DIR)/leakage_split LEAKAGE_INSTANCES=$(LEAKAGE_LANE_RUN)/power/instances.tsv \
 	  LEAKAGE_REPORT=$(LEAKAGE_LANE_RUN)/report.json LEAKAGE_CLASSES=$(VT_MIX_DIR)/rxlane_cells.tsv \
 	  tests/cases/leakage_split/run

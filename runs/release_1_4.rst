@@ -88,8 +88,11 @@ its cause was not traced.
 Not run
 -------
 
-The own leakage run at SS 100 C, ``make vt-mix leakage-split``, ``make hold-between`` and
-``make test-project-checks`` were not run on this build. Sign-off's drc ran on the windows
+The own leakage run at SS 100 C, ``make leakage-split`` and ``make hold-between`` were not
+run on this build. ``make test-project-checks`` ran afterwards on build 5 in the working
+folder. It first failed in ``test-leakage-split``, whose cases read the table of ``make
+vt-mix``, which no step had written there. With ``vt-mix`` made a prerequisite of the test
+(checks.mk), every case came out as it must, in 4 min 53 s. Sign-off's drc ran on the windows
 that it drew (36 of 45 at the lane, 92 of 456 at the top).
 
 CI
