@@ -82,8 +82,9 @@ floorplan check                         pass at both levels (lane 50.3% against 
 ======================================  ==============================================
 
 Flat timing finds one hold buffer of each lane (``u_lane_N/hold1184``) on the bonding loop,
-against the target of none. The flat-timing check reports it and does not fail on it, and
-its cause was not traced.
+against the target of none. It is a BUFx2 at the D input of ``u_fifo.rd_en``, behind the
+AOI21 that ends the ``rd_slot`` path. The flat-timing check reports it and does not fail on
+it, and which hold path into ``rd_en`` took it was not traced.
 
 Not run
 -------
