@@ -128,17 +128,17 @@ went into build 5 (commit 330551e):
   mean and kept their leaves.
 - The setup margin of the route and ECO stages is 22 ps.
 
-=====================================  ==============  ==============
-Figure                                 build 4         build 5
-=====================================  ==============  ==============
-router, final stage, setup             -9.7 ps         +11.0 ps
-sign-off ``mk_flag`` output            +12.8 ps        +31.9 ps
-sign-off ``cfg_target`` to ``lvl_low`` +16.1 ps        +25.2 ps
-sign-off setup, hold                   +12.2, +14.7    +23.3, +12.6 ps
-cell area                              1,590.1 um2     1,592.6 um2
-hold cells                             280             280
-standard cells in the workload run     2.40 mW         2.34 mW
-=====================================  ==============  ==============
+======================================  ==============  ================
+Figure                                  build 4         build 5
+======================================  ==============  ================
+router, final stage, setup              -9.7 ps         +11.0 ps
+sign-off ``mk_flag`` output             +12.8 ps        +31.9 ps
+sign-off ``cfg_target`` to ``lvl_low``  +16.1 ps        +25.2 ps
+sign-off setup, hold (ps)               +12.2, +14.7    +23.3, +12.6
+cell area, final stage                  1,590.1 um2     1,592.6 um2
+hold cells                              280             280
+standard cells in the workload run      2.40 mW         2.34 mW
+======================================  ==============  ================
 
 The worst setup end is now ``sk_add`` to ``u_track.queued_marker[0]`` (+23.3 ps in func and
 mbist). ``make lane-power`` then derived 4.14 mW for the top's drop analysis, 1.35% under the
